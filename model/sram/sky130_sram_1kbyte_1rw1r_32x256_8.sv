@@ -1,0 +1,65 @@
+// Behavioural model of the 256-word two-port SRAM macro, with the macro's pin timing.
+`timescale 1ns/1ps
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  logic [31:0] mem [0:255];
+
+  logic        csb0_q;
+  logic        web0_q;
+  logic [3:0]  wmask0_q;
+  logic [7:0]  addr0_q;
+  logic [31:0] din0_q;
+  logic        csb1_q;
+  logic [7:0]  addr1_q;
+
+  // PIN REGISTERS
+  // Read data is undefined from 1 ns after each rising edge until the read
+  // of that cycle completes, as in the macro's own model.
+  always @(posedge clk0) begin
+    csb0_q <= csb0;
+    web0_q <= web0;
+    wmask0_q <= wmask0;
+    addr0_q <= addr0;
+    din0_q <= din0;
+    dout0 <= #1 'x;
+  end
+
+  always @(posedge clk1) begin
+    csb1_q <= csb1;
+    addr1_q <= addr1;
+    dout1 <= #1 'x;
+  end
+
+  // ACCESS ON THE FALLING EDGE
+  always @(negedge clk0) begin
+    if (!csb0_q && !web0_q) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (wmask0_q[lane]) begin
+          mem[addr0_q][lane*8 +: 8] <= din0_q[lane*8 +: 8];
+        end
+      end
+    end
+    if (!csb0_q && web0_q) begin
+      dout0 <= #3 mem[addr0_q];
+    end
+  end
+
+  always @(negedge clk1) begin
+    if (!csb1_q) begin
+      dout1 <= #3 mem[addr1_q];
+    end
+  end
+
+endmodule
