@@ -14,4 +14,55 @@ module tpu_code_store (
   input  logic [10:0] p1_addr,
   output logic [31:0] p1_rdata
 );
+
+  // BANK SELECT
+  logic [3:0]  p0_select;
+  logic [3:0]  p1_select;
+  logic [1:0]  p0_bank;
+  logic [1:0]  p1_bank;
+  logic [31:0] p0_dout [4];
+  logic [31:0] p1_dout [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      p0_select[bank] = p0_en & rst_n & (p0_addr[10:9] == 2'(bank));
+      p1_select[bank] = p1_en & rst_n & (p1_addr[10:9] == 2'(bank));
+    end
+  end
+
+  // MACROS
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    tpu_sram_512x32 u_sram (
+      .clk0(clk),
+      .csb0(~p0_select[bank]),
+      .web0(~p0_we),
+      .wmask0(p0_wmask),
+      .addr0(p0_addr[8:0]),
+      .din0(p0_wdata),
+      .dout0(p0_dout[bank]),
+      .clk1(clk),
+      .csb1(~p1_select[bank]),
+      .addr1(p1_addr[8:0]),
+      .dout1(p1_dout[bank])
+    );
+  end
+
+  // READ DATA
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_bank <= '0;
+      p1_bank <= '0;
+    end else begin
+      if (p0_en) begin
+        p0_bank <= p0_addr[10:9];
+      end
+      if (p1_en) begin
+        p1_bank <= p1_addr[10:9];
+      end
+    end
+  end
+
+  assign p0_rdata = p0_dout[p0_bank];
+  assign p1_rdata = p1_dout[p1_bank];
+
 endmodule

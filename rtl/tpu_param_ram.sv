@@ -14,4 +14,55 @@ module tpu_param_ram (
   input  logic [9:0]  p1_addr,
   output logic [31:0] p1_rdata
 );
+
+  // BANK SELECT
+  logic [1:0]  p0_select;
+  logic [1:0]  p1_select;
+  logic        p0_bank;
+  logic        p1_bank;
+  logic [31:0] p0_dout [2];
+  logic [31:0] p1_dout [2];
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      p0_select[bank] = p0_en & rst_n & (p0_addr[9] == 1'(bank));
+      p1_select[bank] = p1_en & rst_n & (p1_addr[9] == 1'(bank));
+    end
+  end
+
+  // MACROS
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    tpu_sram_512x32 u_sram (
+      .clk0(clk),
+      .csb0(~p0_select[bank]),
+      .web0(~p0_we),
+      .wmask0(p0_wmask),
+      .addr0(p0_addr[8:0]),
+      .din0(p0_wdata),
+      .dout0(p0_dout[bank]),
+      .clk1(clk),
+      .csb1(~p1_select[bank]),
+      .addr1(p1_addr[8:0]),
+      .dout1(p1_dout[bank])
+    );
+  end
+
+  // READ DATA
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_bank <= 1'b0;
+      p1_bank <= 1'b0;
+    end else begin
+      if (p0_en) begin
+        p0_bank <= p0_addr[9];
+      end
+      if (p1_en) begin
+        p1_bank <= p1_addr[9];
+      end
+    end
+  end
+
+  assign p0_rdata = p0_dout[p0_bank];
+  assign p1_rdata = p1_dout[p1_bank];
+
 endmodule
