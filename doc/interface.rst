@@ -251,8 +251,8 @@ The slave answers in the data phase.
   addressed byte lanes. Byte and halfword writes to channel or global
   registers get ERROR and change nothing.
 * hsize of 3 or more, or an address not aligned to hsize, gets ERROR.
-* A read of an undefined register returns 0; a write to one is ignored with
-  OKAY.
+* A read of an undefined or write-only register returns 0. A write to an
+  undefined or read-only register is ignored with OKAY.
 * ERROR takes two cycles: hreadyout 0 with hresp 1, then hreadyout 1 with
   hresp 1.
 * IDLE and BUSY transfers, and cycles without hsel, get a zero-wait OKAY.
@@ -450,6 +450,8 @@ CTRL.PRIO: high, middle and low.
 * Precedence: starved middle, starved low, forced host slot, then the highest
   level with an eligible thread, then a host slot that is waiting.
 * Host slots are not counted as grants.
+* After reset each level starts its round robin at thread 0. A forced host
+  slot that meets a starved level waits for the next cycle without one.
 
 So an eligible middle thread waits at most 6 grants to higher levels, and an
 eligible low thread at most 7 (the 7th only when both levels starve together).
@@ -663,5 +665,8 @@ Throughput
 ----------
 
 With six or more eligible threads the pipeline issues in every cycle, also
-while the host reads and writes PRAM, reads status and reads channel
-registers. ISSUE_SNAP and CYCLE_SNAP measure it.
+while the host reads PRAM, status and channel registers. A host PRAM write
+costs no slot as long as one of any eight consecutive EX stages holds no LD or
+ST; otherwise it takes one forced host slot. Code-store writes and
+channel-register writes that wait eight cycles take one slot each.
+ISSUE_SNAP and CYCLE_SNAP measure the rate.

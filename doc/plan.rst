@@ -321,3 +321,499 @@ compares PIN with its registered copy and sets TRANS at edge 3. The request
 makes thread k eligible at once, so SEL in cycle 3 registers the grant at
 edge 4; FE, DE, OP and EX end at edge 8. That is 9 cycles counting the
 asynchronous phase, against the specification's 11.
+
+Clocks, resets and modes
+------------------------
+
+The block has three functional clocks on their own ports and a scan clock
+that replaces all three in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC)
+     - Port
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - CORE_CLK
+     - core_clk
+     - 12.658 ns
+     - 0.4 ns
+     - scheduler, pipeline, memories, event unit, core half of the host
+       bridge, time-base copies
+   * - HCLK
+     - hclk
+     - 25.316 ns
+     - 0.8 ns
+     - AHB-Lite slave and request lines
+   * - TBCLK
+     - tb_clk
+     - 50 ns
+     - 1.5 ns
+     - time base
+   * - SCAN_CLK
+     - scan_clk
+     - 50 ns
+     - 1.5 ns
+     - every flop, in shift only
+
+Hold uncertainty is 50 ps on every clock. The block is constrained in two
+modes, each with scan_mode and scan_en set by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks on the trees
+   * - func
+     - 0
+     - 0
+     - CORE_CLK, HCLK and TBCLK
+   * - shift
+     - 1
+     - 1
+     - SCAN_CLK on all three trees, through the clock multiplexers
+
+CORE_CLK and HCLK are declared on their own ports with rising edges at time
+0, as the interface note requires of the clock source. We time every path
+between them in both directions and write no exception for them. The timer
+then picks the tightest edge pair, which is one core cycle either way. The
+core-to-HCLK signals change only on aligned edges and could take two cycles,
+but we do not claim that, because a multicycle path would also move the hold
+check. Hold between the two domains is met by building both trees to one
+insertion delay (see Clock trees).
+
+TBCLK is asynchronous to both. Its crossings are the Gray bus, valid and
+cfg_ack into the core, and cfg_pre, cfg_en, cfg_toggle and valid_return into
+TBCLK, each into a tpu_sync2 or qualified by a synchronized toggle. They are
+bounded by set_max_delay of 12.6 ns, ignoring clock latency, with
+set_false_path -hold. The bound is just under one core cycle and far below the
+50 ns TBCLK period. A sampled Gray word is then always the old count or the
+new one, and the crossing adds no more than the 4 to 5 core cycles that the
+interface note states. We use no clock groups, since they would remove the
+bound. The asynchronous inputs (ch_in and the three
+reset ports) reach only synchronizer first stages and get the same bound.
+
+Each reset port has a tpu_reset_sync in its own domain. Its second flop is
+the asynchronous copy (asserted at once, released two edges after the port).
+Its third flop, which has no reset, is the synchronous copy, asserted and
+released one edge later. Both copies drive asynchronous clear pins. Because
+the synchronous copy changes only on a clock edge, its assertion is timed as
+recovery and removal just like its release, and every register of the domain
+clears on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Synchronizer clock
+     - Asynchronous copy clears
+     - Synchronous copy clears
+   * - core_rst_n
+     - CORE_CLK
+     - ch_out, ch_oe
+     - every other CORE_CLK flop
+   * - hresetn
+     - HCLK
+     - nothing
+     - every HCLK flop
+   * - tb_rst_n
+     - TBCLK
+     - the time-valid flag
+     - every other TBCLK flop
+
+Two more tpu_sync2 cells carry resets across. The slave sees core_rst_n on
+HCLK and the bridge sees hresetn on CORE_CLK (see tpu_ahb_slave and
+tpu_host_bridge above).
+
+While scan_mode is 1 both copies are forced high in every domain. Shift then
+never clears a flop, whatever the reset ports do, and no chain passes through
+logic that can clear it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Port 0
+     - Port 1
+   * - code store
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 4
+     - fetch in FE, host writes in host slots
+     - host reads
+   * - PRAM
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 2
+     - thread LD and ST, host writes
+     - host reads
+   * - register banks A and B
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 2
+     - WB write, the same in both banks
+     - operand read, RS1 from A and RS2 from B
+
+Every port is used. All eight clk0 and eight clk1 pins are therefore on the
+CORE_CLK tree, and no macro clock pin is tied off.
+
+The macros come with a typical Liberty view only (tt, 1.8 V, 25 C). We use it
+at every corner, and sign-off derates every instance that has only a typical
+view by 10%. Every timing, power and IR figure that rests on the macros is
+therefore an estimate, and the run records mark it as one.
+
+The macro Liberty sets a 0.04 ns max transition on the address and write-mask
+pins, which is also the top of its tables. No cell meets it on a placed net,
+and the repair would try to buffer those inputs without end. The flow
+therefore reads a copy of the Liberty without that limit, made in the build
+folder at run time, and leaves the PDK file untouched. The SDC puts a 0.5 ns
+max transition on every macro input in its place, the limit that the view
+sets on its other inputs. The sign-off configuration lists those pins as
+macro pins whose Liberty limit no cell meets, which holds them to the SDC
+value.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.4:1 (width to height). Its starting utilization
+is the standard-cell area of the scan-inserted netlist plus the macro area,
+over the core area, and is set to 45%.
+
+* Macro area: 6 x (683.1 x 416.54 um) = 1.707 mm2 for the 512x32 macros and
+  2 x (479.78 x 397.5 um) = 0.381 mm2 for the banks, 2.09 mm2 in all.
+* Core area: (2.09 + 0.40) mm2 / 0.45 = 5.53 mm2, with 0.40 mm2 as the
+  estimated cell area.
+* Outline: height = sqrt(5.53 / 1.4) = 1.99 mm and width = 1.4 x 1.99 =
+  2.78 mm. We take 2,780 x 1,980 um, 5.50 mm2 and 45.2%.
+
+The macros are 84% of the numerator, and each 0.1 mm2 of cell area moves the
+utilization by only 1.8 points. The outline is fixed at RTL freeze from the
+measured cell area of the scan-inserted netlist, keeping 1.4:1 and 45%.
+
+Macro pin faces in orientation N, from the LEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - South (met4)
+     - West (met3)
+     - North (met4)
+     - East (met3)
+   * - 512x32
+     - din0, dout0, wmask0, addr0[1:0], addr1[8:7]
+     - addr0[8:2], csb0, web0, clk0
+     - dout1, clk1, addr1[1:0]
+     - addr1[6:2], csb1
+   * - 256x32
+     - din0, dout0, wmask0, addr0[0], clk0, addr1[7:4] (at the east end)
+     - addr0[7:1], csb0, web0
+     - dout1, clk1, addr1[0]
+     - addr1[3:1], csb1
+
+No signal crosses a macro, because the macros obstruct met1 to met4 and
+signals stop at met4. Every pin must leave through a gap or channel, and the
+placement of the six 512x32 macros follows from that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row
+     - Lower left, from the core origin (um)
+   * - CS0
+     - lower
+     - 40, 1006.92
+   * - CS1
+     - lower
+     - 803.10, 1006.92
+   * - CS2
+     - lower
+     - 1566.20, 1006.92
+   * - CS3
+     - upper
+     - 40, 1523.46
+   * - PR0
+     - upper
+     - 803.10, 1523.46
+   * - PR1
+     - upper
+     - 1566.20, 1523.46
+
+All six are in orientation N. The coordinates follow from the margins below
+(upper row top at 1,980 - 40 = 1,940 um, 100 um down to the lower row). The
+floorplan script moves each row down by less than 7 um, onto a grid at which
+the global router does not overflow at the SRAM pin rows.
+
+* Gaps of 80 um between macros in a row carry the met3 side pins of both
+  neighbours (10 west-face and 6 east-face pins) and the vertical routes from
+  the upper row to the logic band. Across 80 um there are 173 met2 tracks
+  (0.46 um pitch) and 86 met4 tracks (0.92 um), about 240 after the met4
+  straps. A gap carries about one upper macro's 123 signal pins plus 16 side
+  pins, near 58% of its tracks.
+* The 100 um channel between the rows takes the upper row's south faces (72
+  pins each) and the lower row's north faces (35 pins each) sideways to the
+  gaps. The worst cut holds one such pair, 107 nets, against 147 met3 tracks
+  (0.68 um) and about 117 met1 tracks in the two halos.
+* The 40 um channel above the upper row carries its north faces (35 pins a
+  macro) to the gaps on 58 met3 tracks.
+* The rows start 40 um from the west core edge, for the west faces of CS0 and
+  CS3.
+* East of the rows, 530 um of the north half stays free for routing, buffers
+  and growth.
+
+Every macro has a 20 um halo that keeps cells and their pins off the pin
+faces. Halos are placement keep-outs only, and routing may use them. A row
+piece left beside a halo is either wide enough for a tap within 15 um of
+every cell in it or left empty.
+
+The banks sit in the logic band beside the pipeline, in orientation N or FN
+and never rotated, because a rotation would put the met4 pins on the side
+faces. DE and OP logic is placed east of them (read address on the east face
+and the east end of the south face, dout1 on the north), and WB logic south
+and west.
+
+The logic band is the south half, below the lower row's halo (about 987 um
+high, 2.74 mm2, or 2.29 mm2 without the banks and their halos). From west to
+east it holds clocks, resets and the time base at the southwest corner, the
+AHB-Lite slave, request lines and host bridge along the south edge, the
+scheduler, pipeline and banks in the middle under the lower row, and the
+event unit in the southeast corner next to its pins. The placement density is
+set so that the 0.40 mm2 of cells stays in this band instead of spreading over
+the free area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Layer
+   * - core_clk, hclk, tb_clk, scan_clk, core_rst_n, hresetn, tb_rst_n
+     - southwest corner, on the west edge
+     - met3
+   * - scan_mode, scan_en, scan_in, scan_out
+     - south edge, west end
+     - met2
+   * - AHB-Lite, irq, dma_req
+     - south edge
+     - met2
+   * - ch_in, ch_out, ch_oe
+     - southern 600 um of the east edge
+     - met3
+
+The 96 channel pins are grouped by channel (ch_in[k], ch_out[k], ch_oe[k]),
+channel 0 at the south, at a 6.12 um pitch, 588 um in all. Signals and clocks route on met1 to met4. met5 carries only the
+power straps, which continue the MCU grid across the block.
+
+Power grid
+----------
+
+The grid has four parts:
+
+* met1 rails along every standard-cell row.
+* met4 vertical straps, 1.6 um wide at a 27.14 um pitch, cut at the macros.
+  At this pitch every gap and channel holds several pairs, and no rail piece
+  is left unconnected.
+* met5 horizontal straps, 3.2 um wide at a 27.2 um pitch, over the whole
+  core, macros included, and run out to the east and west edges.
+* The macros' own vccd1 and vssd1 rings (met3 and met4). Every met5 strap that
+  crosses a macro is connected to the met4 sides of its ring.
+
+IR drop is judged with the supplies fed only at the met5 strap ends on the
+east and west edges, where the MCU grid meets the block, and with each SRAM
+at 8 mW. The limit is 3% of 1.8 V, 54 mV, on each net. The chip grid's own
+drop up to the block edge is outside this figure. We split it as follows:
+
+* met5 straps: 1.5% (27 mV).
+* met4 straps, via stacks and met1 rails: 0.5% (9 mV).
+* Held back for the power estimate: 1.0% (18 mV).
+
+Almost all of the drop is in met5, because every current has to travel
+along a strap from the east or west edge. One met5 strap has 0.0285 ohm/sq x
+2,780 / 3.2 = 24.8 ohm end to end, and a strap fed at both ends under an even
+load drops I x R / 8 at its middle. Our first estimate assumes 30 mW for the
+standard cells (until the workload run gives the activity), 64 mW for the
+eight SRAMs and 1.8 V, about 52 mA on each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strap
+     - Current per strap
+     - Drop at 27.2 um pitch
+     - Drop at 1.6 um and 180 um
+   * - over the banks
+     - 0.61 mA of banks (8.9 mA over 397.5 um) and 0.46 mA of logic
+       (16.7 mA over the 990 um band)
+     - 4.5 mV (0.25%)
+     - 60 mV (3.3%)
+   * - over the macro rows
+     - 0.78 mA (26.7 mA over 933 um)
+     - 2.8 mV (0.15%)
+     - 37 mV (2.0%)
+
+The drops in the table come from the even-load figure (1.07 mA x 24.8 ohm / 8
+= 3.3 mV over the banks), raised for the banks and macros that sit near the
+middle of the strap. The met4 segments between met5 straps and the met1
+rails between met4 straps add well under 1 mV each. The estimate is about
+5 mV (0.3%) against the 27 mV met5 share, and doubling the logic power only
+brings it to 6 mV. The last column shows why the grid is sized here instead
+of taken from stock settings. A grid of minimum-width met5 straps at a
+coarse pitch fails the limit over the banks when fed from its ends. The SRAM
+power and the logic figure are both assumptions, and the result stays an
+estimate until sign-off runs IR on the routed block.
+
+Clock trees
+-----------
+
+All three trees are built to one insertion target. HCLK and CORE_CLK then
+track each other from ss to ff at their crossings, and SCAN_CLK, which drives
+all three in shift, reaches the scan port registers of every chain close to
+its mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Insertion, ss
+     - Skew
+     - Structure
+   * - CORE_CLK
+     - at most 3.8 ns, aim 3.0 to 3.4 ns
+     - 0.7 ns
+     - placed clkbuf_16 trunk, then leaf trees
+   * - HCLK
+     - at most 3.8 ns
+     - 0.7 ns
+     - matched to CORE_CLK at the bridge registers
+   * - TBCLK
+     - at most 3.0 ns
+     - 0.7 ns
+     - local tree at the southwest corner, delayed at its root
+
+The CORE_CLK trunk runs from the southwest corner along the logic band to the
+event unit, about 2.5 mm. It is a chain of placed clkbuf_16 cells about 1 mm
+apart, routed on met3 and met4 with double width and double spacing, and the
+leaf trees are built from its taps. We prototype the trunk at the first
+floorplan and measure it before the rest of the flow depends on it.
+
+HCLK is built to CORE_CLK's insertion delay at the bridge registers, from the
+same buffer cells and at a similar depth. TBCLK has few flops and would come
+out near 1 ns. Delay cells at its root bring it within 0.7 ns of CORE_CLK.
+Since TBCLK must also stay at or below 3.0 ns, CORE_CLK must in effect stay
+at or below 3.7 ns, which the aim of 3.0 to 3.4 ns leaves room for.
+
+Clock gates (tpu_clock_gate, with SCE on scan_en) drive at most 16 flops each.
+A leaf of 24 flops was estimated at about 200 ps of clock slew, against the
+150 ps limit at the register pins. The
+SRAM clock pins hang on the same leaves as the registers that drive their
+address and data pins, not on a separate macro tree. That keeps launch and
+capture close on these short paths at every corner.
+
+Scan
+----
+
+There are 16 chains of at most 450 flops, 7,200 places in all. The HCLK and
+TBCLK flops are expected to fit one chain each, which leaves 14 x 450 = 6,300
+places for CORE_CLK against an estimate of up to 6,200 flops. If CORE_CLK
+needs a 15th chain, the HCLK and TBCLK flops share one chain instead.
+
+* A chain keeps to one clock domain where the counts allow. Where a chain must
+  cross, it crosses once, through a lockup latch (dlxtn).
+* Chains are stitched by placement, after a first global placement.
+* No chain ends on a synchronizer's first stage. That flop must drive only
+  the second stage, not a long net to a scan_out port.
+* scan_out is gated by scan_mode and stays 0 in func.
+* In shift, scan_en = 1 by case analysis disables the functional D paths,
+  including those from TBCLK to CORE_CLK. Any path that the timer still
+  reports there gets a shift-mode exception with its reason.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Measured by
+   * - setup
+     - met at ss_100C_1v60 with 5% OCV, both modes
+     - sign-off
+   * - hold
+     - met at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, both modes,
+       50 ps uncertainty
+     - sign-off
+   * - hold-fix cells
+     - at most 8% of the standard-cell area, reported for cross-domain, macro
+       pin and scan shift endpoints
+     - own script
+   * - insertion delay
+     - CORE_CLK and HCLK at most 3.8 ns, TBCLK at most 3.0 ns, every corner
+     - own script
+   * - skew
+     - at most 0.7 ns in each domain, every corner
+     - own script
+   * - clock slew
+     - at most 150 ps at register clock pins, typical corner
+     - sign-off
+   * - IR drop
+     - at most 3% per net, supplies at the met5 strap ends, each SRAM at 8 mW
+     - sign-off
+   * - throughput
+     - FIGURE issue_per_kcycle = 1000 with every channel busy and host PRAM
+       and status traffic
+     - testbench, workload run
+   * - pin latency
+     - at most 11 core cycles, filter bypassed, worst over all channels
+       (FIGURE pin_latency_cycles)
+     - testbench, latency run
+   * - size
+     - about 37,000 standard cells as placed
+     - own script
+   * - scan
+     - 16 chains of at most 450 flops, each shifted end to end
+     - own script
+   * - floorplan
+     - 1.4:1, 45% starting utilization, halos, pin sides, macro orientation,
+       routing layers
+     - own script
+
+Sizing
+------
+
+NUM_CHANNELS (tpu_pkg) sets the channel count, the request lines and the
+pins. A register bank has 256 words, which holds 32 threads of eight
+registers. The specified memories therefore bound the count at 32. The accepted
+range is 24 to 32. The trial synthesis sets NUM_CHANNELS to the value in that
+range that comes nearest 37,000 placed cells. If the design is still off the
+estimate at 32, the planned size is corrected. Nothing is added to reach a
+count.
+
+Known risks
+-----------
+
+* The clocks enter at the southwest corner and the event unit sits at the
+  east edge. We design the CORE_CLK trunk, keep the event unit and its pins
+  in the southeast corner, and measure the trunk at the first floorplan.
+* CORE_CLK and HCLK are two deep trees whose ss to ff spread lands on their
+  crossings. We match the trees and place the crossing registers together in
+  the bridge.
+* SRAM address and write-data pins see short launch paths, and the macros
+  have a typical model only. The SRAM clocks stay on the register tree, the
+  repair keeps hold margin, and macro-pin hold buffers are reported as their
+  own class.
+* Scan shift links neighbouring flops of different domains. Chains keep to
+  one domain where the counts allow, a lockup latch sits where one crosses,
+  and all trees share one insertion target.
+* The scheduler select, from request flags through grant, round-robin pointer
+  and starvation counters, is one cycle by architecture. We write it first and
+  time it on its own before the rest of the pipeline.
+* The time base fans out to all 64 match comparators in one cycle. Four
+  registered copies, one per eight channels, are placed inside the event unit.
