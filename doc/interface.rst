@@ -374,7 +374,8 @@ WRC). All fields are zero after core reset. Bits not listed read 0.
      - OUTCTL
      - W
      - [1:0] output action now (0 none, 1 set, 2 clear, 3 toggle); [2] set the
-       channel's IRQ flag; [3] set the channel's DMA flag; reads 0
+       channel's IRQ flag; [3] set the channel's DMA flag (the set request
+       leaves the channel one cycle after the write); reads 0
    * - 8
      - TIME
      - R
@@ -389,12 +390,18 @@ Channel behaviour
 *Input.* ch_in[k] passes through a two-flop synchronizer. With FBYP set the
 filtered input PIN is the synchronizer output. Otherwise PIN takes a new level
 once the synchronizer output has differed from it in FLEN + 1 consecutive
-cycles. A rising edge of PIN is a change from 0 to 1 between one cycle and the
-next.
+cycles, so FLEN = 0 adds one cycle to the bypassed path and FLEN = 3 sets
+TRANS at edge 7 for a pin change in cycle 0. Lowering FLEN during a count
+takes effect at once. While FBYP is set the filter's stored level follows the
+synchronizer, so switching the filter on or off shows no stale level. A rising
+edge of PIN is a change from 0 to 1 between one cycle and the next. A pin that
+is already high when reset ends gives a rising edge two cycles later.
 
 *Edges.* On each rising edge of PIN, CAPTA takes the channel's time; on each
 falling edge, CAPTB does. Captures and flags need time-valid. If the edge is
-one that EDGE selects, TRANS is set; if TRANS was already set, OVR is set too.
+one that EDGE selects, TRANS is set; if TRANS was already set, OVR is set
+too, except when a write-one-to-clear of TRANS comes in the same cycle (TRANS
+then stays set and OVR is not set).
 
 *Matches.* Match register X (A or B) fires in a cycle when it is armed, time
 is valid, and (time - MATCHX) mod 2^24 < 2^23, that is when the time has
