@@ -1,0 +1,131 @@
+TOP = detmold_tpu
+THREADS = 4
+SIGNOFF_CONFIG = signoff/detmold_tpu.toml
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# SOURCES
+# design.json holds the file lists, so the bench and sign-off read the same.
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES := $(call design_list,d["files"])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+BENCH_TOP := $(call design_list,[d["bench"]["top"]])
+
+KIT = $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO_DIR = build/synth/macros
+MACRO_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(MACRO_DIR)/$(name)_TT_1p8V_25C.lib)
+MACRO_LEFS = $(foreach name,$(MACRO_NAMES),$(MACRO_DIR)/$(name).lef)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its inputs change, so a stage
+# is redone for new content and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place bench early early-synth ci-signoff signoff validate clean FORCE
+all: synth
+
+include tools/tools.mk
+
+# MACRO VIEWS
+build/synth/macros.sha: scripts/macro_views.tcl FORCE
+	$(stamp)
+
+$(MACRO_LIBS) $(MACRO_LEFS) &: build/synth/macros.sha
+	tclsh scripts/macro_views.tcl $(MACRO_DIR)
+
+# SYNTHESIS
+build/synth/inputs.sha: design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl scripts/macro_views.tcl FORCE
+	$(stamp)
+
+build/synth/$(TOP).v build/synth/$(TOP).sdc &: build/synth/inputs.sha $(MACRO_LIBS) $(MACRO_LEFS)
+	$(SYNTH_RUN) build/synth constraints/func.sdc $(RTL_FILES) > build/synth/synth.log 2>&1 \
+	  || (tail -20 build/synth/synth.log; exit 1)
+	cp constraints/func.sdc build/synth/$(TOP).sdc
+
+build/synth/cells.txt: build/synth/$(TOP).v scripts/count_cells.py
+	python3 scripts/count_cells.py $< --top $(TOP) --lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_LIBS)) > $@
+
+synth: build/synth/$(TOP).v build/synth/cells.txt
+	@cat build/synth/cells.txt
+
+# LAYOUT
+# The stock flow takes the netlist as it is. Its own synthesis targets are
+# marked old with -o, since otherwise every call would redo them.
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
+FLOW_OUTLINE = $(FLOW_WORK)/outline.mk
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/$(TOP).v \
+  SDC_FILE=$(CURDIR)/build/synth/$(TOP).sdc \
+  SRAM_LIB_DIR=$(CURDIR)/$(MACRO_DIR) \
+  ADDITIONAL_LEFS="$(addprefix $(CURDIR)/,$(MACRO_LEFS))" \
+  FLOOR_OUTLINE=$(FLOW_OUTLINE) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_OUTLINE): build/synth/$(TOP).v flow/outline.py $(MACRO_LEFS)
+	mkdir -p $(@D)
+	python3 flow/outline.py --netlist $< --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --output $@
+
+$(FLOW_RESULTS)/1_2_yosys.v: build/synth/$(TOP).v build/synth/$(TOP).sdc
+	mkdir -p $(@D)
+	cp build/synth/$(TOP).v $@
+	cp build/synth/$(TOP).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+	$(FLOW_MAKE) floorplan
+
+place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+	$(FLOW_MAKE) place
+
+build/flow/placed.def: place
+	DEF_SOURCE_ODB=$(FLOW_RESULTS)/3_place.odb DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl
+
+# The last netlist of the placed flow, for the equivalence check.
+EQ_NETLIST = build/flow/placed.v
+build/flow/placed.v: place
+	DEF_SOURCE_ODB=$(FLOW_RESULTS)/3_place.odb VERILOG_OUTPUT=$@ $(PNR_SCRIPT_RUN) scripts/export_verilog.tcl
+
+# BENCH
+# Verilator build of the testbench with the SRAM models and the kit's cell
+# models, as sign-off builds it.
+CELL_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+BENCH_DIR = build/signoff/bench
+bench: $(BENCH_FILES) $(RTL_FILES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+	$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=workload +period_ns=12.658
+
+# SIGN-OFF
+validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+early-synth: build/synth/$(TOP).v $(MACRO_LIBS) $(MACRO_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --early build/synth/$(TOP).v --out build/signoff/early-synth
+
+early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out build/signoff/early
+
+ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+
+signoff: $(MACRO_LIBS) $(MACRO_LEFS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf build/synth build/signoff

@@ -1,0 +1,115 @@
+include = "signoff/detmold_tpu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/detmold_tpu.v"
+def = "build/flow/final.def"
+gds = "build/flow/results/sky130hd/detmold_tpu/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/synth/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { typical = "build/synth/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/synth/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
+lib = { typical = "build/synth/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
+model = ["model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the typical view limits these pins to 0.04 ns, which no cell meets; the SDC holds them to 0.5 ns, the view's limit on its other inputs"
+
+# PORTS
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ch_in"]
+reason = "channel input pins, asynchronous, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_bridge.u_hresetn_sync.*"]
+reason = "the host bridge sees the AHB reset as a level through a synchronizer on CORE_CLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_host.u_core_sync.*"]
+reason = "the AHB slave sees the core reset as a level through a synchronizer on HCLK"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "tb_rst_n"]
+modes = ["func"]
+reason = "each reset port clears its own domain's reset synchronizer, which releases on that domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hresetn", "tb_rst_n"]
+modes = ["shift"]
+reason = "in shift scan_mode holds every synchronized reset inactive and the resets are static"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tbase.gray*", "u_tbase.valid*"]
+reason = "time base in Gray code and the time-valid flag, each bit into a two-flop synchronizer on CORE_CLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tsync.cfg_toggle*"]
+reason = "TBCTRL load toggle into a two-flop synchronizer on TBCLK"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tsync.cfg_pre*", "u_tsync.cfg_en*"]
+reason = "prescaler and enable words are held from the toggle flip until TBCLK has taken them, and are copied only when the synchronized toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tbase.cfg_ack*"]
+reason = "load acknowledge back into a two-flop synchronizer on CORE_CLK"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tsync.u_valid_sync.q*"]
+reason = "the core's view of valid returned into a two-flop synchronizer on TBCLK"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and the chain ports are tied off in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "SEQ against NONSEQ changes nothing in this slave, which reads only htrans[1]"
