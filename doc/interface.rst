@@ -201,7 +201,9 @@ What each reset does alone:
        HCLK cycles after it releases. IRQ and DMA registers keep their state.
    * - hresetn
      - The AHB slave, IRQ and DMA registers clear; set requests from the core
-       arriving while hresetn is low are dropped. The core keeps running. The
+       arriving while hresetn is low are dropped (from two to three core
+       cycles after hresetn falls until as long after it rises). The core
+       keeps running. The
        bridge sees hresetn through a synchronizer on CORE_CLK, abandons a host
        access in progress (a write that has already been given a slot may have
        been done) and discards its completion. Until the bridge has seen
@@ -259,7 +261,9 @@ The slave answers in the data phase.
 * IRQ and DMA registers answer with one wait state. Every other access is
   served by the core and completes in a bounded number of HCLK cycles (at
   most 8 without contention; longer only while the core forces a host slot or
-  a channel-register write waits for its thread, see below).
+  a channel-register write waits for its thread, see below). A TBCTRL write
+  also waits while a previous load is being taken, and so for as long as
+  tb_rst_n is held low.
 * The slave handles one transfer at a time, in order. While hresetn is low
   hreadyout is 1 and hresp is 0.
 
@@ -469,7 +473,9 @@ Time base
 
 The time base counts in TBCLK. TBCTRL.PRE sets the prescaler: with TBCTRL.EN
 set the 24-bit time advances by one every PRE + 1 TBCLK cycles and wraps at
-2^24. A host write of TBCTRL is copied into TBCLK through a load toggle and
+2^24. With EN clear the time holds its value and the prescaler count is
+cleared. Core reset clears TBCTRL, and the time base takes that disabled
+setting at its next prescaler boundary. A host write of TBCTRL is copied into TBCLK through a load toggle and
 acts at the next prescaler boundary; a second write waits (wait states) until
 the first has been taken, which TBSTAT.LOADING shows. The core sees the time in
 Gray code through synchronizers, about 4 to 5 core cycles late.

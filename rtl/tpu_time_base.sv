@@ -11,4 +11,89 @@ module tpu_time_base (
   output logic        valid,
   output logic        cfg_ack
 );
+
+  // SYNCHRONIZERS
+  logic toggle_sync;
+  logic return_sync;
+
+  tpu_sync2 u_toggle_sync (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .d(cfg_toggle),
+    .q(toggle_sync)
+  );
+
+  // Resets to 1 so that valid cannot rise before the core's real view arrives.
+  tpu_sync2 #(
+    .RESET_VALUE(1'b1)
+  ) u_return_sync (
+    .clk(clk),
+    .rst_n(rst_sync_n),
+    .d(valid_return),
+    .q(return_sync)
+  );
+
+  // CONFIGURATION COPY
+  logic [7:0]  pre_cur;
+  logic        en_cur;
+  logic        reload;
+  logic [1:0]  settle;           // synchronizer outputs are real once settle[1] is set
+  logic [7:0]  pre_count;
+  logic [23:0] count;
+  logic        running;
+  logic        boundary;
+  logic        take;
+
+  assign running = valid & en_cur;
+  assign boundary = running & (pre_count == pre_cur);
+  assign take = settle[1] & (reload | (toggle_sync != cfg_ack)) & (boundary | ~running);
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      settle <= 2'b00;
+      reload <= 1'b1;
+      pre_cur <= 8'd0;
+      en_cur <= 1'b0;
+      cfg_ack <= 1'b0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+      if (take) begin
+        pre_cur <= cfg_pre;
+        en_cur <= cfg_en;
+        cfg_ack <= toggle_sync;
+        reload <= 1'b0;
+      end
+    end
+  end
+
+  // PRESCALER AND COUNTER
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      pre_count <= 8'd0;
+      count <= 24'd0;
+      gray <= 24'd0;
+    end else begin
+      if (!running || boundary) begin
+        pre_count <= 8'd0;
+      end else begin
+        pre_count <= pre_count + 8'd1;
+      end
+      if (boundary) begin
+        count <= count + 24'd1;
+      end
+      gray <= count ^ (count >> 1);
+    end
+  end
+
+  // TIME VALID
+  // Cleared by the asynchronous copy, so valid falls before the counter and
+  // the Gray register clear one edge later.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      valid <= 1'b0;
+    end else if (!reload && count == 24'd0 && gray == 24'd0 && !return_sync) begin
+      valid <= 1'b1;
+    end
+  end
+
 endmodule
