@@ -55,3 +55,7 @@ sim:
 	poppy sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --threads $(THREADS) +test=workload
 
 .PHONY: eqcheck sim
+
+# NETLIST SIMULATION
+# Netlist runs from X with the kit's cell models, without timing.
+NETLIST_SIM = poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads $(THREADS)
