@@ -129,3 +129,45 @@ signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 
 clean:
 	rm -rf build/synth build/signoff
+# PROJECT CHECKS
+CHECK_DIR = build/checks
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SDC = $(FLOW_RESULTS)/6_final.sdc
+FINAL_DEF = build/flow/final.def
+CHAIN_FILE = $(FLOW_RESULTS)/scan_chains.txt
+SRAM_MODELS = model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+XCHECK_NETLIST = build/synth/$(TOP).v
+SCAN_NETLIST = $(CHECK_DIR)/final.v
+PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
+
+.PHONY: hold-report xcheck scan-shift size-report
+
+hold-report: $(MACRO_LIBS)
+	mkdir -p $(CHECK_DIR)
+	HOLD_ODB=$(FINAL_ODB) HOLD_SDC=$(FINAL_SDC) HOLD_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
+	  $(PNR_SCRIPT_RUN) scripts/hold_fix_report.tcl > $(CHECK_DIR)/hold_fix.log 2>&1; \
+	  status=$$?; sed -n '/^class/,$$p;/^FAIL/p' $(CHECK_DIR)/hold_fix.log; exit $$status
+
+xcheck: $(XCHECK_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	$(NETLIST_SIM) --top tb_xcheck $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST) tests/xcheck/tb_xcheck.sv \
+	  > $(CHECK_DIR)/xcheck.log 2>&1 || (grep -E 'FAIL|ERROR|error' $(CHECK_DIR)/xcheck.log | head -40; exit 1)
+	grep -E '^xcheck:' $(CHECK_DIR)/xcheck.log
+	grep -q '^PASS xcheck' $(CHECK_DIR)/xcheck.log
+
+$(SCAN_NETLIST): $(FINAL_ODB)
+	mkdir -p $(@D)
+	DEF_SOURCE_ODB=$< VERILOG_OUTPUT=$@ $(PNR_SCRIPT_RUN) scripts/export_verilog.tcl > $(CHECK_DIR)/final_v.log 2>&1
+
+scan-shift: $(SCAN_NETLIST) $(CHAIN_FILE)
+	python3 scripts/scan_lengths.py $(CHAIN_FILE) --chains 16 --output $(CHECK_DIR)/scan_lengths.hex
+	$(NETLIST_SIM) --top tb_scan_shift $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/tb_scan_shift.sv \
+	  +lengths=$(CHECK_DIR)/scan_lengths.hex > $(CHECK_DIR)/scan_shift.log 2>&1 \
+	  || (grep -E 'FAIL|ERROR|error|^chain' $(CHECK_DIR)/scan_shift.log | head -60; exit 1)
+	grep -E '^chain|^PASS' $(CHECK_DIR)/scan_shift.log
+	grep -q '^PASS scan shift' $(CHECK_DIR)/scan_shift.log
+
+size-report: $(FINAL_DEF) build/synth/$(TOP).v $(MACRO_LEFS)
+	python3 scripts/size_report.py --def $(FINAL_DEF) --netlist build/synth/$(TOP).v \
+	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+	  $(addprefix --lef ,$(MACRO_LEFS))

@@ -1,0 +1,5 @@
+create_clock -name CLK_A -period 10 [get_ports clk_a]
+create_clock -name CLK_B -period 10 [get_ports clk_b]
+set_clock_uncertainty -hold 0.8 [all_clocks]
+set_input_delay 0 -clock CLK_A [get_ports d]
+set_output_delay 0 -clock CLK_A [get_ports q]
