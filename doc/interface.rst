@@ -265,7 +265,9 @@ The slave answers in the data phase.
   also waits while a previous load is being taken, and so for as long as
   tb_rst_n is held low.
 * The slave handles one transfer at a time, in order. While hresetn is low
-  hreadyout is 1 and hresp is 0.
+  hreadyout is 1 and hresp is 0. The slave's logic stays in reset for three
+  HCLK edges after hresetn rises. A transfer started in that time is taken
+  and held with wait states until the slave is out of reset, then served.
 
 Host accesses and threads
 -------------------------

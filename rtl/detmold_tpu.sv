@@ -89,6 +89,7 @@ module detmold_tpu
     .clk(hclk_root),
     .rst_n(host_rst_sync_n),
     .core_rst_n_raw(core_rst_n),
+    .hresetn_raw(hresetn),
     .hsel(hsel),
     .haddr(haddr),
     .htrans(htrans),

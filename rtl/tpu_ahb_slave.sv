@@ -3,6 +3,7 @@ module tpu_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n_raw,
+  input  logic        hresetn_raw,
   // AHB-LITE
   input  logic        hsel,
   input  logic [13:0] haddr,
@@ -90,19 +91,65 @@ module tpu_ahb_slave (
   logic       fault;
   logic [3:0] lanes;
 
-  assign start = hsel & hready & htrans[1];
-  assign in_global = haddr[13:11] == 3'b111;
-  assign in_channel = haddr[13:11] == 3'b110;
-  assign in_lines = in_global & (haddr[10:5] == 6'd0) & haddr[4];
-  assign size_bad = hsize[2] | (hsize[1] & hsize[0]);
-  assign misaligned = (hsize[1:0] == 2'd1 && haddr[0]) || (hsize[1:0] == 2'd2 && haddr[1:0] != 2'd0);
-  assign narrow_write = hwrite & (in_global | in_channel) & (hsize[1:0] != 2'd2);
+  // ADDRESS PHASE HELD ACROSS RESET
+  // The slave leaves its synchronized reset three HCLK edges after hresetn
+  // rises, but a master may start a transfer in the first cycle. These flops
+  // follow every completed address phase, so such a transfer is held with
+  // wait states and served in the first cycle out of reset. The valid flag is
+  // cleared by hresetn itself, which AHB-Lite releases on an HCLK edge, so
+  // that no address phase seen while the bus is in reset is taken.
+  logic        held_valid;
+  logic [13:0] held_addr;
+  logic        held_write;
+  logic [2:0]  held_size;
+  logic        live;
+  logic        take_held;
+  logic [13:0] phase_addr;
+  logic        phase_write;
+  logic [2:0]  phase_size;
+
+  always_ff @(posedge clk or negedge hresetn_raw) begin
+    if (!hresetn_raw) begin
+      held_valid <= 1'b0;
+    end else if (hready) begin
+      held_valid <= hsel & htrans[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hready) begin
+      held_addr <= haddr;
+      held_write <= hwrite;
+      held_size <= hsize;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
+  assign take_held = ~live & held_valid;
+  assign phase_addr = take_held ? held_addr : haddr;
+  assign phase_write = take_held ? held_write : hwrite;
+  assign phase_size = take_held ? held_size : hsize;
+
+  assign start = take_held | (hsel & hready & htrans[1]);
+  assign in_global = phase_addr[13:11] == 3'b111;
+  assign in_channel = phase_addr[13:11] == 3'b110;
+  assign in_lines = in_global & (phase_addr[10:5] == 6'd0) & phase_addr[4];
+  assign size_bad = phase_size[2] | (phase_size[1] & phase_size[0]);
+  assign misaligned = (phase_size[1:0] == 2'd1 && phase_addr[0]) || (phase_size[1:0] == 2'd2 && phase_addr[1:0] != 2'd0);
+  assign narrow_write = phase_write & (in_global | in_channel) & (phase_size[1:0] != 2'd2);
   assign fault = size_bad | misaligned | narrow_write | (~in_lines & ~core_ok);
 
   always_comb begin
-    case (hsize[1:0])
-      2'd0: lanes = 4'b0001 << haddr[1:0];
-      2'd1: lanes = haddr[1] ? 4'b1100 : 4'b0011;
+    case (phase_size[1:0])
+      2'd0: lanes = 4'b0001 << phase_addr[1:0];
+      2'd1: lanes = phase_addr[1] ? 4'b1100 : 4'b0011;
       default: lanes = 4'b1111;
     endcase
   end
@@ -128,12 +175,12 @@ module tpu_ahb_slave (
               state <= ERROR1;
             end else if (in_lines) begin
               state <= LINES;
-              rl_write <= hwrite;
-              rl_idx <= haddr[3:2];
+              rl_write <= phase_write;
+              rl_idx <= phase_addr[3:2];
             end else begin
               state <= CORE_WAIT;
-              req_addr <= haddr[13:2];
-              req_write <= hwrite;
+              req_addr <= phase_addr[13:2];
+              req_write <= phase_write;
               req_wmask <= lanes;
             end
           end
@@ -170,7 +217,9 @@ module tpu_ahb_slave (
   end
 
   // RESPONSE AND REQUEST-LINE PORT
-  assign hreadyout = (state == IDLE) || (state == ERROR2);
+  // hreadyout is high while hresetn is low, as AHB-Lite requires, and low
+  // while a transfer held across reset waits for the slave to come out.
+  assign hreadyout = !hresetn_raw || (!take_held && ((state == IDLE) || (state == ERROR2)));
   assign hresp = (state == ERROR1) || (state == ERROR2);
   assign rl_sel = state == LINES;
   assign rl_wdata = hwdata;
