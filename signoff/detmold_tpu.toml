@@ -65,6 +65,12 @@ to = ["u_host.u_core_sync.*"]
 reason = "the AHB slave sees the core reset as a level through a synchronizer on HCLK"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_host.held_valid*"]
+reason = "AHB-Lite releases HRESETn on an HCLK edge; the held address-phase flag is cleared by it directly, so that no address phase seen while the bus is in reset is taken and a transfer in the first cycle after reset is held"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn", "tb_rst_n"]
 modes = ["func"]
