@@ -38,6 +38,14 @@ read_rtl -top detmold_tpu {*}$rtl_files
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# SYNTHESIS MARGIN
+# Synthesis sees neither the floorplan's long wires nor scan muxes, clock
+# skew or repair, and trades any spare time for area. The first placement
+# missed by 2.7 ns, so setup is tightened by 2 ns here alone; it cost 0.1%
+# of cell area.
+set_clock_uncertainty -setup 2.4 [get_clocks CORE_CLK]
+set_clock_uncertainty -setup 2.8 [get_clocks HCLK]
+
 # The clock multiplexers at the tree roots are kept exactly as instantiated.
 set_dont_touch [get_cells {u_clocks/u_core_mux/u_cell u_clocks/u_hclk_mux/u_cell u_clocks/u_tb_mux/u_cell}]
 
