@@ -67,8 +67,6 @@
   "bench": {
     "top": "tpu_tb",
     "files": [
-      "model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
-      "model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
       "model/tpu_model_pkg.sv",
       "tb/tpu_tb.sv"
     ],
@@ -76,7 +74,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=isa",
+      "+test=scheduler",
+      "+test=host",
+      "+test=channel",
+      "+test=timebase",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_tb"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,2167 @@
+// Self-checking top-level testbench of the timer processing unit.
+`timescale 1ns/1ps
+module tpu_tb;
+
+  import tpu_pkg::*;
+  import tpu_model_pkg::*;
+
+  // CLOCKS
+  real core_period = 12.658;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic tb_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  // DUT PORTS
+  logic        core_rst_n = 1'b1;
+  logic        hresetn = 1'b1;
+  logic        tb_rst_n = 1'b1;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic        hsel = 1'b0;
+  logic [13:0] haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] irq;
+  logic [31:0] dma_req;
+  logic [31:0] ch_out;
+  logic [31:0] ch_oe;
+  logic [31:0] ch_in;
+  logic [31:0] pins = '0;          // levels driven by the tests
+  logic [31:0] loopback = '0;      // channels whose input follows ch_out of channel k - 16
+
+  assign hready = hreadyout;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      ch_in[k] = (k >= 16 && loopback[k]) ? ch_out[k - 16] : pins[k];
+    end
+  end
+
+  detmold_tpu dut (
+    .core_clk(core_clk),
+    .hclk(hclk),
+    .tb_clk(tb_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .hresetn(hresetn),
+    .tb_rst_n(tb_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq),
+    .dma_req(dma_req),
+    .ch_out(ch_out),
+    .ch_oe(ch_oe),
+    .ch_in(ch_in)
+  );
+
+  // hclk toggles on every rising core edge, so its rising edges line up
+  // with every second core edge.
+  initial begin
+    #3.0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      hclk = !hclk;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #7.3;
+    forever #25.0 tb_clk = !tb_clk;
+  end
+
+  initial begin
+    #11.9;
+    forever #25.0 scan_clk = !scan_clk;
+  end
+
+  longint core_cycle = 0;
+  longint hclk_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  // REPORTING
+  string test_name = "workload";
+  int    errors = 0;
+  bit    checks_on = 0;
+  longint watchdog_cycles = 200000;
+  tpu_model m;
+
+  task automatic fail(string what);
+    $display("%0.1f ns  %s  MISMATCH %s", $realtime, test_name, what);
+    errors++;
+    if (errors >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("%s: done at %0d core cycles", test_name, core_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d mismatches", test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_cycle > watchdog_cycles) begin
+      $display("%0.1f ns  %s  watchdog expired after %0d core cycles", $realtime, test_name, core_cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // AHB MASTER
+  typedef struct {
+    bit          sel;
+    logic [1:0]  trans;
+    logic [13:0] addr;
+    bit          write;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    int          id;
+  } xfer_t;
+
+  xfer_t       xfer_queue[$];
+  int          next_id = 0;
+  logic [31:0] res_data[int];
+  bit          res_error[int];
+  int          res_waits[int];
+  bit          res_done[int];
+  bit          res_abort[int];
+  xfer_t       addr_phase;
+  xfer_t       data_phase;
+  bit          addr_on = 0;
+  bit          data_on = 0;
+  bit          wdata_due = 0;
+  int          data_waits = 0;
+  bit          prev_error_first = 0;
+  int          host_limit = 8;      // HCLK cycles of one data phase
+
+  task automatic drive_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+  endtask
+
+  task automatic drive_xfer(xfer_t x);
+    hsel = x.sel;
+    htrans = x.trans;
+    haddr = x.addr;
+    hwrite = x.write;
+    hsize = x.size;
+  endtask
+
+  // The master acts in the middle of the high phase of hclk, a quarter
+  // HCLK period away from every clock edge.
+  int hresetn_low_samples = 0;
+  int hclk_since_release = 0;     // the slave may hold hreadyout low while it leaves reset
+  logic [31:0] irq_enable_m [3] = '{default: '0};    // now and the two samples before
+  logic [31:0] dma_enable_m [3] = '{default: '0};
+
+  // irq and dma_req never show a channel whose enable was clear in the last
+  // two HCLK cycles.
+  task automatic request_line_check();
+    logic [31:0] irq_allowed;
+    logic [31:0] dma_allowed;
+    irq_allowed = irq_enable_m[0] | irq_enable_m[1] | irq_enable_m[2];
+    dma_allowed = dma_enable_m[0] | dma_enable_m[1] | dma_enable_m[2];
+    if (checks_on && ((irq & ~irq_allowed) != 0))
+      fail($sformatf("irq 0x%08h with IRQ_ENABLE 0x%08h", irq, irq_enable_m[0]));
+    if (checks_on && ((dma_req & ~dma_allowed) != 0))
+      fail($sformatf("dma_req 0x%08h with DMA_ENABLE 0x%08h", dma_req, dma_enable_m[0]));
+    irq_enable_m[2] = irq_enable_m[1];
+    irq_enable_m[1] = irq_enable_m[0];
+    dma_enable_m[2] = dma_enable_m[1];
+    dma_enable_m[1] = dma_enable_m[0];
+    if (!hresetn) begin
+      irq_enable_m[0] = '0;
+      dma_enable_m[0] = '0;
+    end
+  endtask
+
+  task automatic ahb_sample();
+    request_line_check();
+    hresetn_low_samples = hresetn ? 0 : hresetn_low_samples + 1;
+    hclk_since_release = hresetn ? hclk_since_release + 1 : 0;
+    if (!hresetn) begin
+      if (data_on) begin
+        res_abort[data_phase.id] = 1;
+        res_done[data_phase.id] = 1;
+        data_on = 0;
+      end
+      if (addr_on) begin
+        res_abort[addr_phase.id] = 1;
+        res_done[addr_phase.id] = 1;
+        addr_on = 0;
+      end
+      wdata_due = 0;
+      prev_error_first = 0;
+      drive_idle();
+      // The slave clears on the first HCLK edge after hresetn falls.
+      if (checks_on && hresetn_low_samples >= 2 && (hreadyout !== 1'b1 || hresp !== 1'b0))
+        fail($sformatf("hreadyout %b hresp %b while hresetn is low, expected 1 0", hreadyout, hresp));
+      return;
+    end
+
+    if (checks_on) begin
+      if (prev_error_first && !(hreadyout === 1'b1 && hresp === 1'b1))
+        fail($sformatf("ERROR second cycle shows hreadyout %b hresp %b", hreadyout, hresp));
+      if (!prev_error_first && hreadyout === 1'b1 && hresp === 1'b1)
+        fail("ERROR completed without its first cycle");
+    end
+    prev_error_first = (hreadyout === 1'b0 && hresp === 1'b1);
+
+    if (wdata_due) begin
+      hwdata = data_phase.wdata;
+      wdata_due = 0;
+    end
+
+    // hreadyout seen now is its value at the next edge, which also samples
+    // what is driven now.
+    if (data_on) begin
+      if (hreadyout) begin
+        res_data[data_phase.id] = hrdata;
+        res_error[data_phase.id] = hresp;
+        res_waits[data_phase.id] = data_waits;
+        res_done[data_phase.id] = 1;
+        data_on = 0;
+        if (data_phase.write && data_phase.sel && data_phase.trans[1] && !hresp && data_phase.size == 3'd2) begin
+          if (data_phase.addr == glob_addr(GL_IRQ_ENABLE)) irq_enable_m[0] = data_phase.wdata;
+          if (data_phase.addr == glob_addr(GL_DMA_ENABLE)) dma_enable_m[0] = data_phase.wdata;
+        end
+      end else begin
+        data_waits++;
+      end
+    end else if (checks_on && hresp !== 1'b0) begin
+      fail("hresp 1 with no transfer in its data phase");
+    end else if (checks_on && hreadyout !== 1'b1 && hclk_since_release >= 12) begin
+      fail("hreadyout 0 with no transfer in its data phase");
+    end
+
+    if (!addr_on && xfer_queue.size() > 0) begin
+      addr_phase = xfer_queue.pop_front();
+      addr_on = 1;
+    end
+    if (addr_on) drive_xfer(addr_phase);
+    else drive_idle();
+    if (hreadyout && addr_on) begin
+      data_phase = addr_phase;
+      data_on = 1;
+      data_waits = 0;
+      wdata_due = 1;
+      addr_on = 0;
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    if (hclk) ahb_sample();
+  end
+
+  function automatic int ahb_issue(logic [13:0] addr, bit write, logic [2:0] size, logic [31:0] wdata,
+                                   bit sel = 1, logic [1:0] trans = 2'b10);
+    xfer_t x;
+    x.sel = sel;
+    x.trans = trans;
+    x.addr = addr;
+    x.write = write;
+    x.size = size;
+    x.wdata = wdata;
+    x.id = next_id;
+    res_done[x.id] = 0;
+    res_abort[x.id] = 0;
+    next_id++;
+    xfer_queue.push_back(x);
+    return x.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    while (!res_done[id]) @(negedge core_clk);
+  endtask
+
+  // Waits for a transfer and checks an OKAY response within the bound.
+  task automatic ahb_collect(int id, output logic [31:0] data);
+    ahb_wait(id);
+    data = res_data[id];
+    if (res_abort[id]) fail($sformatf("transfer %0d abandoned by hresetn", id));
+    else if (res_error[id]) fail($sformatf("transfer %0d got ERROR, expected OKAY", id));
+    else if (res_waits[id] + 1 > host_limit)
+      fail($sformatf("transfer %0d took %0d HCLK cycles, bound %0d", id, res_waits[id] + 1, host_limit));
+    res_data.delete(id);
+    res_error.delete(id);
+    res_waits.delete(id);
+    res_done.delete(id);
+    res_abort.delete(id);
+  endtask
+
+  task automatic host_read(logic [13:0] addr, output logic [31:0] data);
+    int id;
+    id = ahb_issue(addr, 0, 3'd2, 32'd0);
+    ahb_collect(id, data);
+  endtask
+
+  task automatic host_write(logic [13:0] addr, logic [31:0] data, logic [2:0] size = 3'd2);
+    int id;
+    logic [31:0] unused;
+    id = ahb_issue(addr, 1, size, data);
+    ahb_collect(id, unused);
+  endtask
+
+  task automatic rd_check(logic [13:0] addr, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    host_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s at 0x%04h: expected 0x%08h got 0x%08h (mask 0x%08h)", what, addr, expected, data, mask));
+  endtask
+
+  // Full response of one transfer without judging it.
+  task automatic ahb_raw(logic [13:0] addr, bit write, logic [2:0] size, logic [31:0] wdata,
+                         output logic [31:0] data, output bit error, output int waits, output bit aborted);
+    int id;
+    id = ahb_issue(addr, write, size, wdata);
+    ahb_wait(id);
+    data = res_data.exists(id) ? res_data[id] : 32'd0;
+    error = res_error.exists(id) ? res_error[id] : 1'b0;
+    waits = res_waits.exists(id) ? res_waits[id] : 0;
+    aborted = res_abort[id];
+  endtask
+
+  // ADDRESSES
+  function automatic logic [13:0] code_addr(int word);
+    return 14'(4 * word);
+  endfunction
+
+  function automatic logic [13:0] pram_addr(int word);
+    return 14'h2000 + 14'(4 * word);
+  endfunction
+
+  function automatic logic [13:0] chan_addr(int k, logic [3:0] index);
+    return 14'h3000 + 14'(64 * k) + 14'(4 * index);
+  endfunction
+
+  function automatic logic [13:0] glob_addr(int index);
+    return 14'h3800 + 14'(4 * index);
+  endfunction
+
+  function automatic logic [31:0] ctrl_word(int entry, int prio, bit en, bit fbyp = 1, int flen = 0,
+                                            int edge_sel = 0, int acta = 0, int actb = 0, bit oe = 0);
+    return {6'd0, oe, 2'(actb), 2'(acta), 2'(edge_sel), 4'(flen), fbyp, en, 2'(prio), 11'(entry)};
+  endfunction
+
+  // OUTPUT MONITORS
+  logic [31:0] exp_oe = '0;
+  logic [31:0] exp_out = '0;
+  bit          out_check = 0;     // ch_out must equal exp_out
+  int          oe_busy = 0;       // CTRL writes in flight
+  logic [31:0] prev_out = '0;
+  int          toggles [32];
+  bit          log_on = 0;
+  longint      log_cycle[$];
+  int          log_chan[$];
+  int          core_reset_cycles = 0;
+
+  initial foreach (toggles[k]) toggles[k] = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) core_reset_cycles++;
+    else core_reset_cycles = 0;
+
+    if (checks_on && scan_out !== 16'd0)
+      fail($sformatf("scan_out 0x%04h while scan_mode is 0", scan_out));
+
+    if (core_reset_cycles >= 2) begin
+      if (ch_out !== 32'd0 || ch_oe !== 32'd0)
+        fail($sformatf("ch_out 0x%08h ch_oe 0x%08h in core reset, expected 0", ch_out, ch_oe));
+    end else if (checks_on && core_rst_n) begin
+      if (oe_busy == 0 && ch_oe !== exp_oe)
+        fail($sformatf("ch_oe expected 0x%08h got 0x%08h", exp_oe, ch_oe));
+      if (out_check && ch_out !== exp_out)
+        fail($sformatf("ch_out expected 0x%08h got 0x%08h", exp_out, ch_out));
+      for (int k = 0; k < 32; k++) begin
+        if (ch_out[k] !== prev_out[k]) begin
+          toggles[k]++;
+          if (log_on) begin
+            log_cycle.push_back(core_cycle);
+            log_chan.push_back(k);
+          end
+        end
+      end
+    end
+    prev_out = ch_out;
+  end
+
+  // COMMON SEQUENCES
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  // The resets start inactive for a few cycles, so that every synchronizer
+  // fills with ones and the assertion reaches each flop as a falling edge.
+  // A random start state may otherwise leave no edge for a simulated
+  // asynchronous clear, for example behind a clock gate that is off.
+  task automatic reset_all();
+    checks_on = 0;
+    repeat (4) @(posedge tb_clk);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    tb_rst_n = 1'b0;
+    pins = '0;
+    loopback = '0;
+    repeat (10) @(posedge tb_clk);
+    #(core_period * 0.37);
+    tb_rst_n = 1'b1;
+    @(posedge hclk);
+    #(core_period * 0.41);
+    hresetn = 1'b1;
+    core_rst_n = 1'b1;
+    exp_oe = '0;
+    exp_out = '0;
+    repeat (6) @(posedge hclk);
+    @(negedge core_clk);
+    prev_out = ch_out;
+    checks_on = 1;
+  endtask
+
+  task automatic ch_write(int k, logic [3:0] index, logic [31:0] value);
+    if (index == CH_CTRL) oe_busy++;
+    host_write(chan_addr(k, index), value);
+    m.channel_write(k, index, value);
+    if (index == CH_CTRL) begin
+      exp_oe[k] = value[25];
+      core_cycles(2);
+      oe_busy--;
+    end
+  endtask
+
+  // Writes a block of words back to back.
+  task automatic write_block(logic [13:0] base, logic [31:0] words[$]);
+    int ids[$];
+    logic [31:0] unused;
+    foreach (words[i]) ids.push_back(ahb_issue(base + 14'(4 * i), 1, 3'd2, words[i]));
+    foreach (ids[i]) ahb_collect(ids[i], unused);
+  endtask
+
+  task automatic load_code(int base, logic [31:0] prog[$]);
+    write_block(code_addr(base), prog);
+    foreach (prog[i]) m.code[base + i] = prog[i];
+  endtask
+
+  task automatic load_pram(int base, logic [31:0] words[$]);
+    write_block(pram_addr(base), words);
+    foreach (words[i]) m.pram[base + i] = words[i];
+  endtask
+
+  // Reads words back to back and compares them with the model.
+  task automatic check_pram(int first, int count, string what);
+    int ids[$];
+    logic [31:0] data;
+    for (int i = 0; i < count; i++) ids.push_back(ahb_issue(pram_addr(first + i), 0, 3'd2, 32'd0));
+    foreach (ids[i]) begin
+      ahb_collect(ids[i], data);
+      if (data !== m.pram[first + i])
+        fail($sformatf("%s PRAM[%0d] expected 0x%08h got 0x%08h", what, first + i, m.pram[first + i], data));
+    end
+  endtask
+
+  task automatic check_code(int first, int count, string what);
+    int ids[$];
+    logic [31:0] data;
+    for (int i = 0; i < count; i++) ids.push_back(ahb_issue(code_addr(first + i), 0, 3'd2, 32'd0));
+    foreach (ids[i]) begin
+      ahb_collect(ids[i], data);
+      if (data !== m.code[first + i])
+        fail($sformatf("%s code[%0d] expected 0x%08h got 0x%08h", what, first + i, m.code[first + i], data));
+    end
+  endtask
+
+  // Clears every W1C flag, including a TBRST left by the power-up reset.
+  task automatic clear_all_status();
+    int ids[$];
+    logic [31:0] unused;
+    for (int k = 0; k < 32; k++) ids.push_back(ahb_issue(chan_addr(k, CH_STATUS), 1, 3'd2, 32'h3f));
+    foreach (ids[i]) ahb_collect(ids[i], unused);
+  endtask
+
+  task automatic wait_valid();
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      host_read(glob_addr(GL_TBSTAT), data);
+      tries++;
+    end while (!data[0] && tries < 200);
+    if (!data[0]) fail("TBSTAT.VALID never rose after time-base reset");
+  endtask
+
+  task automatic set_timebase(bit en, int pre);
+    logic [31:0] data;
+    int tries;
+    host_write(glob_addr(GL_TBCTRL), {16'd0, 8'(pre), 7'd0, en});
+    tries = 0;
+    do begin
+      host_read(glob_addr(GL_TBSTAT), data);
+      tries++;
+    end while (data[1] && tries < 400);
+    if (data[1]) fail("TBSTAT.LOADING never cleared");
+  endtask
+
+  // Polls RUNNING and PENDING until the threads in mask are idle.
+  task automatic wait_idle(logic [31:0] mask, int limit, string what);
+    logic [31:0] running;
+    logic [31:0] pending;
+    int tries;
+    tries = 0;
+    do begin
+      host_read(glob_addr(GL_RUNNING), running);
+      host_read(glob_addr(GL_PENDING), pending);
+      tries++;
+    end while ((((running | pending) & mask) != 0) && tries < limit);
+    if (((running | pending) & mask) != 0)
+      fail($sformatf("%s: threads not idle, RUNNING 0x%08h PENDING 0x%08h", what, running, pending));
+  endtask
+
+  task automatic start_threads(logic [31:0] mask);
+    int ids[$];
+    logic [31:0] unused;
+    for (int k = 0; k < 32; k++) begin
+      if (mask[k]) begin
+        ids.push_back(ahb_issue(chan_addr(k, CH_HOSTREQ), 1, 3'd2, 32'd1));
+        m.chan[k][CH_STATUS][3] = 1'b1;
+      end
+    end
+    foreach (ids[i]) ahb_collect(ids[i], unused);
+  endtask
+
+  // Program that sets r1 to 3 (toggle), r2 to 1 (TRANS), r0 to 0 and clears HOSTREQ.
+  function automatic void asm_setup(ref logic [31:0] prog[$]);
+    logic [63:0] pair;
+    pair = asm_const(1, 24'd3);
+    prog.push_back(pair[63:32]);
+    prog.push_back(pair[31:0]);
+    pair = asm_const(2, 24'd1);
+    prog.push_back(pair[63:32]);
+    prog.push_back(pair[31:0]);
+    prog.push_back(asm_lui(0, 0));
+    pair = asm_const(6, 24'd8);
+    prog.push_back(pair[63:32]);
+    prog.push_back(pair[31:0]);
+    prog.push_back(asm_wrc(6, CH_STATUS));
+  endfunction
+
+  function automatic void push_const(ref logic [31:0] prog[$], input int rd, input logic [23:0] value);
+    logic [63:0] pair;
+    pair = asm_const(rd, value);
+    prog.push_back(pair[63:32]);
+    prog.push_back(pair[31:0]);
+  endfunction
+
+  // Entry stubs: stub k at 4 k loads r7 with base k and branches to main.
+  task automatic load_stubs(int main, int stride, bit scramble);
+    logic [31:0] prog[$];
+    logic [23:0] base;
+    for (int k = 0; k < 32; k++) begin
+      base = 24'(stride * k);
+      if (scramble) base = base | 24'((k * 32'h9e3) << 10);
+      push_const(prog, 7, base);
+      prog.push_back(asm_br(COND_ALWAYS, 0, 0, main));
+      prog.push_back(asm_end());
+    end
+    load_code(0, prog);
+  endtask
+
+  // ISA
+  task automatic test_isa();
+    logic [31:0] prog[$];
+    logic [31:0] words[$];
+    logic [4:0]  ops[11];
+    int          imms[11];
+    int          main;
+    int          out;
+    int          bit_index;
+    int          target;
+
+    ops = '{OP_ADD, OP_SUB, OP_AND, OP_OR, OP_XOR, OP_SLL, OP_SRL, OP_SRA, OP_SLT, OP_SLTU, OP_TGE};
+    imms = '{32'h80000, 32'h7ffff, 32'hfffff, 32'h12345, 32'hfff0f, 24, 5, 31, 32'h00001, 32'hfffff, 32'h80001};
+    watchdog_cycles = 80000;
+    reset_all();
+    clear_all_status();
+
+    // Inputs at words 0 to 3 of each 32-word region, outputs at 4 to 31
+    for (int k = 0; k < 32; k++) begin
+      logic [31:0] v [4];
+      foreach (v[i]) v[i] = $urandom;
+      case (k)
+        0: v = '{32'h0, 32'h0, 32'h0, 32'h0};
+        1: v = '{32'hff80_0000, 32'h007f_ffff, 32'h0080_0000, 32'h0000_0018};
+        2: v = '{32'h00ff_ffff, 32'h0000_0001, 32'h00ff_ffff, 32'h0000_001f};
+        3: v = '{32'h1234_5678, 32'h0034_5678, 32'h0080_0001, 32'h0000_0017};
+        4: v = '{32'h0000_0005, 32'h00ff_fffb, 32'h007f_ffff, 32'h0000_0001};
+        default: ;
+      endcase
+      for (int i = 0; i < 4; i++) words.push_back(v[i]);
+      for (int i = 4; i < 32; i++) words.push_back(32'hdead_0000 | 32'(k * 32 + i));
+    end
+    load_pram(0, words);
+
+    main = 128;
+    load_stubs(main, 32, 1);
+    push_const(prog, 6, 24'd8);
+    prog.push_back(asm_wrc(6, CH_STATUS));
+    for (int i = 0; i < 4; i++) prog.push_back(asm_ld(i + 1, 7, i));
+    out = 4;
+    foreach (ops[i]) begin
+      prog.push_back(asm_r(ops[i], 5, 1, 2));
+      prog.push_back(asm_st(5, 7, out++));
+    end
+    foreach (ops[i]) begin
+      prog.push_back(asm_i(ops[i], 5, 3, imms[i]));
+      prog.push_back(asm_st(5, 7, out++));
+    end
+    prog.push_back(asm_r(OP_SLL, 5, 1, 4));
+    prog.push_back(asm_st(5, 7, out++));
+    prog.push_back(asm_r(OP_SRL, 5, 3, 4));
+    prog.push_back(asm_st(5, 7, out++));
+    prog.push_back(asm_r(OP_SRA, 5, 3, 4));
+    prog.push_back(asm_st(5, 7, out++));
+    prog.push_back(asm_rdc(5, CH_CTRL));
+    prog.push_back(asm_st(5, 7, out++));
+    push_const(prog, 6, 24'h200000);
+    prog.push_back(asm_rdc(5, CH_CTRL));
+    prog.push_back(asm_r(OP_OR, 5, 5, 6));
+    prog.push_back(asm_wrc(5, CH_CTRL));
+    prog.push_back(asm_rdc(5, CH_CTRL));
+    prog.push_back(asm_st(5, 7, out++));
+    prog.push_back(asm_lui(6, 12'ha5c));
+    bit_index = 0;
+    for (int cond = 0; cond < 8; cond++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        target = main + prog.size() + 2;
+        prog.push_back(asm_br(3'(cond), pair ? 3 : 1, pair ? 4 : 2, target));
+        prog.push_back(asm_i(OP_OR, 6, 6, 1 << bit_index));
+        bit_index++;
+      end
+    end
+    prog.push_back(asm_st(6, 7, out++));
+    prog.push_back(asm_end());
+    load_code(main, prog);
+    if (out != 32) fail($sformatf("bench: ISA program stores %0d words", out));
+
+    for (int k = 0; k < 32; k++) begin
+      ch_write(k, CH_CTRL, ctrl_word(4 * k, k % 4, 1, k[0], k % 16, 0, 0, 0, k[1] ^ k[3]));
+    end
+    out_check = 1;
+    // Threads see CTRL[23:0] only, so their read-modify-write clears OE.
+    oe_busy++;
+    start_threads('1);
+    wait_idle('1, 400, "isa");
+    for (int k = 0; k < 32; k++) begin
+      void'(m.run_service(k, 1000));
+      exp_oe[k] = m.chan[k][CH_CTRL][25];
+    end
+    oe_busy--;
+    check_pram(0, 1024, "isa");
+    for (int k = 0; k < 32; k++) begin
+      rd_check(chan_addr(k, CH_CTRL), m.chan[k][CH_CTRL], 32'hffff_ffff, $sformatf("isa CTRL of channel %0d", k));
+    end
+  endtask
+
+  // WORKLOAD
+  int workload_seed [32];
+
+  function automatic logic [23:0] workload_step(logic [23:0] x);
+    logic [23:0] y;
+    y = x ^ (x << 3);
+    y = y + 24'h1234;
+    y = y ^ (y >> 7);
+    return y;
+  endfunction
+
+  task automatic workload_program(int main);
+    logic [31:0] prog[$];
+    int loop;
+    asm_setup(prog);
+    push_const(prog, 4, 24'd3);
+    prog.push_back(asm_lui(3, 0));
+    prog.push_back(asm_ld(1, 7, 0));
+    loop = main + prog.size();
+    prog.push_back(asm_i(OP_ADD, 3, 3, 1));
+    prog.push_back(asm_i(OP_SLL, 5, 1, 3));
+    prog.push_back(asm_r(OP_XOR, 1, 1, 5));
+    prog.push_back(asm_i(OP_ADD, 1, 1, 32'h1234));
+    prog.push_back(asm_i(OP_SRL, 5, 1, 7));
+    prog.push_back(asm_r(OP_XOR, 1, 1, 5));
+    prog.push_back(asm_wrc(4, CH_OUTCTL));
+    prog.push_back(asm_rdc(5, CH_TIME));
+    prog.push_back(asm_st(1, 7, 1));
+    prog.push_back(asm_st(3, 7, 2));
+    prog.push_back(asm_ld(2, 7, 3));
+    prog.push_back(asm_rdc(5, CH_STATUS));
+    prog.push_back(asm_br(COND_EQ, 2, 0, loop));
+    prog.push_back(asm_end());
+    load_code(main, prog);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] words[$];
+    logic [31:0] data;
+    logic [31:0] issue0;
+    logic [31:0] cycle0;
+    logic [31:0] issue1;
+    logic [31:0] cycle1;
+    logic [23:0] last_count [32];
+    logic [23:0] x;
+    int ids[$];
+    int window;
+    int per_kcycle;
+
+    watchdog_cycles = 120000;
+    reset_all();
+    clear_all_status();
+    set_timebase(1, 0);
+    wait_valid();
+
+    for (int k = 0; k < 32; k++) begin
+      workload_seed[k] = $urandom;
+      words.push_back(workload_seed[k]);
+      words.push_back(32'd0);
+      words.push_back(32'd0);
+      words.push_back(32'd0);
+      for (int i = 4; i < 32; i++) words.push_back($urandom);
+      last_count[k] = 0;
+    end
+    load_pram(0, words);
+    load_stubs(128, 32, 0);
+    workload_program(128);
+
+    for (int k = 0; k < 32; k++) begin
+      ch_write(k, CH_CTRL, ctrl_word(4 * k, 2 + k % 2, 1, 1, 0, 0, 0, 0, 1));
+      toggles[k] = 0;
+    end
+    start_threads('1);
+    core_cycles(1000);
+
+    // Measured window with host traffic
+    host_limit = 40;
+    host_write(glob_addr(GL_PERF_SNAP), 32'd1);
+    host_read(glob_addr(GL_ISSUE_SNAP), issue0);
+    host_read(glob_addr(GL_CYCLE_SNAP), cycle0);
+    for (int round = 0; round < 40; round++) begin
+      int k;
+      int w;
+      k = $urandom_range(31);
+      w = 32 * k + 4 + $urandom_range(27);
+      ids.delete();
+      m.pram[w] = $urandom;
+      ids.push_back(ahb_issue(pram_addr(w), 1, 3'd2, m.pram[w]));
+      ids.push_back(ahb_issue(pram_addr(32 * k + 2), 0, 3'd2, 32'd0));
+      ids.push_back(ahb_issue(pram_addr(w), 0, 3'd2, 32'd0));
+      ids.push_back(ahb_issue(chan_addr(k, CH_STATUS), 0, 3'd2, 32'd0));
+      ids.push_back(ahb_issue(chan_addr(k, CH_CTRL), 0, 3'd2, 32'd0));
+      ids.push_back(ahb_issue(glob_addr(GL_RUNNING), 0, 3'd2, 32'd0));
+      ids.push_back(ahb_issue(chan_addr((k + 7) % 32, CH_TIME), 0, 3'd2, 32'd0));
+      ahb_collect(ids[0], data);
+      ahb_collect(ids[1], data);
+      if (data[23:0] < last_count[k] || data[31:24] != 0)
+        fail($sformatf("workload: iteration count of thread %0d went from %0d to 0x%08h", k, last_count[k], data));
+      last_count[k] = data[23:0];
+      ahb_collect(ids[2], data);
+      if (data !== m.pram[w]) fail($sformatf("workload PRAM[%0d] expected 0x%08h got 0x%08h", w, m.pram[w], data));
+      ahb_collect(ids[3], data);
+      if (data[4:0] != 0) fail($sformatf("workload STATUS of channel %0d shows request flags 0x%08h", k, data));
+      ahb_collect(ids[4], data);
+      if (data !== m.chan[k][CH_CTRL]) fail($sformatf("workload CTRL of channel %0d expected 0x%08h got 0x%08h", k, m.chan[k][CH_CTRL], data));
+      ahb_collect(ids[5], data);
+      if (data !== 32'hffff_ffff) fail($sformatf("workload RUNNING expected 0xffffffff got 0x%08h", data));
+      ahb_collect(ids[6], data);
+    end
+    host_write(glob_addr(GL_PERF_SNAP), 32'd1);
+    host_read(glob_addr(GL_ISSUE_SNAP), issue1);
+    host_read(glob_addr(GL_CYCLE_SNAP), cycle1);
+    window = int'(cycle1 - cycle0);
+    per_kcycle = (window > 0) ? int'((longint'(issue1 - issue0) * 1000) / window) : 0;
+    $display("FIGURE issue_per_kcycle %0d", per_kcycle);
+    if (window < 1000 || window > 100000) fail($sformatf("workload: CYCLE_SNAP window of %0d cycles", window));
+    if (issue1 - issue0 != cycle1 - cycle0)
+      fail($sformatf("workload: %0d issues in %0d cycles, expected one per cycle", issue1 - issue0, window));
+
+    // Stop and check every thread's state against the model
+    ids.delete();
+    for (int k = 0; k < 32; k++) begin
+      m.pram[32 * k + 3] = 32'd1;
+      ids.push_back(ahb_issue(pram_addr(32 * k + 3), 1, 3'd2, 32'd1));
+    end
+    foreach (ids[i]) ahb_collect(ids[i], data);
+    host_limit = 8;
+    wait_idle('1, 200, "workload");
+    for (int k = 0; k < 32; k++) begin
+      logic [31:0] count;
+      logic [31:0] state;
+      host_read(pram_addr(32 * k + 2), count);
+      host_read(pram_addr(32 * k + 1), state);
+      x = workload_seed[k][23:0];
+      for (int i = 0; i < int'(count); i++) x = workload_step(x);
+      if (state !== {8'd0, x})
+        fail($sformatf("workload thread %0d after %0d iterations: expected 0x%08h got 0x%08h", k, count, {8'd0, x}, state));
+      if (toggles[k] != int'(count))
+        fail($sformatf("workload ch_out[%0d] toggled %0d times in %0d iterations", k, toggles[k], count));
+      if (count < 5) fail($sformatf("workload thread %0d ran only %0d iterations", k, count));
+    end
+  endtask
+
+  // LATENCY
+  // The latency is counted in rising core edges: from the pin transition up
+  // to the edge that ends EX of the first instruction, plus the cycle in
+  // which the transition falls. The first instruction is a WRC OUTCTL
+  // toggle, which acts at the end of ME, one edge after the end of EX. The
+  // number of rising edges from the transition up to and including the edge
+  // that changes ch_out[k] is therefore exactly the latency.
+  task automatic test_latency();
+    logic [31:0] prog[$];
+    int worst;
+    int expected [32];
+    longint edge_in;
+    longint limit;
+    real phase;
+
+    watchdog_cycles = 60000;
+    reset_all();
+    clear_all_status();
+    set_timebase(1, 0);
+    wait_valid();
+
+    asm_setup(prog);
+    prog.push_back(asm_end());
+    load_code(0, prog);
+    prog.delete();
+    prog.push_back(asm_wrc(1, CH_OUTCTL));
+    prog.push_back(asm_wrc(2, CH_STATUS));
+    prog.push_back(asm_end());
+    load_code(32, prog);
+
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 2, 1, 1, 0, 3));
+    start_threads('1);
+    wait_idle('1, 100, "latency setup");
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(32, 2, 1, 1, 0, 3));
+    foreach (expected[k]) expected[k] = toggles[k];
+
+    worst = 0;
+    for (int k = 0; k < 32; k++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        phase = 0.04 + 0.23 * trial + 0.007 * k;
+        @(posedge core_clk);
+        #(core_period * phase);
+        edge_in = core_cycle;
+        pins[k] = !pins[k];
+        limit = edge_in + 40;
+        while (toggles[k] == expected[k] && core_cycle < limit) @(negedge core_clk);
+        if (toggles[k] == expected[k]) begin
+          fail($sformatf("latency: no ch_out[%0d] response to ch_in transition at phase %0.2f", k, phase));
+        end else begin
+          int latency;
+          latency = int'(core_cycle - edge_in);
+          if (latency > worst) worst = latency;
+          if (latency > 11)
+            fail($sformatf("latency: channel %0d phase %0.2f took %0d cycles, bound 11", k, phase, latency));
+        end
+        expected[k]++;
+        core_cycles(16);
+        foreach (expected[j]) begin
+          if (toggles[j] != expected[j])
+            fail($sformatf("latency: ch_out[%0d] toggled %0d times, expected %0d", j, toggles[j], expected[j]));
+          expected[j] = toggles[j];
+        end
+      end
+    end
+    $display("FIGURE pin_latency_cycles %0d", worst);
+    wait_idle('1, 100, "latency");
+  endtask
+
+  // SCHEDULER
+  bit traffic_on = 0;
+
+  task automatic host_traffic();
+    int word;
+    logic [31:0] unused;
+    word = 0;
+    while (traffic_on) begin
+      int ids[$];
+      ids.push_back(ahb_issue(code_addr(1500 + word % 500), 1, 3'd2, $urandom));
+      ids.push_back(ahb_issue(pram_addr(word % 1024), 1, 3'd2, $urandom));
+      ids.push_back(ahb_issue(pram_addr((word * 7) % 1024), 0, 3'd2, 32'd0));
+      foreach (ids[i]) ahb_collect(ids[i], unused);
+      word++;
+    end
+  endtask
+
+  task automatic sched_phase(int high[6], int middle, int low, bit with_host);
+    logic [31:0] mask;
+    int first [32];
+    int last [32];
+    int grant_of [longint];
+    int start;
+    int stop;
+    string error;
+    tpu_sched_model s;
+
+    s = new();
+    mask = '0;
+    foreach (high[i]) begin
+      mask[high[i]] = 1'b1;
+      s.prio[high[i]] = 2 + i % 2;
+    end
+    mask[middle] = 1'b1;
+    mask[low] = 1'b1;
+    s.prio[middle] = 1;
+    s.prio[low] = 0;
+    for (int k = 0; k < 32; k++) begin
+      s.active[k] = mask[k];
+      if (mask[k]) ch_write(k, CH_CTRL, ctrl_word(0, s.prio[k], 1));
+      first[k] = -1;
+      last[k] = -1;
+    end
+
+    log_cycle.delete();
+    log_chan.delete();
+    log_on = 1;
+    if (with_host) begin
+      traffic_on = 1;
+      fork
+        host_traffic();
+      join_none
+    end
+    host_limit = 64;
+    start_threads(mask);
+    begin
+      int most;
+      do begin
+        core_cycles(8);
+        most = 0;
+        for (int k = 0; k < 32; k++) if (mask[k] && toggles[k] > most) most = toggles[k];
+      end while (most < 200);
+    end
+    log_on = 0;
+    traffic_on = 0;
+    core_cycles(200);
+    host_limit = 8;
+
+    foreach (log_cycle[i]) begin
+      int k;
+      k = log_chan[i];
+      if (!mask[k]) fail($sformatf("scheduler: ch_out[%0d] of an idle thread toggled", k));
+      if (grant_of.exists(log_cycle[i]))
+        fail($sformatf("scheduler: two grants at cycle %0d (threads %0d and %0d)", log_cycle[i], grant_of[log_cycle[i]], k));
+      grant_of[log_cycle[i]] = k;
+      if (first[k] < 0) first[k] = int'(log_cycle[i]);
+      last[k] = int'(log_cycle[i]);
+    end
+    start = 0;
+    stop = 1 << 30;
+    for (int k = 0; k < 32; k++) begin
+      if (mask[k]) begin
+        if (first[k] > start) start = first[k];
+        if (last[k] < stop) stop = last[k];
+      end
+    end
+    if (stop - start < 300) fail($sformatf("scheduler: observed window of only %0d cycles", stop - start));
+
+    // Last grant of each thread before the window
+    foreach (log_cycle[i]) begin
+      if (log_cycle[i] < start) s.last_grant[log_chan[i]] = log_cycle[i];
+    end
+    for (int k = 0; k < 32; k++) if (mask[k] && first[k] == start) s.last_grant[k] = start - 6;
+    s.cycle = start;
+    for (int c = start; c <= stop; c++) begin
+      error = s.step(grant_of.exists(c) ? grant_of[c] : -1, with_host);
+      if (error != "") fail($sformatf("scheduler cycle %0d: %s", c - start, error));
+    end
+    $display("%s: %0d cycles, grants high %0d middle %0d low %0d, host slots %0d, worst wait middle %0d low %0d",
+             with_host ? "with host" : "no host", stop - start, s.level_grants[2], s.level_grants[1],
+             s.level_grants[0], s.host_slots, s.worst_wait[1], s.worst_wait[0]);
+    if (s.worst_wait[1] > 6) fail($sformatf("scheduler: middle thread waited %0d higher grants", s.worst_wait[1]));
+    if (s.worst_wait[0] > 7) fail($sformatf("scheduler: low thread waited %0d higher grants", s.worst_wait[0]));
+    if (s.level_grants[1] == 0 || s.level_grants[0] == 0) fail("scheduler: a lower level was never granted");
+    wait_idle(mask, 400, "scheduler");
+  endtask
+
+  task automatic test_scheduler();
+    logic [31:0] prog[$];
+    watchdog_cycles = 60000;
+    reset_all();
+    clear_all_status();
+    asm_setup(prog);
+    for (int i = 0; i < 230; i++) prog.push_back(asm_wrc(1, CH_OUTCTL));
+    prog.push_back(asm_end());
+    load_code(0, prog);
+    sched_phase('{1, 4, 9, 17, 22, 30}, 12, 27, 0);
+    sched_phase('{0, 3, 7, 14, 20, 25}, 31, 16, 1);
+  endtask
+
+  // HOST INTERFACE
+  task automatic expect_error(logic [13:0] addr, bit write, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_raw(addr, write, size, 32'hffff_ffff, data, error, waits, aborted);
+    if (!error) fail($sformatf("%s at 0x%04h size %0d write %0d: OKAY, expected ERROR", what, addr, size, write));
+  endtask
+
+  function automatic logic [31:0] lane_mask(logic [13:0] addr, logic [2:0] size);
+    case (size)
+      3'd0: return 32'hff << (8 * addr[1:0]);
+      3'd1: return 32'hffff << (8 * addr[1:0]);
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  task automatic test_host();
+    logic [31:0] prog[$];
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    bit aborted;
+    int ids[$];
+    logic [13:0] addrs[$];
+    logic [31:0] expect_data[$];
+    bit          is_write[$];
+    int undefined_globals[6] = '{13, 14, 31, 64, 255, 511};
+    logic [31:0] words[$];
+
+    watchdog_cycles = 150000;
+    reset_all();
+
+    // Reset values
+    host_read(glob_addr(GL_ID), data);
+    if (data !== BLOCK_ID) fail($sformatf("ID expected 0x%08h got 0x%08h", BLOCK_ID, data));
+    for (int i = GL_TBCTRL; i <= GL_CYCLE_SNAP; i++) begin
+      if (i != GL_TBSTAT && i != GL_TIME && i != GL_PENDING)
+        rd_check(glob_addr(i), 32'd0, 32'hffff_ffff, $sformatf("global register %0d after reset", i));
+    end
+    for (int k = 0; k < 32; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (i == CH_TIME) continue;
+        rd_check(chan_addr(k, 4'(i)), 32'd0, (i == CH_STATUS) ? 32'hffff_ffef : 32'hffff_ffff,
+                 $sformatf("channel %0d register %0d after reset", k, i));
+      end
+    end
+    clear_all_status();
+    rd_check(glob_addr(GL_PENDING), 32'd0, 32'hffff_ffff, "PENDING after clearing STATUS");
+    for (int i = 0; i < 1024; i++) words.push_back(32'(i) * 32'h0101_0101);
+    load_pram(0, words);
+
+    // Code store and PRAM byte lanes
+    for (int i = 0; i < 48; i++) begin
+      int word;
+      logic [13:0] addr;
+      logic [2:0] size;
+      bit code;
+      code = i[0];
+      word = code ? $urandom_range(1500, 2047) : $urandom_range(1023);
+      value = $urandom;
+      host_write(code ? code_addr(word) : pram_addr(word), value);
+      if (code) m.code[word] = value;
+      else m.pram[word] = value;
+      for (int j = 0; j < 3; j++) begin
+        size = 3'($urandom_range(1));
+        addr = (code ? code_addr(word) : pram_addr(word)) | 14'($urandom_range(3) & (size == 0 ? 3 : 2));
+        value = $urandom;
+        host_write(addr, value, size);
+        if (code) m.code[word] = (m.code[word] & ~lane_mask(addr, size)) | (value & lane_mask(addr, size));
+        else m.pram[word] = (m.pram[word] & ~lane_mask(addr, size)) | (value & lane_mask(addr, size));
+      end
+      size = 3'($urandom_range(2));
+      addr = (code ? code_addr(word) : pram_addr(word)) | ((size == 2) ? 14'd0 : 14'(size == 1 ? 2 : 3));
+      ahb_raw(addr, 0, size, 32'd0, data, error, waits, aborted);
+      if (error || data !== (code ? m.code[word] : m.pram[word]))
+        fail($sformatf("lanes: read of 0x%04h size %0d expected 0x%08h got 0x%08h error %0d",
+                       addr, size, code ? m.code[word] : m.pram[word], data, error));
+    end
+
+    // Back-to-back mixed transfers
+    for (int i = 0; i < 8; i++) load_pram(16 * i, '{$urandom, $urandom, $urandom});
+    ids.delete();
+    for (int i = 0; i < 60; i++) begin
+      int word;
+      bit write;
+      word = 16 * (i % 8) + i % 3;
+      write = ($urandom_range(2) == 0);
+      value = $urandom;
+      ids.push_back(ahb_issue(pram_addr(word), write, 3'd2, value));
+      if (write) m.pram[word] = value;
+      expect_data.push_back(m.pram[word]);
+      is_write.push_back(write);
+    end
+    foreach (ids[i]) begin
+      ahb_collect(ids[i], data);
+      if (!is_write[i] && data !== expect_data[i])
+        fail($sformatf("back-to-back read %0d expected 0x%08h got 0x%08h", i, expect_data[i], data));
+    end
+
+    // Channel and global registers
+    for (int k = 0; k < 32; k++) begin
+      ch_write(k, CH_CTRL, $urandom & 32'hfe1f_dfff);
+      ch_write(k, CH_MATCHA, {8'hff, 24'($urandom_range(24'h1000, 24'h7fffff))});
+      ch_write(k, CH_MATCHB, {8'h5a, 24'($urandom_range(24'h1000, 24'h7fffff))});
+      host_write(chan_addr(k, 4'(9 + k % 7)), $urandom);
+      host_write(chan_addr(k, CH_CAPTA), $urandom);
+    end
+    for (int k = 0; k < 32; k++) begin
+      rd_check(chan_addr(k, CH_CTRL), m.chan[k][CH_CTRL], '1, $sformatf("CTRL of channel %0d", k));
+      rd_check(chan_addr(k, CH_MATCHA), m.chan[k][CH_MATCHA], '1, $sformatf("MATCHA of channel %0d", k));
+      rd_check(chan_addr(k, CH_MATCHB), m.chan[k][CH_MATCHB], '1, $sformatf("MATCHB of channel %0d", k));
+      rd_check(chan_addr(k, CH_STATUS), 32'h300, 32'hfff, $sformatf("STATUS of channel %0d after arming", k));
+      rd_check(chan_addr(k, CH_CAPTA), 32'd0, '1, $sformatf("CAPTA of channel %0d after a write", k));
+      rd_check(chan_addr(k, 4'(9 + k % 7)), 32'd0, '1, $sformatf("undefined register %0d of channel %0d", 9 + k % 7, k));
+      rd_check(chan_addr(k, CH_HOSTREQ), 32'd0, '1, "HOSTREQ read");
+      rd_check(chan_addr(k, CH_OUTCTL), 32'd0, '1, "OUTCTL read");
+    end
+    host_write(glob_addr(GL_IRQ_ENABLE), 32'ha5c3_0f96);
+    host_write(glob_addr(GL_DMA_ENABLE), 32'h5a3c_f069);
+    rd_check(glob_addr(GL_IRQ_ENABLE), 32'ha5c3_0f96, '1, "IRQ_ENABLE");
+    rd_check(glob_addr(GL_DMA_ENABLE), 32'h5a3c_f069, '1, "DMA_ENABLE");
+    foreach (undefined_globals[i]) begin
+      int index;
+      index = undefined_globals[i];
+      host_write(glob_addr(index), $urandom);
+      rd_check(glob_addr(index), 32'd0, '1, $sformatf("undefined global register %0d", index));
+    end
+    host_write(glob_addr(GL_TBCTRL), 32'hffff_ff00);
+    rd_check(glob_addr(GL_TBCTRL), 32'h0000_ff00, '1, "TBCTRL fields");
+    set_timebase(0, 0);
+    rd_check(glob_addr(GL_ID), BLOCK_ID, '1, "ID after reads");
+    if (irq !== 32'd0 || dma_req !== 32'd0) fail($sformatf("irq 0x%08h dma_req 0x%08h with empty status", irq, dma_req));
+
+    // Sub-word reads of registers return the whole word
+    ahb_raw(chan_addr(5, CH_CTRL) + 14'd1, 0, 3'd0, 32'd0, data, error, waits, aborted);
+    if (error || data !== m.chan[5][CH_CTRL]) fail($sformatf("byte read of CTRL got 0x%08h error %0d", data, error));
+    ahb_raw(glob_addr(GL_ID) + 14'd2, 0, 3'd1, 32'd0, data, error, waits, aborted);
+    if (error || data !== BLOCK_ID) fail($sformatf("halfword read of ID got 0x%08h error %0d", data, error));
+
+    // ERROR responses
+    for (int size = 3; size < 8; size++) begin
+      expect_error(pram_addr(7), 1, 3'(size), "wide write");
+      expect_error(code_addr(1600), 0, 3'(size), "wide read");
+      expect_error(chan_addr(3, CH_CTRL), 1, 3'(size), "wide channel write");
+      expect_error(glob_addr(GL_IRQ_ENABLE), 0, 3'(size), "wide global read");
+    end
+    expect_error(pram_addr(9) + 14'd1, 1, 3'd1, "misaligned halfword write");
+    expect_error(pram_addr(9) + 14'd3, 0, 3'd1, "misaligned halfword read");
+    expect_error(pram_addr(9) + 14'd2, 1, 3'd2, "misaligned word write");
+    expect_error(code_addr(1601) + 14'd1, 0, 3'd2, "misaligned word read");
+    expect_error(chan_addr(3, CH_CTRL) + 14'd3, 1, 3'd2, "misaligned channel write");
+    expect_error(chan_addr(3, CH_CTRL), 1, 3'd0, "byte write to CTRL");
+    expect_error(chan_addr(3, CH_MATCHA) + 14'd2, 1, 3'd1, "halfword write to MATCHA");
+    expect_error(glob_addr(GL_IRQ_ENABLE) + 14'd1, 1, 3'd0, "byte write to IRQ_ENABLE");
+    expect_error(glob_addr(GL_TBCTRL), 1, 3'd1, "halfword write to TBCTRL");
+    expect_error(chan_addr(3, CH_HOSTREQ), 1, 3'd0, "byte write to HOSTREQ");
+    rd_check(pram_addr(9), m.pram[9], '1, "PRAM after ERROR writes");
+    rd_check(pram_addr(7), m.pram[7], '1, "PRAM after ERROR writes");
+    rd_check(chan_addr(3, CH_CTRL), m.chan[3][CH_CTRL], '1, "CTRL after ERROR writes");
+    rd_check(chan_addr(3, CH_MATCHA), m.chan[3][CH_MATCHA], '1, "MATCHA after ERROR writes");
+    rd_check(chan_addr(3, CH_STATUS), 32'd0, 32'h3f, "STATUS after an ERROR HOSTREQ write");
+    rd_check(glob_addr(GL_IRQ_ENABLE), 32'ha5c3_0f96, '1, "IRQ_ENABLE after ERROR writes");
+    rd_check(glob_addr(GL_TBCTRL), 32'd0, '1, "TBCTRL after ERROR writes");
+
+    // IDLE, BUSY and unselected cycles, IRQ and DMA wait state
+    ids.delete();
+    ids.push_back(ahb_issue(pram_addr(3), 0, 3'd2, 32'd0, 1, 2'b00));
+    ids.push_back(ahb_issue(pram_addr(3), 1, 3'd2, 32'd0, 1, 2'b01));
+    ids.push_back(ahb_issue(pram_addr(3), 1, 3'd2, 32'd0, 0, 2'b10));
+    ids.push_back(ahb_issue(code_addr(2000), 0, 3'd7, 32'd0, 0, 2'b11));
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      if (res_error[ids[i]] || res_waits[ids[i]] != 0)
+        fail($sformatf("idle transfer %0d: error %0d, %0d wait states", i, res_error[ids[i]], res_waits[ids[i]]));
+    end
+    rd_check(pram_addr(3), m.pram[3], '1, "PRAM after IDLE and BUSY writes");
+    for (int i = GL_IRQ_STATUS; i <= GL_DMA_ENABLE; i++) begin
+      ahb_raw(glob_addr(i), 0, 3'd2, 32'd0, data, error, waits, aborted);
+      if (error || waits != 1) fail($sformatf("request-line register read: error %0d, %0d wait states, expected 1", error, waits));
+    end
+    ahb_raw(glob_addr(GL_DMA_ENABLE), 1, 3'd2, 32'h5a3c_f069, data, error, waits, aborted);
+    if (error || waits != 1) fail($sformatf("request-line register write: error %0d, %0d wait states, expected 1", error, waits));
+
+    host_collisions();
+  endtask
+
+  task automatic host_collisions();
+    logic [31:0] prog[$];
+    logic [31:0] data;
+    logic [31:0] words[$];
+    logic [31:0] last;
+    int loop;
+    int ids[$];
+    int overwritten;
+
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, 32'd0);
+    clear_all_status();
+
+    // Thread ST against host reads of the same word
+    prog.delete();
+    asm_setup(prog);
+    prog.push_back(asm_lui(3, 0));
+    loop = 300 + prog.size();
+    prog.push_back(asm_i(OP_ADD, 3, 3, 1));
+    prog.push_back(asm_st(3, 0, 200));
+    prog.push_back(asm_ld(4, 0, 201));
+    prog.push_back(asm_br(COND_EQ, 4, 0, loop));
+    prog.push_back(asm_end());
+    load_code(300, prog);
+    load_pram(200, '{32'd0, 32'd0});
+    ch_write(5, CH_CTRL, ctrl_word(300, 1, 1));
+    start_threads(32'h20);
+    last = 0;
+    ids.delete();
+    for (int i = 0; i < 120; i++) ids.push_back(ahb_issue(pram_addr(200), 0, 3'd2, 32'd0));
+    foreach (ids[i]) begin
+      ahb_collect(ids[i], data);
+      if (data < last || data[31:24] != 0) fail($sformatf("ST collision: read %0d returned 0x%08h after 0x%08h", i, data, last));
+      last = data;
+    end
+    host_write(pram_addr(201), 32'd1);
+    wait_idle(32'h20, 50, "ST collision");
+    host_read(pram_addr(200), data);
+    if (data < last || last == 0) fail($sformatf("ST collision: final count 0x%08h, last read 0x%08h", data, last));
+    m.pram[200] = data;
+    m.pram[201] = 32'd1;
+
+    // Busy threads reading their channel registers while the host reads them
+    load_stubs(128, 32, 0);
+    prog.delete();
+    asm_setup(prog);
+    loop = 128 + prog.size();
+    prog.push_back(asm_rdc(1, CH_CTRL));
+    prog.push_back(asm_rdc(2, CH_MATCHA));
+    prog.push_back(asm_st(1, 7, 4));
+    prog.push_back(asm_st(2, 7, 5));
+    prog.push_back(asm_ld(3, 7, 3));
+    prog.push_back(asm_br(COND_EQ, 3, 0, loop));
+    prog.push_back(asm_end());
+    load_code(128, prog);
+    for (int k = 0; k < 32; k++) begin
+      load_pram(32 * k + 3, '{32'd0, 32'd0, 32'd0});
+      ch_write(k, CH_MATCHA, 24'($urandom_range(24'h1000, 24'h7fffff)));
+      ch_write(k, CH_CTRL, ctrl_word(4 * k, k % 3, 1, 1, 0, 0, 0, 0, k[2]));
+    end
+    start_threads('1);
+    host_limit = 40;
+    for (int round = 0; round < 4; round++) begin
+      int order[$];
+      ids.delete();
+      for (int i = 0; i < 64; i++) begin
+        order.push_back(i);
+        ids.push_back(ahb_issue(chan_addr(i % 32, (i / 32) ? CH_MATCHA : CH_CTRL), 0, 3'd2, 32'd0));
+      end
+      foreach (ids[i]) begin
+        logic [3:0] index;
+        index = (i / 32) ? CH_MATCHA : CH_CTRL;
+        ahb_collect(ids[i], data);
+        if (data !== m.chan[i % 32][index])
+          fail($sformatf("busy read of channel %0d register %0d expected 0x%08h got 0x%08h", i % 32, index, m.chan[i % 32][index], data));
+      end
+    end
+    ids.delete();
+    for (int k = 0; k < 32; k++) begin
+      m.pram[32 * k + 3] = 32'd1;
+      ids.push_back(ahb_issue(pram_addr(32 * k + 3), 1, 3'd2, 32'd1));
+    end
+    foreach (ids[i]) ahb_collect(ids[i], data);
+    host_limit = 8;
+    wait_idle('1, 200, "busy channel reads");
+    for (int k = 0; k < 32; k++) begin
+      m.pram[32 * k + 4] = {8'd0, m.chan[k][CH_CTRL][23:0]};
+      m.pram[32 * k + 5] = {8'd0, m.chan[k][CH_MATCHA][23:0]};
+    end
+    check_pram(0, 1024, "busy channel reads");
+
+    // Host channel write to a thread polling that register
+    prog.delete();
+    asm_setup(prog);
+    push_const(prog, 4, 24'h000123);
+    loop = 400 + prog.size();
+    prog.push_back(asm_rdc(1, CH_MATCHB));
+    prog.push_back(asm_br(COND_EQ, 1, 4, loop));
+    prog.push_back(asm_st(1, 0, 300));
+    prog.push_back(asm_end());
+    load_code(400, prog);
+    ch_write(9, CH_MATCHB, 32'h000123);
+    ch_write(9, CH_CTRL, ctrl_word(400, 0, 1));
+    start_threads(32'h200);
+    core_cycles(100);
+    host_limit = 24;
+    ch_write(9, CH_MATCHB, 32'h345678);
+    host_limit = 8;
+    wait_idle(32'h200, 50, "polling thread");
+    rd_check(pram_addr(300), 32'h345678, '1, "value seen by the polling thread");
+
+    // Host write at every offset of a read-modify-write
+    prog.delete();
+    asm_setup(prog);
+    push_const(prog, 5, 24'd6);
+    loop = 450 + prog.size();
+    prog.push_back(asm_rdc(1, CH_MATCHA));
+    prog.push_back(asm_i(OP_ADD, 1, 1, 1));
+    prog.push_back(asm_wrc(1, CH_MATCHA));
+    prog.push_back(asm_i(OP_SUB, 5, 5, 1));
+    prog.push_back(asm_br(COND_NE, 5, 0, loop));
+    prog.push_back(asm_end());
+    load_code(450, prog);
+    ch_write(20, CH_CTRL, ctrl_word(450, 2, 1));
+    overwritten = 0;
+    for (int offset = 0; offset < 120; offset += 3) begin
+      ch_write(20, CH_MATCHA, 32'h10);
+      start_threads(32'h100000);
+      core_cycles(offset);
+      host_limit = 24;
+      ch_write(20, CH_MATCHA, 32'h400000);
+      host_limit = 8;
+      wait_idle(32'h100000, 50, "read-modify-write");
+      host_read(chan_addr(20, CH_MATCHA), data);
+      if (data == 32'h16) overwritten++;
+      else if (data < 32'h400000 || data > 32'h400006)
+        fail($sformatf("host write at offset %0d: MATCHA 0x%08h, expected 0x400000 to 0x400006", offset, data));
+    end
+    // The host write is done whenever thread 20 has nothing in flight, which
+    // includes the cycles between its RDC and its WRC.
+    $display("host writes overwritten by a thread read-modify-write: %0d of 40 offsets", overwritten);
+  endtask
+
+  // CHANNEL MODEL
+  // Follows synchronizer, filter and edge flags of every channel from the
+  // pin levels seen at each rising core edge.
+  bit          chan_model_on = 0;
+  logic [31:0] sync1_m = '0;
+  logic [31:0] sync2_m = '0;
+  logic [31:0] pin_m = '0;
+  logic [31:0] trans_m = '0;
+  logic [31:0] ovr_m = '0;
+  logic [31:0] rise_m = '0;       // a rising edge of PIN was seen
+  logic [31:0] fall_m = '0;
+  int          filter_count [32];
+
+  always @(posedge core_clk) begin
+    if (chan_model_on) begin
+      for (int k = 0; k < 32; k++) begin
+        logic [31:0] ctrl;
+        logic next;
+        ctrl = m.chan[k][CH_CTRL];
+        next = pin_m[k];
+        if (ctrl[14]) begin
+          next = sync2_m[k];
+        end else if (sync2_m[k] != pin_m[k]) begin
+          filter_count[k]++;
+          if (filter_count[k] >= int'(ctrl[18:15]) + 1) begin
+            next = sync2_m[k];
+            filter_count[k] = 0;
+          end
+        end else begin
+          filter_count[k] = 0;
+        end
+        if (next != pin_m[k]) begin
+          if (next) rise_m[k] = 1'b1;
+          else fall_m[k] = 1'b1;
+          if ((next && ctrl[19]) || (!next && ctrl[20])) begin
+            if (trans_m[k]) ovr_m[k] = 1'b1;
+            trans_m[k] = 1'b1;
+          end
+        end
+        pin_m[k] = next;
+      end
+      sync2_m = sync1_m;
+      sync1_m = ch_in;
+    end
+  end
+
+  task automatic check_edge_flags(string what);
+    logic [31:0] data;
+    for (int k = 0; k < 32; k++) begin
+      host_read(chan_addr(k, CH_STATUS), data);
+      if (data[0] !== trans_m[k] || data[5] !== ovr_m[k] || data[10] !== pin_m[k])
+        fail($sformatf("%s: channel %0d STATUS 0x%08h, expected TRANS %0d OVR %0d PIN %0d",
+                       what, k, data, trans_m[k], ovr_m[k], pin_m[k]));
+    end
+  endtask
+
+  // Drives one pulse per channel; start and width in core cycles.
+  task automatic drive_pulses(int start[32], int width[32], int length);
+    @(posedge core_clk);
+    for (int c = 0; c < length; c++) begin
+      #(core_period * 0.25);
+      for (int k = 0; k < 32; k++) begin
+        if (c == start[k]) pins[k] = !pins[k];
+        if (c == start[k] + width[k] && width[k] > 0) pins[k] = !pins[k];
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic test_channel();
+    int flens[8] = '{0, 0, 1, 2, 3, 6, 10, 15};
+    int start[32];
+    int width[32];
+    logic [31:0] data;
+    logic [31:0] t0;
+    logic [31:0] t1;
+    logic [31:0] prog[$];
+    logic [23:0] now;
+    int base;
+
+    watchdog_cycles = 100000;
+    reset_all();
+    clear_all_status();
+    set_timebase(1, 0);
+    wait_valid();
+
+    // Filter and edge selection
+    for (int k = 0; k < 32; k++) begin
+      ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, k % 8 == 0, flens[k % 8], k / 8, 0, 0, k[0]));
+      filter_count[k] = 0;
+    end
+    chan_model_on = 1;
+    for (int round = 0; round < 10; round++) begin
+      for (int k = 0; k < 32; k++) begin
+        int flen;
+        flen = flens[k % 8];
+        start[k] = $urandom_range(3);
+        case ($urandom_range(4))
+          0: width[k] = flen;
+          1: width[k] = flen + 1;
+          2: width[k] = flen + 2;
+          3: width[k] = 1;
+          default: width[k] = 0;
+        endcase
+      end
+      drive_pulses(start, width, 24);
+      core_cycles(8);
+      check_edge_flags($sformatf("filter round %0d", round));
+      if (round % 3 == 2) begin
+        for (int k = 0; k < 32; k++) host_write(chan_addr(k, CH_STATUS), 32'h21);
+        trans_m = '0;
+        ovr_m = '0;
+      end
+    end
+
+    // Captures of rising and falling edges
+    for (int k = 0; k < 32; k++) begin
+      start[k] = 0;
+      width[k] = 0;
+    end
+    rise_m = '0;
+    fall_m = '0;
+    host_read(glob_addr(GL_TIME), t0);
+    drive_pulses(start, width, 20);
+    core_cycles(8);
+    host_read(glob_addr(GL_TIME), t1);
+    for (int k = 0; k < 32; k++) begin
+      host_read(chan_addr(k, pin_m[k] ? CH_CAPTA : CH_CAPTB), data);
+      if ((rise_m[k] || fall_m[k]) && (data < t0 || data > t1))
+        fail($sformatf("channel %0d capture 0x%06h outside the time window 0x%06h to 0x%06h", k, data, t0, t1));
+    end
+    check_edge_flags("captures");
+    chan_model_on = 0;
+    pins = '0;
+    core_cycles(40);
+    clear_all_status();
+
+    // Match actions, their order within one cycle and the wrap of the compare
+    for (int k = 16; k < 24; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 1));
+    loopback[23:16] = 8'hff;
+    core_cycles(10);
+    clear_all_status();
+    ch_write(0, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 0, 1));
+    ch_write(1, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 3, 1, 1));
+    ch_write(2, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 3, 1));
+    ch_write(3, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 2, 1));
+    ch_write(4, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 1, 1));
+    ch_write(5, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 1, 1));
+    foreach (toggles[k]) toggles[k] = 0;
+    host_read(glob_addr(GL_TIME), t0);
+    now = t0[23:0];
+    base = 200;
+    ch_write(0, CH_MATCHA, now + base);
+    ch_write(1, CH_MATCHA, now + base + 20);
+    ch_write(1, CH_MATCHB, now + base + 20);
+    ch_write(2, CH_MATCHA, now + base + 30);
+    ch_write(2, CH_MATCHB, now + base + 30);
+    ch_write(3, CH_MATCHA, now + base + 40);
+    ch_write(3, CH_MATCHB, now + base + 90);
+    ch_write(4, CH_MATCHB, now + 24'h7ffff0);
+    ch_write(4, CH_MATCHA, now - 24'h7ff000);
+    ch_write(5, CH_MATCHA, now + 24'h7ff000);
+    ch_write(5, CH_MATCHB, now - 24'h801000);
+    repeat (400) begin
+      host_read(glob_addr(GL_TIME), t1);
+      if (t1[23:0] - now > base + 120) break;
+    end
+    core_cycles(20);
+    begin
+      logic [31:0] expected_status [6];
+      int expected_toggles [6];
+      expected_status = '{32'h802, 32'h806, 32'h006, 32'h006, 32'ha02, 32'h300};
+      expected_toggles = '{1, 1, 0, 2, 1, 0};
+      for (int k = 0; k < 6; k++) begin
+        rd_check(chan_addr(k, CH_STATUS), expected_status[k], 32'hf3f, $sformatf("match STATUS of channel %0d", k));
+        if (toggles[k] != expected_toggles[k])
+          fail($sformatf("match: ch_out[%0d] changed %0d times, expected %0d", k, toggles[k], expected_toggles[k]));
+      end
+      host_read(chan_addr(16, CH_CAPTA), data);
+      if (data != {8'd0, now + 24'(base)} && data != {8'd0, now + 24'(base + 1)})
+        fail($sformatf("match A of channel 0 at 0x%06h acted when the time was 0x%06h", now + base, data));
+      host_read(chan_addr(17, CH_CAPTA), data);
+      if (data != {8'd0, now + 24'(base + 20)} && data != {8'd0, now + 24'(base + 21)})
+        fail($sformatf("matches of channel 1 at 0x%06h acted when the time was 0x%06h", now + base + 20, data));
+      host_read(chan_addr(19, CH_CAPTB), data);
+      if (data != {8'd0, now + 24'(base + 90)} && data != {8'd0, now + 24'(base + 91)})
+        fail($sformatf("match B of channel 3 at 0x%06h acted when the time was 0x%06h", now + base + 90, data));
+    end
+    loopback = '0;
+    for (int k = 0; k < 24; k++) ch_write(k, CH_CTRL, 32'd0);
+
+    // OUTCTL requests reaching irq and dma_req
+    clear_all_status();
+    load_stubs(128, 32, 0);
+    prog.delete();
+    asm_setup(prog);
+    prog.push_back(asm_ld(3, 7, 6));
+    prog.push_back(asm_wrc(3, CH_OUTCTL));
+    prog.push_back(asm_end());
+    load_code(128, prog);
+    load_pram(32 * 8 + 6, '{32'h4});
+    load_pram(32 * 9 + 6, '{32'h8});
+    load_pram(32 * 10 + 6, '{32'hc});
+    load_pram(32 * 11 + 6, '{32'hd});
+    host_write(glob_addr(GL_IRQ_ENABLE), 32'h0000_0500);
+    host_write(glob_addr(GL_DMA_ENABLE), 32'h0000_0a00);
+    for (int k = 8; k < 12; k++) ch_write(k, CH_CTRL, ctrl_word(4 * k, 1, 1, 1, 0, 0, 0, 0, 1));
+    foreach (toggles[k]) toggles[k] = 0;
+    start_threads(32'h0000_0f00);
+    wait_idle(32'h0000_0f00, 50, "OUTCTL threads");
+    core_cycles(8);
+    rd_check(glob_addr(GL_IRQ_STATUS), 32'h0000_0d00, '1, "IRQ_STATUS after OUTCTL writes");
+    rd_check(glob_addr(GL_DMA_STATUS), 32'h0000_0e00, '1, "DMA_STATUS after OUTCTL writes");
+    if (irq !== 32'h0000_0500 || dma_req !== 32'h0000_0a00)
+      fail($sformatf("irq 0x%08h dma_req 0x%08h, expected 0x00000500 0x00000a00", irq, dma_req));
+    if (toggles[11] != 1 || ch_out[11] !== 1'b1) fail("OUTCTL set action on channel 11 not seen");
+    host_write(glob_addr(GL_IRQ_STATUS), 32'h0000_0100);
+    host_write(glob_addr(GL_DMA_ENABLE), 32'h0000_0200);
+    core_cycles(6);
+    if (irq !== 32'h0000_0400 || dma_req !== 32'h0000_0200)
+      fail($sformatf("irq 0x%08h dma_req 0x%08h, expected 0x00000400 0x00000200", irq, dma_req));
+    rd_check(glob_addr(GL_IRQ_STATUS), 32'h0000_0c00, '1, "IRQ_STATUS after W1C");
+    host_write(glob_addr(GL_IRQ_STATUS), 32'hffff_ffff);
+    host_write(glob_addr(GL_DMA_STATUS), 32'hffff_ffff);
+    core_cycles(6);
+    if (irq !== 32'd0 || dma_req !== 32'd0) fail($sformatf("irq 0x%08h dma_req 0x%08h after W1C, expected 0", irq, dma_req));
+    rd_check(glob_addr(GL_DMA_STATUS), 32'd0, '1, "DMA_STATUS after W1C");
+
+    w1c_offsets();
+  endtask
+
+  // A thread W1C of TRANS against a pin edge, swept over the cycles around
+  // the write. TRANS left set makes the thread serve again, which shows as a
+  // second marker toggle. The pin-to-TRANS delay is measured first, as the
+  // latency of a service whose first instruction is the marker, less the
+  // six cycles of SEL to ME.
+  task automatic w1c_offsets();
+    logic [31:0] prog[$];
+    int previous;
+    int set_delay;
+    longint marker;
+    longint edge_in;
+
+    prog.delete();
+    asm_setup(prog);
+    prog.push_back(asm_wrc(1, CH_OUTCTL));
+    prog.push_back(asm_wrc(2, CH_STATUS));
+    prog.push_back(asm_end());
+    load_code(500, prog);
+    ch_write(12, CH_CTRL, ctrl_word(500, 2, 1, 1, 0, 1));
+    pins[12] = 1'b0;
+    start_threads(32'h1000);
+    wait_idle(32'h1000, 50, "W1C setup");
+
+    ch_write(12, CH_CTRL, ctrl_word(500 + 8, 2, 1, 1, 0, 1));
+    previous = toggles[12];
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    edge_in = core_cycle;
+    pins[12] = 1'b1;
+    while (toggles[12] == previous && core_cycle < edge_in + 40) @(negedge core_clk);
+    set_delay = int'(core_cycle - edge_in) - 6;
+    wait_idle(32'h1000, 50, "W1C calibration");
+    pins[12] = 1'b0;
+    if (set_delay < 1 || set_delay > 6) fail($sformatf("W1C offsets: pin to TRANS delay of %0d cycles", set_delay));
+    $display("pin to TRANS delay %0d cycles", set_delay);
+    ch_write(12, CH_CTRL, ctrl_word(500, 2, 1, 1, 0, 1));
+
+    for (int offset = -3; offset <= 3; offset++) begin
+      previous = toggles[12];
+      start_threads(32'h1000);
+      while (toggles[12] == previous) @(negedge core_clk);
+      marker = core_cycle;
+      // The W1C acts at the edge marker + 6, and a pin change after edge n
+      // sets TRANS at edge n + set_delay.
+      if (marker + 6 - set_delay + offset < marker) begin
+        wait_idle(32'h1000, 50, "W1C offsets");
+        continue;
+      end
+      while (core_cycle < marker + 6 - set_delay + offset) @(negedge core_clk);
+      #(core_period * 0.25);
+      pins[12] = 1'b1;
+      core_cycles(120);
+      pins[12] = 1'b0;
+      core_cycles(4);
+      if (toggles[12] - previous != (offset >= 0 ? 2 : 1))
+        fail($sformatf("W1C against an edge at offset %0d: %0d services, expected %0d",
+                       offset, toggles[12] - previous, offset >= 0 ? 2 : 1));
+      wait_idle(32'h1000, 50, "W1C offsets");
+    end
+  endtask
+
+  // TIME BASE
+  task automatic check_rate(int pre, int cycles, string what);
+    logic [31:0] t0;
+    logic [31:0] t1;
+    real s0;
+    real s1;
+    real expected;
+    host_read(glob_addr(GL_TIME), t0);
+    s0 = $realtime;
+    core_cycles(cycles);
+    host_read(glob_addr(GL_TIME), t1);
+    s1 = $realtime;
+    expected = (s1 - s0) / (50.0 * (pre + 1));
+    if (real'(t1[23:0] - t0[23:0]) > expected + 2.0 || real'(t1[23:0] - t0[23:0]) < expected - 2.0)
+      fail($sformatf("%s: time advanced %0d in %0.0f ns, expected %0.1f for PRE %0d",
+                     what, t1[23:0] - t0[23:0], s1 - s0, expected, pre));
+  endtask
+
+  task automatic check_frozen(string what);
+    logic [31:0] t0;
+    logic [31:0] t1;
+    host_read(glob_addr(GL_TIME), t0);
+    core_cycles(300);
+    host_read(glob_addr(GL_TIME), t1);
+    if (t1 !== t0) fail($sformatf("%s: time moved from 0x%06h to 0x%06h", what, t0, t1));
+  endtask
+
+  task automatic test_timebase();
+    int pres[5] = '{0, 1, 3, 7, 2};
+    logic [31:0] data;
+    logic [31:0] now;
+    bit error;
+    int waits;
+    bit aborted;
+
+    watchdog_cycles = 60000;
+    reset_all();
+    clear_all_status();
+    wait_valid();
+    check_frozen("time base disabled after reset");
+    foreach (pres[i]) begin
+      set_timebase(1, pres[i]);
+      check_rate(pres[i], 400 + 100 * pres[i], "prescaler");
+    end
+    set_timebase(0, 3);
+    check_frozen("time base disabled");
+
+    // Changes at random TBCLK phases, the second write waits for the first
+    for (int trial = 0; trial < 6; trial++) begin
+      int first;
+      int second;
+      first = $urandom_range(4);
+      second = $urandom_range(3);
+      #($urandom_range(50000) * 0.001);
+      host_write(glob_addr(GL_TBCTRL), {16'd0, 8'(first), 8'd1});
+      ahb_raw(glob_addr(GL_TBCTRL), 1, 3'd2, {16'd0, 8'(second), 8'd1}, data, error, waits, aborted);
+      if (error) fail("second TBCTRL write got ERROR");
+      if (waits == 0) fail("second TBCTRL write completed without waiting for the first to be taken");
+      host_read(glob_addr(GL_TBCTRL), data);
+      if (data !== {16'd0, 8'(second), 8'd1}) fail($sformatf("TBCTRL expected 0x%08h got 0x%08h", {16'd0, 8'(second), 8'd1}, data));
+      do host_read(glob_addr(GL_TBSTAT), data); while (data[1]);
+      check_rate(second, 300 + 60 * second, $sformatf("prescaler change %0d", trial));
+    end
+
+    // Slow core clock: reached compares still fire exactly once
+    set_timebase(1, 0);
+    core_period = 250.0;
+    core_cycles(20);
+    check_rate(0, 60, "time base with a slow core clock");
+    for (int k = 0; k < 8; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 3, 3, 1));
+    foreach (toggles[k]) toggles[k] = 0;
+    host_read(glob_addr(GL_TIME), now);
+    for (int k = 0; k < 8; k++) begin
+      ch_write(k, CH_MATCHA, now[23:0] + 24'(300 + k));
+      ch_write(k, CH_MATCHB, now[23:0] + 24'(500 + 3 * k));
+    end
+    core_cycles(200);
+    for (int k = 0; k < 8; k++) begin
+      rd_check(chan_addr(k, CH_STATUS), 32'h006, 32'h33f, $sformatf("slow clock matches of channel %0d", k));
+      if (toggles[k] != 2) fail($sformatf("slow clock: ch_out[%0d] changed %0d times, expected 2", k, toggles[k]));
+    end
+  endtask
+
+  // CORE RESET
+  logic [31:0] pram_alt [int];    // second allowed value of a word hit by reset
+  logic [31:0] code_alt [int];
+
+  task automatic core_reset_trial(int kind, int offset, int hold);
+    logic [31:0] data;
+    logic [31:0] irq_before;
+    logic [31:0] value;
+    int word;
+    int id;
+    int probe;
+    longint asserted;
+
+    word = $urandom_range(255);
+    value = $urandom;
+    irq_before = irq;
+    case (kind)
+      0: id = ahb_issue(pram_addr(word), 1, 3'd2, value);
+      1: id = ahb_issue(pram_addr(word), 0, 3'd2, 32'd0);
+      default: id = ahb_issue(code_addr(1024 + word), 1, 3'd2, value);
+    endcase
+    while (!((data_on && data_phase.id == id) || res_done[id])) @(negedge core_clk);
+    core_cycles(offset);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    exp_oe = '0;
+    asserted = hclk_cycle;
+    while (!res_done[id] && hclk_cycle < asserted + 7) @(negedge core_clk);
+    if (!res_done[id]) fail($sformatf("core reset: transfer still waiting %0d HCLK cycles after reset", hclk_cycle - asserted));
+    ahb_wait(id);
+    if (kind == 1 && !res_error[id] && res_data[id] !== m.pram[word])
+      fail($sformatf("core reset: read of PRAM[%0d] returned 0x%08h, expected 0x%08h", word, res_data[id], m.pram[word]));
+    if (kind == 0) begin
+      if (res_error[id]) pram_alt[word] = value;
+      else m.pram[word] = value;
+    end
+    if (kind == 2) begin
+      if (res_error[id]) code_alt[word] = value;
+      else m.code[1024 + word] = value;
+    end
+
+    // Core-range transfers during reset get ERROR
+    core_cycles(10);
+    probe = ahb_issue(pram_addr((word + 1) % 256), 0, 3'd2, 32'd0);
+    ahb_wait(probe);
+    if (!res_error[probe]) fail("core reset: PRAM read during reset answered OKAY");
+    probe = ahb_issue(code_addr(1024), 0, 3'd2, 32'd0);
+    ahb_wait(probe);
+    if (!res_error[probe]) fail("core reset: code read during reset answered OKAY");
+    host_read(glob_addr(GL_IRQ_ENABLE), data);
+    if (data !== 32'hffff_ffff) fail($sformatf("core reset: IRQ_ENABLE 0x%08h, expected 0xffffffff", data));
+    if (irq !== irq_before) fail($sformatf("core reset: irq changed from 0x%08h to 0x%08h", irq_before, irq));
+    core_cycles(hold);
+    #(core_period * (0.1 + 0.08 * offset));
+    core_rst_n = 1'b1;
+
+    // Access in the first cycle after release, then one that must succeed
+    probe = ahb_issue(pram_addr((word + 3) % 256), 0, 3'd2, 32'd0);
+    ahb_wait(probe);
+    if (!res_error[probe] && res_data[probe] !== m.pram[(word + 3) % 256] && !pram_alt.exists((word + 3) % 256))
+      fail($sformatf("core reset: first read after release returned 0x%08h, expected 0x%08h",
+                     res_data[probe], m.pram[(word + 3) % 256]));
+    core_cycles(16);
+    host_limit = 16;
+    if (!pram_alt.exists((word + 5) % 256))
+      rd_check(pram_addr((word + 5) % 256), m.pram[(word + 5) % 256], '1, "core reset: read after release");
+    host_limit = 8;
+    rd_check(glob_addr(GL_RUNNING), 32'd0, '1, "RUNNING after core reset");
+    rd_check(chan_addr(2, CH_CTRL), 32'd0, '1, "CTRL after core reset");
+  endtask
+
+  task automatic core_traffic_start();
+    logic [31:0] prog[$];
+    clear_all_status();
+    for (int k = 0; k < 4; k++) ch_write(k, CH_CTRL, ctrl_word(600, 2, 1));
+    start_threads(32'h0f);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] words[$];
+    logic [31:0] prog[$];
+    logic [31:0] data;
+    int loop;
+
+    watchdog_cycles = 80000;
+    reset_all();
+    clear_all_status();
+    for (int i = 0; i < 256; i++) words.push_back($urandom);
+    load_pram(0, words);
+    load_pram(900, '{32'd0});
+    words.delete();
+    for (int i = 0; i < 256; i++) words.push_back($urandom);
+    load_code(1024, words);
+    asm_setup(prog);
+    push_const(prog, 3, 24'h4);
+    prog.push_back(asm_wrc(3, CH_OUTCTL));
+    loop = 600 + prog.size();
+    prog.push_back(asm_wrc(1, CH_OUTCTL));
+    prog.push_back(asm_ld(4, 0, 900));
+    prog.push_back(asm_br(COND_ALWAYS, 0, 0, loop));
+    load_code(600, prog);
+    host_write(glob_addr(GL_IRQ_ENABLE), 32'hffff_ffff);
+    core_traffic_start();
+    core_cycles(100);
+    if (irq[3:0] !== 4'hf) fail($sformatf("irq 0x%08h before core reset, expected bits 3:0 set", irq));
+
+    for (int trial = 0; trial < 24; trial++) begin
+      core_reset_trial(trial % 3, (trial / 3) % 8, 8 + trial % 5);
+      core_traffic_start();
+      core_cycles(20 + trial);
+    end
+
+    // Contents survive, except the one access in flight
+    for (int i = 0; i < 256; i++) begin
+      host_read(pram_addr(i), data);
+      if (data !== m.pram[i] && !(pram_alt.exists(i) && data === pram_alt[i]))
+        fail($sformatf("core reset: PRAM[%0d] expected 0x%08h got 0x%08h", i, m.pram[i], data));
+      host_read(code_addr(1024 + i), data);
+      if (data !== m.code[1024 + i] && !(code_alt.exists(i) && data === code_alt[i]))
+        fail($sformatf("core reset: code[%0d] expected 0x%08h got 0x%08h", 1024 + i, m.code[1024 + i], data));
+    end
+  endtask
+
+  // HOST RESET
+  task automatic pulse_hresetn(int length);
+    hresetn = 1'b0;
+    repeat (length) @(posedge hclk);
+    #(core_period * 0.6);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic test_reset_host();
+    logic [31:0] words[$];
+    logic [31:0] prog[$];
+    logic [31:0] data;
+    int loop;
+    int previous;
+    int trial;
+    bit error;
+    int waits;
+    bit aborted;
+    int wrong_first;
+
+    watchdog_cycles = 120000;
+    reset_all();
+    clear_all_status();
+    for (int i = 0; i < 64; i++) words.push_back($urandom);
+    load_pram(0, words);
+
+    // Thread 2 toggles for ever, thread 3 raises its IRQ, thread 4 stores 20 to PRAM[5]
+    prog.delete();
+    asm_setup(prog);
+    loop = 600 + prog.size();
+    prog.push_back(asm_wrc(1, CH_OUTCTL));
+    prog.push_back(asm_br(COND_ALWAYS, 0, 0, loop));
+    load_code(600, prog);
+    prog.delete();
+    asm_setup(prog);
+    push_const(prog, 3, 24'h4);
+    prog.push_back(asm_wrc(3, CH_OUTCTL));
+    prog.push_back(asm_end());
+    load_code(650, prog);
+    prog.delete();
+    asm_setup(prog);
+    push_const(prog, 3, 24'd20);
+    prog.push_back(asm_st(3, 0, 5));
+    prog.push_back(asm_end());
+    load_code(700, prog);
+    ch_write(2, CH_CTRL, ctrl_word(600, 2, 1));
+    ch_write(3, CH_CTRL, ctrl_word(650, 2, 1));
+    ch_write(4, CH_CTRL, ctrl_word(700, 2, 1));
+    start_threads(32'h04);
+    host_write(glob_addr(GL_IRQ_ENABLE), 32'h08);
+    start_threads(32'h08);
+    wait_idle(32'h08, 50, "IRQ thread");
+    core_cycles(8);
+    if (irq !== 32'h08) fail($sformatf("irq 0x%08h before host reset, expected 0x00000008", irq));
+
+    trial = 0;
+    wrong_first = 0;
+    for (int length = 1; length <= 6; length++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        int word;
+        int other;
+        int id;
+        bit write;
+        logic [31:0] value;
+        word = $urandom_range(63);
+        other = (word + 1 + $urandom_range(61)) % 64;
+        if (other == 5 || word == 5) continue;
+        write = trial[0];
+        value = $urandom;
+        id = ahb_issue(pram_addr(word), write, 3'd2, value);
+        while (!((data_on && data_phase.id == id) || res_done[id])) @(negedge core_clk);
+        core_cycles(offset);
+        #(core_period * (0.15 + 0.11 * offset));
+        previous = toggles[2];
+        pulse_hresetn(length);
+        ahb_wait(id);
+        if (write) begin
+          if (res_abort[id]) pram_alt[word] = value;
+          else m.pram[word] = value;
+        end
+        ahb_raw(pram_addr(other), 0, 3'd2, 32'd0, data, error, waits, aborted);
+        core_cycles(24);
+        if (error || data !== m.pram[other]) begin
+          wrong_first++;
+          if (wrong_first <= 3)
+            fail($sformatf("host reset length %0d offset %0d: first read of PRAM[%0d] expected 0x%08h got 0x%08h (ERROR %0d, %0d wait states)",
+                           length, offset, other, m.pram[other], data, error, waits));
+        end
+        if (toggles[2] == previous) fail("host reset: thread 2 stopped during hresetn");
+        if (trial == 0) begin
+          if (irq !== 32'd0) fail($sformatf("irq 0x%08h after host reset, expected 0", irq));
+          rd_check(glob_addr(GL_IRQ_STATUS), 32'd0, '1, "IRQ_STATUS after host reset");
+          rd_check(glob_addr(GL_IRQ_ENABLE), 32'd0, '1, "IRQ_ENABLE after host reset");
+        end
+        if (pram_alt.exists(word)) begin
+          host_read(pram_addr(word), data);
+          if (data !== m.pram[word] && data !== pram_alt[word])
+            fail($sformatf("host reset: PRAM[%0d] 0x%08h is neither old 0x%08h nor new 0x%08h", word, data, m.pram[word], pram_alt[word]));
+          m.pram[word] = data;
+          pram_alt.delete(word);
+        end
+        trial++;
+      end
+    end
+    if (wrong_first > 3) fail($sformatf("host reset: %0d of %0d first reads after release wrong", wrong_first, trial));
+
+    // The old write is never repeated
+    for (int extra = 0; extra < 4; extra++) begin
+      host_write(pram_addr(5), 32'd10);
+      start_threads(32'h10);
+      wait_idle(32'h10, 50, "host reset store");
+      for (int i = 0; i < extra; i++) host_read(pram_addr(6 + i), data);
+      core_cycles(3 + extra);
+      pulse_hresetn(4 + extra);
+      core_cycles(12);
+      host_limit = 40;
+      rd_check(pram_addr(5), 32'd20, '1, $sformatf("PRAM[5] after host reset with %0d extra transfers", extra));
+      host_limit = 8;
+    end
+  endtask
+
+  // TIME-BASE RESET
+  task automatic tb_reset_round(int pre, string what);
+    logic [31:0] data;
+    logic [31:0] now;
+    int previous [32];
+
+    do host_read(glob_addr(GL_TIME), now); while (now[23:0] < 24'h100);
+    for (int k = 0; k < 8; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 3, 3, 1));
+    ch_write(0, CH_MATCHA, 32'h7fff00);
+    ch_write(1, CH_MATCHA, 32'h800080);
+    ch_write(2, CH_MATCHB, 32'h800001);
+    ch_write(3, CH_MATCHB, 32'h7fffff);
+    ch_write(4, CH_MATCHA, now[23:0] + 24'h40);
+    ch_write(5, CH_MATCHB, now[23:0] + 24'h60);
+    foreach (previous[k]) previous[k] = toggles[k];
+    #($urandom_range(50000) * 0.001);
+    tb_rst_n = 1'b0;
+    repeat (5) @(posedge tb_clk);
+    #($urandom_range(50000) * 0.001);
+    tb_rst_n = 1'b1;
+    wait_valid();
+    for (int k = 0; k < 32; k++) begin
+      if (k < 8 || k >= 12)
+        rd_check(chan_addr(k, CH_STATUS), 32'h10, 32'h310, $sformatf("%s: STATUS of channel %0d after restart", what, k));
+    end
+    for (int k = 8; k < 12; k++) begin
+      host_read(pram_addr(32 * k + 8), data);
+      if (data[4] !== 1'b1 || data[8] !== 1'b0)
+        fail($sformatf("%s: thread %0d saw STATUS 0x%06h after its match write, expected TBRST set and ARMA clear", what, k, data));
+    end
+    check_rate(pre, 600, {what, ": time base configuration after restart"});
+    core_cycles(2000);
+    for (int k = 0; k < 12; k++) begin
+      if (toggles[k] != previous[k]) fail($sformatf("%s: ch_out[%0d] changed after restart without a new match", what, k));
+    end
+
+    // Re-armed matches fire once
+    clear_all_status();
+    host_read(glob_addr(GL_TIME), now);
+    ch_write(1, CH_MATCHA, now[23:0] + 24'h20);
+    core_cycles(200 * (pre + 1));
+    if (toggles[1] != previous[1] + 1) fail($sformatf("%s: re-armed match of channel 1 did not act once", what));
+    for (int k = 8; k < 12; k++) load_pram(32 * k + 8, '{32'd0});
+  endtask
+
+  task automatic test_reset_tb();
+    logic [31:0] prog[$];
+
+    watchdog_cycles = 80000;
+    reset_all();
+    clear_all_status();
+    wait_valid();
+    set_timebase(1, 3);
+
+    // Threads 8 to 11 write a match before clearing TBRST
+    load_stubs(128, 32, 0);
+    prog.delete();
+    push_const(prog, 6, 24'h8);
+    prog.push_back(asm_wrc(6, CH_STATUS));
+    prog.push_back(asm_rdc(3, CH_TIME));
+    prog.push_back(asm_i(OP_ADD, 3, 3, 8));
+    prog.push_back(asm_wrc(3, CH_MATCHA));
+    prog.push_back(asm_rdc(4, CH_STATUS));
+    prog.push_back(asm_st(4, 7, 8));
+    push_const(prog, 5, 24'h10);
+    prog.push_back(asm_wrc(5, CH_STATUS));
+    prog.push_back(asm_end());
+    load_code(128, prog);
+    for (int k = 8; k < 12; k++) load_pram(32 * k + 8, '{32'd0});
+    for (int k = 8; k < 12; k++) ch_write(k, CH_CTRL, ctrl_word(4 * k, 1, 1, 1, 0, 0, 3, 0, 1));
+
+    tb_reset_round(3, "restart after one TBCTRL load");
+    set_timebase(1, 1);
+    tb_reset_round(1, "restart after two TBCTRL loads");
+    set_timebase(1, 0);
+    tb_reset_round(0, "restart after three TBCTRL loads");
+
+    // Slow core clock and a short time-base reset pulse
+    core_period = 250.0;
+    core_cycles(20);
+    clear_all_status();
+    #($urandom_range(50000) * 0.001);
+    tb_rst_n = 1'b0;
+    #20.0;
+    tb_rst_n = 1'b1;
+    core_cycles(40);
+    rd_check(chan_addr(0, CH_STATUS), 32'h10, 32'h10, "TBRST after a 20 ns time-base reset with a slow core clock");
+  endtask
+
+  // RUN SELECTION
+  // Each run has its own process, which keeps the compiled bench small.
+  bit started = 0;
+
+  initial begin
+    int seed;
+    m = new();
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.658;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    drive_idle();
+    case (test_name)
+      "workload", "latency", "isa", "scheduler", "host", "channel", "timebase", "reset_core", "reset_host", "reset_tb":
+        started = 1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "isa") begin
+      test_isa();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "scheduler") begin
+      test_scheduler();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "host") begin
+      test_host();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "channel") begin
+      test_channel();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "timebase") begin
+      test_timebase();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_host") begin
+      test_reset_host();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_tb") begin
+      test_reset_tb();
+      finish_run();
+    end
+  end
+
+endmodule
