@@ -181,8 +181,9 @@ a reset synchronizer with two outputs:
 Because every register that can start an SRAM access is cleared on one clock
 edge, no SRAM write is torn by reset assertion: an access that was captured by
 the SRAM on the edge before the reset acts completes, and no new access
-starts. The clock must run for at least four cycles of each domain while its
-reset is low.
+starts. A reset pulse of any length resets its domain while that domain's
+clock runs: the synchronous copy asserts on the next clock edge and releases
+on the third edge after the port rises.
 
 What each reset does alone:
 
@@ -313,9 +314,12 @@ Outcomes where requests meet on one resource:
      - the order is free; the later port-0 write wins
    * - host read and thread ST to one PRAM word in one cycle
      - the read waits a cycle and returns the stored value
-   * - host write and thread k's read-modify-write of a channel-k register
-     - never interleaved: the host write is done entirely before the thread's
-       RDC or after its WRC, because thread k has no instruction in flight
+   * - host write to a channel-k register and thread k's instructions
+     - the host write lands between two of thread k's instructions, never
+       inside one, because thread k has none in flight. A read-modify-write
+       that spans an RDC and a later WRC can overwrite a host write that lands
+       between them; the order is free. STATUS flags are not lost this way,
+       because hardware only sets them and writes only clear them
    * - hardware event and a W1C write on one STATUS flag, same cycle
      - the flag stays set (set wins)
    * - match fires and a write to that match register, same cycle
@@ -427,7 +431,7 @@ by writing 1s to STATUS.
 is disarmed and TBRST is set in every channel. While TBRST is set, writes to
 MATCHA and MATCHB store the value but do not arm, so a match computed from the
 old time cannot act after the restart. The restart service clears TBRST and
-then writes new matches.
+then writes new matches. Core reset clears TBRST and does not set it.
 
 Thread execution
 ----------------
@@ -673,8 +677,8 @@ Latency
 With the filter bypassed and no contention, a transition on ch_in[k] reaches
 the end of the EX stage of thread k's first instruction within 9 core cycles:
 one of asynchronous phase, two in the synchronizer, one for edge detection and
-the request flag, one in the scheduler and four in FE, DE, OP and EX. The
-specification allows 11.
+the request flag, one in the scheduler and four in FE, DE, OP and EX. The bound is 11 cycles. The testbench measures the latency over
+every channel and four pin phases.
 
 Throughput
 ----------
