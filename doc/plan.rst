@@ -68,13 +68,12 @@ Units
    * - u_tsync
      - tpu_time_sync
      - CORE_CLK
-     - TBCTRL and its load toggle, Gray synchronizers, Gray to binary, four
-       registered copies of the time base
+     - TBCTRL and its load toggle, Gray synchronizers, Gray to binary
    * - u_events
      - tpu_event_unit
      - CORE_CLK
-     - u_chan[0..31] (tpu_channel), thread and host read multiplexers, write
-       decode
+     - u_chan[0..31] (tpu_channel), four registered copies of the time base,
+       registered thread and host read multiplexers, write decode
 
 Wrappers hide every library cell that the RTL names: tpu_sram_512x32,
 tpu_sram_256x32, tpu_sync2, tpu_clock_gate (sdlclkp), tpu_clock_mux (mux2,
@@ -104,13 +103,15 @@ the next one.
        code-store port 0; in a host slot with a code write pending, port 0
        writes the host word instead
    * - DE
-     - instruction arrives, 4:1 bank multiplexer, decode; {thread, RS1} drives
-       bank A port 1 and {thread, RS2} bank B port 1
+     - instruction arrives, 4:1 bank multiplexer, operand B select decoded;
+       {thread, RS1} drives bank A port 1 and {thread, RS2} bank B port 1
    * - OP
-     - register data, sign-extended immediate, the own channel's register or
-       time selected into the operand registers
+     - decode, register data and the sign-extended immediate selected into the
+       operand registers; for RDC the event unit registers the own channel's
+       register or time
    * - EX
-     - ALU; branch condition and next PC written to the thread's PC; END clears
+     - ALU, or for RDC the event unit's read register, into the result;
+       branch condition and next PC written to the thread's PC; END clears
        the running flag; LD and ST drive PRAM port 0 with (RS1 + OFFSET) mod
        1024; otherwise a pending host PRAM write may use port 0
    * - ME
@@ -206,11 +207,12 @@ tpu_host_bridge and the core
      - Meaning
    * - cs_rd_en, cs_rd_addr[10:0]; cs_rd_data[31:0]
      - bridge, u_code port 1
-     - host code read
+     - host code read; data registered in u_code, valid from cycle t+2 for
+       cs_rd_en in cycle t
    * - pr_rd_en, pr_rd_addr[9:0]; pr_rd_data[31:0]
      - bridge, u_pram port 1
-     - host PRAM read; held back a cycle while pr_wr_active and pr_wr_addr
-       equal its address
+     - host PRAM read, data timed as for the code store; held back a cycle
+       while pr_wr_active and pr_wr_addr equal its address
    * - pr_wr_active, pr_wr_addr[9:0]
      - u_pipe to bridge
      - PRAM port 0 writes this word in this cycle
@@ -226,10 +228,14 @@ tpu_host_bridge and the core
        flight and ME writes no channel register
    * - chr_chan[4:0], chr_idx[3:0]; chr_data[31:0]
      - bridge, u_events
-     - host channel read, combinational multiplexer
-   * - tb_cfg_wr, tb_cfg_wdata[15:0]; tb_loading, tb_valid, tb_time[23:0]
+     - host channel read; chr_data is registered in u_events and shows in
+       cycle t+1 the register selected in cycle t
+   * - tb_cfg_wr, tb_cfg_wdata[15:0]; tb_loading
      - bridge, u_tsync
-     - TBCTRL write, TBSTAT and TIME
+     - TBCTRL write, TBSTAT.LOADING
+   * - tb_valid, tb_time[23:0]
+     - u_events to bridge
+     - TBSTAT.VALID and TIME, time copy 0
    * - running[N-1:0], issued
      - u_sched to bridge
      - RUNNING register, issue counter
@@ -242,6 +248,16 @@ tpu_host_bridge and the core
 
 The done signals are one-cycle pulses. A request stays asserted and unchanged
 until its done pulse.
+
+The bridge's read-data register (rdata_q) loads only from registers: the
+registered port-1 data, chr_data, and its own register of the global read
+multiplexer, which is loaded in the first cycle of an access. It is cleared
+while the bridge is idle, so a write leaves it at 0 and no done pulse or
+address decode reaches its input. A channel or global register is sampled
+at the end of the first cycle of the access. Without contention a code-store
+or PRAM read takes 6 HCLK cycles and a channel or global register read 5,
+against the bound of 8. The second register costs the register reads no HCLK
+cycle, because it falls in the wait for the aligned edge.
 
 tpu_scheduler
 ~~~~~~~~~~~~~
@@ -264,8 +280,9 @@ tpu_pipeline
 ~~~~~~~~~~~~
 
 * In: the FE registers above; entry[N][10:0] from u_events; the SRAM read data;
-  rd_data[23:0] from u_events (thread channel read, combinational from rd_chan
-  and rd_idx); host write requests; inflight.
+  rd_data[23:0] from u_events (thread channel read, registered in u_events at
+  the end of OP from rd_chan and rd_idx, used in EX); host write requests;
+  inflight.
 * Out: code-store port 0, bank A and B port 1 reads, bank write port 0, PRAM
   port 0 (en, we, wmask, addr, wdata); rd_chan, rd_idx; the channel write port
   wr_en, wr_chan[4:0], wr_idx[3:0], wr_data[31:0]; end_valid, end_tid;
@@ -277,8 +294,11 @@ Memories (tpu_code_store, tpu_param_ram, tpu_reg_banks)
 Each presents ports with a one-cycle read: en, we, wmask[3:0], addr, wdata in
 cycle t give rdata after the falling edge of cycle t+1, valid until the next
 rising edge. The store decodes its bank from the top address bits and selects
-rdata by a registered copy of them. Register banks: one write port (port 0 of
-both banks, wmask all ones) and read ports A and B (port 1 of each).
+rdata by a registered copy of them. Port 1 of the code store and the PRAM
+(host reads) is registered once more, on the rising edge that ends cycle t+1,
+so its rdata is valid for the whole of cycle t+2. Register banks: one write
+port (port 0 of both banks, wmask all ones) and read ports A and B (port 1 of
+each).
 
 tpu_time_base and tpu_time_sync
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,10 +307,9 @@ tpu_time_base and tpu_time_sync
   TBCTRL write; valid_return, the core's synchronized valid.
 * TBCLK to core: gray[23:0] and valid, both registered; cfg_ack, the last
   toggle value that TBCLK has taken.
-* u_tsync out: time_copy[4][23:0] and valid_copy[4], one register of each for
-  eight channels; tb_restart, high for one cycle when the copies first show
-  valid low; tb_time (copy 0), tb_valid, tb_loading (cfg_toggle differs from
-  the synchronized cfg_ack).
+* u_tsync out: time_binary[23:0], combinational from the Gray synchronizers
+  through a shallow XOR tree; valid_return, which is also the core's valid;
+  tb_loading (cfg_toggle differs from the synchronized cfg_ack).
 
 In TBCLK, a configuration copy is taken when the synchronized toggle differs
 from cfg_ack, or once after reset, at a prescaler boundary (or at once while
@@ -302,13 +321,24 @@ after reset, with the counter at 0, and with the synchronized valid_return at
 tpu_event_unit and tpu_channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* In: ch_in, time_copy, valid_copy, tb_restart; thread read rd_chan, rd_idx;
-  host read chr_chan, chr_idx; the write port from u_pipe; scan_en for the
-  clock gates' test enable.
-* Out: ch_out, ch_oe; rd_data[23:0]; chr_data[31:0]; pending, enable, prio,
-  entry per channel; irq_pulse, dma_pulse.
+* In: ch_in; time_binary and valid_return (as time_valid) from u_tsync; thread
+  read rd_chan, rd_idx; host read chr_chan, chr_idx; the write port from
+  u_pipe; scan_en for the clock gates' test enable.
+* Out: ch_out, ch_oe; rd_data[23:0] and chr_data[31:0], both registered;
+  tb_time and tb_valid (copy 0); pending, enable, prio, entry per channel;
+  irq_pulse, dma_pulse.
 
-Channel k uses time_copy[k/8] and valid_copy[k/8]. The channel registers of
+The unit holds time_copy[4][23:0] and valid_copy[4], one register of each for
+eight channels, loaded every cycle from time_binary and time_valid, so the
+path from u_tsync has a whole cycle and each copy sits next to its channels.
+tb_restart is high for one cycle when the copies first show valid low.
+Channel k uses time_copy[k/8] and valid_copy[k/8]. The copies take
+time_binary directly, so a channel sees the time one cycle after the second
+synchronizer stage.
+
+The thread read register (rd_data) is loaded every cycle from the
+multiplexer that rd_chan and rd_idx select in OP, and the host read register
+(chr_data) every cycle from chr_chan and chr_idx. The channel registers of
 rarely written groups (CTRL, MATCHA, MATCHB, CAPTA, CAPTB) sit behind
 tpu_clock_gate cells of at most 16 flops each.
 

@@ -177,9 +177,9 @@ module detmold_tpu
   logic              valid_return;
   logic [TIME_W-1:0] tb_gray;
   logic              tb_valid_raw;
-  logic [TIME_W-1:0] time_copy [4];
-  logic [3:0]        valid_copy;
-  logic              tb_restart;
+  logic [TIME_W-1:0] time_binary;
+  logic [TIME_W-1:0] tb_time;
+  logic              tb_valid;
 
   tpu_time_base u_tbase (
     .clk(tb_clk_root),
@@ -207,9 +207,7 @@ module detmold_tpu
     .gray(tb_gray),
     .valid(tb_valid_raw),
     .valid_return(valid_return),
-    .time_copy(time_copy),
-    .valid_copy(valid_copy),
-    .tb_restart(tb_restart)
+    .time_binary(time_binary)
   );
 
   // HOST BRIDGE
@@ -257,8 +255,8 @@ module detmold_tpu
     .tb_cfg_wr(tb_cfg_wr),
     .tb_cfg_wdata(tb_cfg_wdata),
     .tb_loading(tb_loading),
-    .tb_valid(valid_copy[0]),
-    .tb_time(time_copy[0]),
+    .tb_valid(tb_valid),
+    .tb_time(tb_time),
     .running(running),
     .pending(pending),
     .issued(issued),
@@ -437,9 +435,10 @@ module detmold_tpu
     .ch_in(ch_in),
     .ch_out(ch_out),
     .ch_oe(ch_oe),
-    .time_copy(time_copy),
-    .valid_copy(valid_copy),
-    .tb_restart(tb_restart),
+    .time_binary(time_binary),
+    .time_valid(valid_return),
+    .tb_time(tb_time),
+    .tb_valid(tb_valid),
     .rd_chan(rd_chan),
     .rd_idx(rd_idx),
     .rd_data(rd_data),

@@ -11,10 +11,11 @@ module tpu_event_unit
   output logic [NUM_CHANNELS-1:0] ch_out,
   output logic [NUM_CHANNELS-1:0] ch_oe,
   // TIME BASE
-  input  logic [TIME_W-1:0]       time_copy [4],
-  input  logic [3:0]              valid_copy,
-  input  logic                    tb_restart,
-  // THREAD READ (OP STAGE)
+  input  logic [TIME_W-1:0]       time_binary,
+  input  logic                    time_valid,
+  output logic [TIME_W-1:0]       tb_time,
+  output logic                    tb_valid,
+  // THREAD READ (OP STAGE, DATA IN EX)
   input  logic [TID_W-1:0]        rd_chan,
   input  logic [3:0]              rd_idx,
   output logic [DATA_W-1:0]       rd_data,
@@ -38,6 +39,30 @@ module tpu_event_unit
 );
 
   localparam int SLOTS = 2 ** TID_W;
+
+  // TIME COPIES
+  logic [TIME_W-1:0] time_copy [4];   // one per eight channels
+  logic [3:0]        valid_copy;
+  logic              tb_restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 4; j++) begin
+        time_copy[j] <= '0;
+      end
+      valid_copy <= 4'd0;
+      tb_restart <= 1'b0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        time_copy[j] <= time_binary;
+      end
+      valid_copy <= {4{time_valid}};
+      tb_restart <= valid_copy[0] & ~time_valid;
+    end
+  end
+
+  assign tb_time = time_copy[0];
+  assign tb_valid = valid_copy[0];
 
   // CHANNELS
   logic [25:0]       ctrl [SLOTS];
@@ -93,31 +118,48 @@ module tpu_event_unit
   end
 
   // THREAD READ MULTIPLEXER
+  logic [DATA_W-1:0] rd_value;
+  logic [31:0]       chr_value;
+
   always_comb begin
     case (rd_idx)
-      CH_CTRL: rd_data = ctrl[rd_chan][DATA_W-1:0];
-      CH_STATUS: rd_data = DATA_W'(status[rd_chan]);
-      CH_MATCHA: rd_data = match_a[rd_chan];
-      CH_MATCHB: rd_data = match_b[rd_chan];
-      CH_CAPTA: rd_data = capt_a[rd_chan];
-      CH_CAPTB: rd_data = capt_b[rd_chan];
-      CH_TIME: rd_data = time_copy[rd_chan[TID_W-1:3]];
-      default: rd_data = '0;
+      CH_CTRL: rd_value = ctrl[rd_chan][DATA_W-1:0];
+      CH_STATUS: rd_value = DATA_W'(status[rd_chan]);
+      CH_MATCHA: rd_value = match_a[rd_chan];
+      CH_MATCHB: rd_value = match_b[rd_chan];
+      CH_CAPTA: rd_value = capt_a[rd_chan];
+      CH_CAPTB: rd_value = capt_b[rd_chan];
+      CH_TIME: rd_value = time_copy[rd_chan[TID_W-1:3]];
+      default: rd_value = '0;
     endcase
   end
 
   // HOST READ MULTIPLEXER
   always_comb begin
     case (chr_idx)
-      CH_CTRL: chr_data = 32'(ctrl[chr_chan]);
-      CH_STATUS: chr_data = 32'(status[chr_chan]);
-      CH_MATCHA: chr_data = 32'(match_a[chr_chan]);
-      CH_MATCHB: chr_data = 32'(match_b[chr_chan]);
-      CH_CAPTA: chr_data = 32'(capt_a[chr_chan]);
-      CH_CAPTB: chr_data = 32'(capt_b[chr_chan]);
-      CH_TIME: chr_data = 32'(time_copy[chr_chan[TID_W-1:3]]);
-      default: chr_data = '0;
+      CH_CTRL: chr_value = 32'(ctrl[chr_chan]);
+      CH_STATUS: chr_value = 32'(status[chr_chan]);
+      CH_MATCHA: chr_value = 32'(match_a[chr_chan]);
+      CH_MATCHB: chr_value = 32'(match_b[chr_chan]);
+      CH_CAPTA: chr_value = 32'(capt_a[chr_chan]);
+      CH_CAPTB: chr_value = 32'(capt_b[chr_chan]);
+      CH_TIME: chr_value = 32'(time_copy[chr_chan[TID_W-1:3]]);
+      default: chr_value = '0;
     endcase
+  end
+
+  // READ REGISTERS
+  // Both are loaded next to the channels, so that the wires to the pipeline
+  // and the bridge get a whole cycle. rd_data shows in EX the register value
+  // at the end of OP.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+      chr_data <= '0;
+    end else begin
+      rd_data <= rd_value;
+      chr_data <= chr_value;
+    end
   end
 
 endmodule

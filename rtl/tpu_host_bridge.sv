@@ -113,6 +113,8 @@ module tpu_host_bridge
   logic        chan_q;
   logic        pr_pending;
   logic        data_due;
+  logic        data_ready;       // registered port-1 data is valid
+  logic        settled;          // channel and global read registers are valid
   logic        take;
   logic        write_busy;
   logic        write_done;
@@ -121,6 +123,7 @@ module tpu_host_bridge
   logic        req_chan;
   logic [8:0]  global_idx;
   logic [31:0] global_rdata;
+  logic [31:0] global_q;
 
   assign take = (state == IDLE) && bridge_ready && host_ok && (req_toggle != last_seen);
   assign req_code = ~req_addr[13];
@@ -172,17 +175,21 @@ module tpu_host_bridge
     if (!rst_n) begin
       issue_count <= 32'd0;
       cycle_count <= 32'd0;
+      global_q <= '0;
     end else begin
       cycle_count <= cycle_count + 32'd1;
       if (issued) begin
         issue_count <= issue_count + 32'd1;
       end
+      global_q <= global_rdata;
     end
   end
 
   // ACCESS SEQUENCE
   // An abandoned write stays requested until its done pulse, because the
   // scheduler may already have granted its slot; only the answer is dropped.
+  // rdata_q loads only registered read data and is cleared while idle, so
+  // that no address decode or done pulse reaches its input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -199,6 +206,8 @@ module tpu_host_bridge
       cs_rd_en <= 1'b0;
       pr_pending <= 1'b0;
       data_due <= 1'b0;
+      data_ready <= 1'b0;
+      settled <= 1'b0;
       cw_req <= 1'b0;
       pw_req <= 1'b0;
       chw_req <= 1'b0;
@@ -210,6 +219,8 @@ module tpu_host_bridge
       cs_rd_en <= 1'b0;
       tb_cfg_wr <= 1'b0;
       data_due <= cs_rd_en | pr_rd_en;
+      data_ready <= data_due;
+      settled <= state == SERVE;
 
       if (!bridge_ready) begin
         last_seen <= req_toggle;
@@ -217,6 +228,7 @@ module tpu_host_bridge
 
       case (state)
         IDLE: begin
+          rdata_q <= 32'd0;
           if (take) begin
             state <= SERVE;
             last_seen <= req_toggle;
@@ -243,7 +255,6 @@ module tpu_host_bridge
               cw_req <= 1'b0;
               pw_req <= 1'b0;
               chw_req <= 1'b0;
-              rdata_q <= 32'd0;
               state <= (discard || !host_ok) ? IDLE : DONE;
               discard <= 1'b0;
             end
@@ -254,21 +265,24 @@ module tpu_host_bridge
             if (pr_rd_en) begin
               pr_pending <= 1'b0;
             end
-            if (data_due) begin
+            if (data_ready) begin
               rdata_q <= code_q ? cs_rd_data : pr_rd_data;
               state <= DONE;
             end
           end else if (chan_q) begin
-            rdata_q <= chr_data;
-            state <= DONE;
+            if (settled) begin
+              rdata_q <= chr_data;
+              state <= DONE;
+            end
           end else if (!write_q) begin
-            rdata_q <= global_rdata;
-            state <= DONE;
+            if (settled) begin
+              rdata_q <= global_q;
+              state <= DONE;
+            end
           end else if (global_idx == GL_TBCTRL) begin
             if (!tb_loading) begin
               tb_cfg_wr <= 1'b1;
               tb_cfg_wdata <= {wdata_q[15:8], 7'd0, wdata_q[0]};
-              rdata_q <= 32'd0;
               state <= DONE;
             end
           end else begin
@@ -276,7 +290,6 @@ module tpu_host_bridge
               issue_snap <= issue_count;
               cycle_snap <= cycle_count;
             end
-            rdata_q <= 32'd0;
             state <= DONE;
           end
         end

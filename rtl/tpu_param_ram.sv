@@ -22,6 +22,7 @@ module tpu_param_ram (
   logic        p1_bank;
   logic [31:0] p0_dout [2];
   logic [31:0] p1_dout [2];
+  logic        p1_due;       // port-1 data arrives in this cycle
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
@@ -52,7 +53,9 @@ module tpu_param_ram (
     if (!rst_n) begin
       p0_bank <= 1'b0;
       p1_bank <= 1'b0;
+      p1_due <= 1'b0;
     end else begin
+      p1_due <= p1_en;
       if (p0_en) begin
         p0_bank <= p0_addr[9];
       end
@@ -63,6 +66,17 @@ module tpu_param_ram (
   end
 
   assign p0_rdata = p0_dout[p0_bank];
-  assign p1_rdata = p1_dout[p1_bank];
+
+  // HOST READ REGISTER
+  // Port-1 data is registered on the rising edge after the read, next to the
+  // macros, so the wire to the bridge gets a whole cycle instead of the half
+  // after the falling edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_rdata <= '0;
+    end else if (p1_due) begin
+      p1_rdata <= p1_dout[p1_bank];
+    end
+  end
 
 endmodule

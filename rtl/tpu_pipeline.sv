@@ -108,6 +108,9 @@ module tpu_pipeline
   logic [TID_W-1:0] op_tid;
   logic [PC_W-1:0]  op_pc;
   logic [31:0]      op_instr;
+  logic             op_b_lui;     // operand B select, decoded in DE
+  logic             op_b_imm;
+  logic             op_b_rs1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,12 +118,18 @@ module tpu_pipeline
       op_tid <= '0;
       op_pc <= '0;
       op_instr <= '0;
+      op_b_lui <= 1'b0;
+      op_b_imm <= 1'b0;
+      op_b_rs1 <= 1'b0;
     end else begin
       op_valid <= de_valid;
       op_tid <= de_tid;
       op_pc <= de_pc;
       if (de_valid) begin
         op_instr <= cs_rdata;
+        op_b_lui <= cs_rdata[31:27] == OP_LUI;
+        op_b_imm <= cs_rdata[31:27] <= OP_TGE && cs_rdata[20];
+        op_b_rs1 <= cs_rdata[31:27] == OP_WRC;
       end
     end
   end
@@ -168,13 +177,11 @@ module tpu_pipeline
 
     // WRC passes RS1 through operand B to the channel write in ME
     op_a = rb_a_rdata[DATA_W-1:0];
-    if (op_is_lui) begin
+    if (op_b_lui) begin
       op_b = {op_instr[11:0], 12'h000};
-    end else if (op_is_rdc) begin
-      op_b = rd_data;
-    end else if (op_is_wrc) begin
+    end else if (op_b_rs1) begin
       op_b = rb_a_rdata[DATA_W-1:0];
-    end else if (op_is_alu && op_instr[20]) begin
+    end else if (op_b_imm) begin
       op_b = {{(DATA_W-20){op_instr[19]}}, op_instr[19:0]};
     end else begin
       op_b = rb_b_rdata[DATA_W-1:0];
@@ -194,6 +201,7 @@ module tpu_pipeline
   logic [DATA_W-1:0] ex_a;
   logic [DATA_W-1:0] ex_b;
   logic              ex_pass_b;
+  logic              ex_rdc;
   logic              ex_writes_rd;
   logic              ex_ld;
   logic              ex_st;
@@ -212,6 +220,7 @@ module tpu_pipeline
       ex_a <= '0;
       ex_b <= '0;
       ex_pass_b <= 1'b0;
+      ex_rdc <= 1'b0;
       ex_writes_rd <= 1'b0;
       ex_ld <= 1'b0;
       ex_st <= 1'b0;
@@ -229,7 +238,8 @@ module tpu_pipeline
         ex_a <= op_a;
         ex_b <= op_b;
       end
-      ex_pass_b <= op_is_lui | op_is_rdc | op_is_wrc;
+      ex_pass_b <= op_is_lui | op_is_wrc;
+      ex_rdc <= op_is_rdc;
       ex_writes_rd <= op_valid & (op_is_alu | op_is_lui | op_is_ld | op_is_rdc);
       ex_ld <= op_valid & op_is_ld;
       ex_st <= op_valid & op_is_st;
@@ -252,8 +262,16 @@ module tpu_pipeline
     .result(alu_result)
   );
 
+  // RDC bypasses the ALU with the event unit's read register, loaded at the
+  // end of OP, so the wire from the channels has a whole cycle into ME.
   always_comb begin
-    ex_result = ex_pass_b ? ex_b : alu_result;
+    if (ex_rdc) begin
+      ex_result = rd_data;
+    end else if (ex_pass_b) begin
+      ex_result = ex_b;
+    end else begin
+      ex_result = alu_result;
+    end
     alu_zero = (alu_result == '0);
     case (ex_rd)
       COND_EQ: condition = alu_zero;
@@ -364,9 +382,10 @@ module tpu_pipeline
   assign rb_w_addr = wb_addr;
   assign rb_w_data = {8'h00, wb_data};
 
-  // Threads see 24-bit values, and RS1 is read from the code store word in DE.
+  // Threads see 24-bit values, and RS1 and the I bit are taken from the code
+  // store word in DE.
   logic unused_bits;
 
-  assign unused_bits = ^{rb_a_rdata[31:DATA_W], rb_b_rdata[31:DATA_W], pr_rdata[31:DATA_W], op_instr[23:21]};
+  assign unused_bits = ^{rb_a_rdata[31:DATA_W], rb_b_rdata[31:DATA_W], pr_rdata[31:DATA_W], op_instr[23:20]};
 
 endmodule

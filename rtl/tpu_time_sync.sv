@@ -1,4 +1,4 @@
-// Core side of the time base: TBCTRL, Gray synchronizers and registered copies.
+// Core side of the time base: TBCTRL, Gray synchronizers and binary time.
 module tpu_time_sync
   import tpu_pkg::*;
 (
@@ -16,10 +16,8 @@ module tpu_time_sync
   input  logic [TIME_W-1:0] gray,
   input  logic              valid,
   output logic              valid_return,
-  // TO THE CORE
-  output logic [TIME_W-1:0] time_copy [4],
-  output logic [3:0]        valid_copy,
-  output logic              tb_restart
+  // TO THE EVENT UNIT
+  output logic [TIME_W-1:0] time_binary
 );
 
   // TBCTRL AND LOAD TOGGLE
@@ -48,7 +46,6 @@ module tpu_time_sync
 
   // GRAY AND VALID SYNCHRONIZERS
   logic [TIME_W-1:0] gray_sync;
-  logic [TIME_W-1:0] binary;
 
   tpu_sync2 #(
     .WIDTH(TIME_W)
@@ -66,27 +63,12 @@ module tpu_time_sync
     .q(valid_return)
   );
 
+  // GRAY TO BINARY
+  // Each bit is its own XOR reduction, so the conversion is a shallow tree
+  // and the long wire to the copies in the event unit keeps most of the cycle.
   always_comb begin
-    binary[TIME_W-1] = gray_sync[TIME_W-1];
-    for (int i = TIME_W - 2; i >= 0; i--) begin
-      binary[i] = binary[i+1] ^ gray_sync[i];
-    end
-  end
-
-  // REGISTERED COPIES
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 4; j++) begin
-        time_copy[j] <= '0;
-      end
-      valid_copy <= 4'd0;
-      tb_restart <= 1'b0;
-    end else begin
-      for (int j = 0; j < 4; j++) begin
-        time_copy[j] <= binary;
-      end
-      valid_copy <= {4{valid_return}};
-      tb_restart <= valid_copy[0] & ~valid_return;
+    for (int i = 0; i < TIME_W; i++) begin
+      time_binary[i] = ^(gray_sync >> i);
     end
   end
 
