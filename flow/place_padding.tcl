@@ -1,0 +1,2 @@
+# Keep conb_1 a site away from its neighbours, which otherwise can break npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
