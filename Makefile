@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place bench early early-synth ci-signoff signoff validate clean FORCE
+.PHONY: all synth floorplan place check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
 all: synth
 
 include tools/tools.mk
@@ -89,6 +89,7 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
 
 place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
 	$(FLOW_MAKE) place
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/power_sources.toml build/flow/
 
 build/flow/placed.def: place
 	DEF_SOURCE_ODB=$(FLOW_RESULTS)/3_place.odb DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl
@@ -98,18 +99,38 @@ EQ_NETLIST = build/flow/placed.v
 build/flow/placed.v: place
 	DEF_SOURCE_ODB=$(FLOW_RESULTS)/3_place.odb VERILOG_OUTPUT=$@ $(PNR_SCRIPT_RUN) scripts/export_verilog.tcl
 
+# PLACED CHECKS
+# Placement legality and supply connectivity of the placed database, and the
+# floorplan and scan targets of the placed DEF.
+check-placed: place
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb $(PNR_SCRIPT_RUN) flow/check_placed.tcl > build/flow/check_placed.log 2>&1 \
+	  || (tail -20 build/flow/check_placed.log; exit 1)
+	tail -1 build/flow/check_placed.log
+
+check-floorplan: build/flow/placed.def
+	python3 scripts/check_floorplan.py --def build/flow/placed.def \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	  --config flow/config.mk --chains build/flow/scan_chains.txt
+
 # BENCH
 # Verilator build of the testbench with the SRAM models and the kit's cell
-# models, as sign-off builds it.
+# models, then every run that design.json lists.
 CELL_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-BENCH_DIR = build/signoff/bench
+BENCH_DIR = build/bench
+BENCH_RUNS := $(call design_list,[p[1:] for p in d["bench"]["plusargs"]])
 bench: $(BENCH_FILES) $(RTL_FILES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
-	  $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(CELL_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
-	$(BENCH_DIR)/obj/V$(BENCH_TOP) +test=workload +period_ns=12.658
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/obj/V$(BENCH_TOP) +$$run +period_ns=12.658 > $(BENCH_DIR)/$${run#test=}.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$${run#test=}.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$${run#test=}.log; \
+	  then echo "PASS $$run"; else echo "FAIL $$run"; failed=$$((failed + 1)); fi; \
+	  grep '^FIGURE' $(BENCH_DIR)/$${run#test=}.log || true; \
+	done; \
+	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # SIGN-OFF
 validate:
@@ -120,6 +141,12 @@ early-synth: build/synth/$(TOP).v $(MACRO_LIBS) $(MACRO_LEFS)
 
 early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+# Sign-off of the sources and bench, synthesis, the flow through placement
+# with its checks, early sign-off of the placed layout, and equivalence of
+# the placed netlist with the RTL.
+ci: ci-signoff synth check-placed early check-floorplan eqcheck
 
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci

@@ -55,6 +55,14 @@ set channel_outputs [get_ports {ch_out[*] ch_oe[*]}]
 set_output_delay {*}$core_outside -max 6.3 $channel_outputs
 set_output_delay {*}$core_outside -min 0.0 $channel_outputs
 
+# SCAN CHAIN INPUTS (CORE_CLK)
+# scan_in reaches only the scan inputs of flops, which scan_en holds off in
+# this mode. The inputs still get the channel pins' budget on the core clock,
+# so that every input is timed.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 6.3 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+
 # ASYNCHRONOUS INPUTS
 # ch_in and the three resets are asynchronous at the port and enter two-flop
 # synchronizers (the resets also clear the synchronizer flops), so only
