@@ -350,11 +350,10 @@ WRC). All fields are zero after core reset. Bits not listed read 0.
    * - 0
      - CTRL
      - RW
-     - [10:0] ENTRY thread start address; [12:11] PRIO (0 low, 1 middle, 2 and
-       3 high); [13] EN thread enable; [14] FBYP filter bypass; [18:15] FLEN
-       filter length; [20:19] EDGE (0 none, 1 rising, 2 falling, 3 both);
-       [22:21] ACTA output action on match A; [24:23] ACTB on match B; [25] OE
-       drives ch_oe
+     - [1:0] PRIO (0 low, 1 middle, 2 and 3 high); [2] EN thread enable; [3]
+       FBYP filter bypass; [7:4] FLEN filter length; [9:8] EDGE (0 none, 1
+       rising, 2 falling, 3 both); [11:10] ACTA output action on match A;
+       [13:12] ACTB on match B; [14] OE drives ch_oe
    * - 1
      - STATUS
      - R, W1C [5:0]
@@ -390,9 +389,15 @@ WRC). All fields are zero after core reset. Bits not listed read 0.
      - TIME
      - R
      - [23:0] current time base as the channel sees it
+   * - 9
+     - ENTRY
+     - RW
+     - [10:0] thread start address
 
 Output actions are 0 none, 1 set, 2 clear and 3 toggle. Threads see bits
-[23:0] of a register; host reads see the whole word.
+[23:0] of a register; host reads see the whole word. Every writable field
+lies in bits [23:0], so a thread's read-modify-write of CTRL keeps every
+field.
 
 Channel behaviour
 -----------------
@@ -437,7 +442,7 @@ Thread execution
 ----------------
 
 Thread k serves channel k. It is *idle* after reset. An idle thread with CTRL.EN
-set and a service request pending becomes eligible and starts at CTRL.ENTRY.
+set and a service request pending becomes eligible and starts at ENTRY.
 A running thread issues one instruction at a time until END, which makes it
 idle. If a service request is still pending then, it starts again at ENTRY.
 Threads have eight 24-bit registers r0 to r7, all general purpose; their

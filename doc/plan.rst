@@ -339,7 +339,7 @@ synchronizer stage.
 The thread read register (rd_data) is loaded every cycle from the
 multiplexer that rd_chan and rd_idx select in OP, and the host read register
 (chr_data) every cycle from chr_chan and chr_idx. The channel registers of
-rarely written groups (CTRL, MATCHA, MATCHB, CAPTA, CAPTB) sit behind
+rarely written groups (CTRL, ENTRY, MATCHA, MATCHB, CAPTA, CAPTB) sit behind
 tpu_clock_gate cells of at most 16 flops each.
 
 Latency

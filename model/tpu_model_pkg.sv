@@ -98,9 +98,10 @@ package tpu_model_pkg;
   // Host-visible part of a channel register write.
   function automatic logic [31:0] channel_mask(logic [3:0] index);
     case (index)
-      CH_CTRL: return 32'h03ff_ffff;
+      CH_CTRL: return 32'h0000_7fff;
       CH_MATCHA: return 32'h00ff_ffff;
       CH_MATCHB: return 32'h00ff_ffff;
+      CH_ENTRY: return 32'h0000_07ff;
       default: return 32'd0;
     endcase
   endfunction
@@ -128,14 +129,15 @@ package tpu_model_pkg;
 
     function void channel_write(int k, logic [3:0] index, logic [31:0] value);
       case (index)
-        CH_CTRL: chan[k][CH_CTRL] = value & 32'h03ff_ffff;
+        CH_CTRL: chan[k][CH_CTRL] = value & channel_mask(CH_CTRL);
+        CH_ENTRY: chan[k][CH_ENTRY] = value & channel_mask(CH_ENTRY);
         CH_STATUS: chan[k][CH_STATUS] &= ~(value & 32'h3f);
         CH_MATCHA: begin
-          chan[k][CH_MATCHA] = value & 32'h00ff_ffff;
+          chan[k][CH_MATCHA] = value & channel_mask(CH_MATCHA);
           if (!chan[k][CH_STATUS][4]) chan[k][CH_STATUS][8] = 1'b1;
         end
         CH_MATCHB: begin
-          chan[k][CH_MATCHB] = value & 32'h00ff_ffff;
+          chan[k][CH_MATCHB] = value & channel_mask(CH_MATCHB);
           if (!chan[k][CH_STATUS][4]) chan[k][CH_STATUS][9] = 1'b1;
         end
         CH_HOSTREQ: if (value[0]) chan[k][CH_STATUS][3] = 1'b1;
@@ -156,7 +158,7 @@ package tpu_model_pkg;
       logic [23:0] a;
       logic [23:0] b;
       logic [9:0] address;
-      pc[k] = chan[k][CH_CTRL][10:0];
+      pc[k] = chan[k][CH_ENTRY][10:0];
       steps = 0;
       while (steps < limit) begin
         word = code[pc[k]];

@@ -19,7 +19,8 @@ module tpu_channel
   input  logic [3:0]        wr_idx,
   input  logic [31:0]       wr_data,
   // REGISTER VALUES
-  output logic [25:0]       ctrl,
+  output logic [14:0]       ctrl,
+  output logic [PC_W-1:0]   entry,
   output logic [11:0]       status,
   output logic [TIME_W-1:0] match_a,
   output logic [TIME_W-1:0] match_b,
@@ -39,9 +40,8 @@ module tpu_channel
   localparam int TBRST = 4;
   localparam int OVR = 5;
 
-  logic [24:0]       ctrl_q;       // CTRL[24:0], OE is kept apart
-  logic [15:0]       ctrl_low;
-  logic [8:0]        ctrl_high;
+  logic [13:0]       ctrl_q;       // CTRL[13:0], OE is kept apart
+  logic [PC_W-1:0]   entry_q;
   logic [5:0]        flags;
   logic              arm_a;
   logic              arm_b;
@@ -50,6 +50,7 @@ module tpu_channel
 
   // WRITE DECODE
   logic ctrl_write;
+  logic entry_write;
   logic status_write;
   logic match_a_write;
   logic match_b_write;
@@ -57,6 +58,7 @@ module tpu_channel
   logic outctl_write;
 
   assign ctrl_write = wr_sel && wr_idx == CH_CTRL;
+  assign entry_write = wr_sel && wr_idx == CH_ENTRY;
   assign status_write = wr_sel && wr_idx == CH_STATUS;
   assign match_a_write = wr_sel && wr_idx == CH_MATCHA;
   assign match_b_write = wr_sel && wr_idx == CH_MATCHB;
@@ -70,47 +72,45 @@ module tpu_channel
   logic [1:0] action_a;
   logic [1:0] action_b;
 
-  assign bypass = ctrl_q[14];
-  assign filter_length = ctrl_q[18:15];
-  assign edge_select = ctrl_q[20:19];
-  assign action_a = ctrl_q[22:21];
-  assign action_b = ctrl_q[24:23];
+  assign bypass = ctrl_q[3];
+  assign filter_length = ctrl_q[7:4];
+  assign edge_select = ctrl_q[9:8];
+  assign action_a = ctrl_q[11:10];
+  assign action_b = ctrl_q[13:12];
 
-  // CONTROL REGISTER
-  logic ctrl_clk_low;
-  logic ctrl_clk_high;
+  // CONTROL AND ENTRY REGISTERS
+  logic ctrl_clk;
+  logic entry_clk;
 
-  tpu_clock_gate u_ctrl_gate_low (
+  tpu_clock_gate u_ctrl_gate (
     .clk(clk),
     .enable(ctrl_write),
     .test_enable(scan_en),
-    .gated_clk(ctrl_clk_low)
+    .gated_clk(ctrl_clk)
   );
 
-  tpu_clock_gate u_ctrl_gate_high (
+  tpu_clock_gate u_entry_gate (
     .clk(clk),
-    .enable(ctrl_write),
+    .enable(entry_write),
     .test_enable(scan_en),
-    .gated_clk(ctrl_clk_high)
+    .gated_clk(entry_clk)
   );
 
-  always_ff @(posedge ctrl_clk_low or negedge rst_n) begin
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_low <= '0;
+      ctrl_q <= '0;
     end else if (ctrl_write) begin
-      ctrl_low <= wr_data[15:0];
+      ctrl_q <= wr_data[13:0];
     end
   end
 
-  always_ff @(posedge ctrl_clk_high or negedge rst_n) begin
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_high <= '0;
-    end else if (ctrl_write) begin
-      ctrl_high <= wr_data[24:16];
+      entry_q <= '0;
+    end else if (entry_write) begin
+      entry_q <= wr_data[PC_W-1:0];
     end
   end
-
-  assign ctrl_q = {ctrl_high, ctrl_low};
 
   // INPUT SYNCHRONIZER
   logic pin_sync;
@@ -428,7 +428,7 @@ module tpu_channel
     end else begin
       out_level <= out_next;
       if (ctrl_write) begin
-        oe_level <= wr_data[25];
+        oe_level <= wr_data[14];
       end
     end
   end
@@ -449,6 +449,7 @@ module tpu_channel
 
   // READ VIEWS
   assign ctrl = {oe_level, ctrl_q};
+  assign entry = entry_q;
   assign status = {out_level, pin_level, arm_b, arm_a, 2'b00, flags};
 
 endmodule

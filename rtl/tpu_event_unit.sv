@@ -65,7 +65,8 @@ module tpu_event_unit
   assign tb_valid = valid_copy[0];
 
   // CHANNELS
-  logic [25:0]       ctrl [SLOTS];
+  logic [14:0]       ctrl [SLOTS];
+  logic [PC_W-1:0]   entry_value [SLOTS];
   logic [11:0]       status [SLOTS];
   logic [TIME_W-1:0] match_a [SLOTS];
   logic [TIME_W-1:0] match_b [SLOTS];
@@ -92,6 +93,7 @@ module tpu_event_unit
       .wr_idx(wr_idx),
       .wr_data(wr_data),
       .ctrl(ctrl[k]),
+      .entry(entry_value[k]),
       .status(status[k]),
       .match_a(match_a[k]),
       .match_b(match_b[k]),
@@ -102,14 +104,15 @@ module tpu_event_unit
       .dma_pulse(dma_pulse[k])
     );
 
-    assign enable[k] = ctrl[k][13];
-    assign prio[k] = ctrl[k][12:11];
-    assign entry[k] = ctrl[k][10:0];
+    assign enable[k] = ctrl[k][2];
+    assign prio[k] = ctrl[k][1:0];
+    assign entry[k] = entry_value[k];
   end
 
   // Channel numbers above NUM_CHANNELS read as 0.
   for (genvar k = NUM_CHANNELS; k < SLOTS; k++) begin : u_unused
     assign ctrl[k] = '0;
+    assign entry_value[k] = '0;
     assign status[k] = '0;
     assign match_a[k] = '0;
     assign match_b[k] = '0;
@@ -123,7 +126,8 @@ module tpu_event_unit
 
   always_comb begin
     case (rd_idx)
-      CH_CTRL: rd_value = ctrl[rd_chan][DATA_W-1:0];
+      CH_CTRL: rd_value = DATA_W'(ctrl[rd_chan]);
+      CH_ENTRY: rd_value = DATA_W'(entry_value[rd_chan]);
       CH_STATUS: rd_value = DATA_W'(status[rd_chan]);
       CH_MATCHA: rd_value = match_a[rd_chan];
       CH_MATCHB: rd_value = match_b[rd_chan];
@@ -138,6 +142,7 @@ module tpu_event_unit
   always_comb begin
     case (chr_idx)
       CH_CTRL: chr_value = 32'(ctrl[chr_chan]);
+      CH_ENTRY: chr_value = 32'(entry_value[chr_chan]);
       CH_STATUS: chr_value = 32'(status[chr_chan]);
       CH_MATCHA: chr_value = 32'(match_a[chr_chan]);
       CH_MATCHB: chr_value = 32'(match_b[chr_chan]);

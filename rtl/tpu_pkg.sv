@@ -48,6 +48,7 @@ package tpu_pkg;
   localparam logic [3:0] CH_HOSTREQ = 4'd6;
   localparam logic [3:0] CH_OUTCTL = 4'd7;
   localparam logic [3:0] CH_TIME = 4'd8;
+  localparam logic [3:0] CH_ENTRY = 4'd9;
 
   // GLOBAL REGISTER INDICES
   localparam logic [8:0] GL_ID = 9'd0;

@@ -371,9 +371,9 @@ module tpu_tb;
     return 14'h3800 + 14'(4 * index);
   endfunction
 
-  function automatic logic [31:0] ctrl_word(int entry, int prio, bit en, bit fbyp = 1, int flen = 0,
+  function automatic logic [31:0] ctrl_word(int prio, bit en, bit fbyp = 1, int flen = 0,
                                             int edge_sel = 0, int acta = 0, int actb = 0, bit oe = 0);
-    return {6'd0, oe, 2'(actb), 2'(acta), 2'(edge_sel), 4'(flen), fbyp, en, 2'(prio), 11'(entry)};
+    return {17'd0, oe, 2'(actb), 2'(acta), 2'(edge_sel), 4'(flen), fbyp, en, 2'(prio)};
   endfunction
 
   // OUTPUT MONITORS
@@ -455,10 +455,17 @@ module tpu_tb;
     host_write(chan_addr(k, index), value);
     m.channel_write(k, index, value);
     if (index == CH_CTRL) begin
-      exp_oe[k] = value[25];
+      exp_oe[k] = m.chan[k][CH_CTRL][14];
       core_cycles(2);
       oe_busy--;
     end
+  endtask
+
+  // ENTRY is written first, so that a thread enabled by the CTRL write
+  // never starts at the previous address.
+  task automatic ch_setup(int k, int entry, logic [31:0] ctrl);
+    ch_write(k, CH_ENTRY, 32'(entry));
+    ch_write(k, CH_CTRL, ctrl);
   endtask
 
   // Writes a block of words back to back.
@@ -607,6 +614,9 @@ module tpu_tb;
     int          out;
     int          bit_index;
     int          target;
+    int          entry_slot;
+    int          ctrl_slot;
+    logic [31:0] ctrl;
 
     ops = '{OP_ADD, OP_SUB, OP_AND, OP_OR, OP_XOR, OP_SLL, OP_SRL, OP_SRA, OP_SLT, OP_SLTU, OP_TGE};
     imms = '{32'h80000, 32'h7ffff, 32'hfffff, 32'h12345, 32'hfff0f, 24, 5, 31, 32'h00001, 32'hfffff, 32'h80001};
@@ -651,12 +661,14 @@ module tpu_tb;
     prog.push_back(asm_st(5, 7, out++));
     prog.push_back(asm_r(OP_SRA, 5, 3, 4));
     prog.push_back(asm_st(5, 7, out++));
-    prog.push_back(asm_rdc(5, CH_CTRL));
+    entry_slot = out;
+    prog.push_back(asm_rdc(5, CH_ENTRY));
     prog.push_back(asm_st(5, 7, out++));
-    push_const(prog, 6, 24'h200000);
+    push_const(prog, 6, 24'h000400);
     prog.push_back(asm_rdc(5, CH_CTRL));
     prog.push_back(asm_r(OP_OR, 5, 5, 6));
     prog.push_back(asm_wrc(5, CH_CTRL));
+    ctrl_slot = out;
     prog.push_back(asm_rdc(5, CH_CTRL));
     prog.push_back(asm_st(5, 7, out++));
     prog.push_back(asm_lui(6, 12'ha5c));
@@ -674,23 +686,28 @@ module tpu_tb;
     load_code(main, prog);
     if (out != 32) fail($sformatf("bench: ISA program stores %0d words", out));
 
+    // Channels 2, 6, 18 and 22 have ACTB 2 and OE set, which the thread
+    // read-modify-write of CTRL must keep.
     for (int k = 0; k < 32; k++) begin
-      ch_write(k, CH_CTRL, ctrl_word(4 * k, k % 4, 1, k[0], k % 16, 0, 0, 0, k[1] ^ k[3]));
+      ch_setup(k, 4 * k, ctrl_word(k % 4, 1, k[0], k % 16, 0, 0, k % 4, k[1] ^ k[3]));
     end
     out_check = 1;
-    // Threads see CTRL[23:0] only, so their read-modify-write clears OE.
-    oe_busy++;
     start_threads('1);
     wait_idle('1, 400, "isa");
-    for (int k = 0; k < 32; k++) begin
-      void'(m.run_service(k, 1000));
-      exp_oe[k] = m.chan[k][CH_CTRL][25];
-    end
-    oe_busy--;
+    for (int k = 0; k < 32; k++) void'(m.run_service(k, 1000));
     check_pram(0, 1024, "isa");
+
+    // Thread view of ENTRY and CTRL
     for (int k = 0; k < 32; k++) begin
-      rd_check(chan_addr(k, CH_CTRL), m.chan[k][CH_CTRL], 32'hffff_ffff, $sformatf("isa CTRL of channel %0d", k));
+      ctrl = ctrl_word(k % 4, 1, k[0], k % 16, 0, 1, k % 4, k[1] ^ k[3]);
+      if (m.pram[32 * k + entry_slot] !== 32'(4 * k) || m.pram[32 * k + ctrl_slot] !== ctrl)
+        fail($sformatf("bench: model of channel %0d disagrees with the programmed ENTRY and CTRL", k));
+      rd_check(pram_addr(32 * k + entry_slot), 32'(4 * k), '1, $sformatf("isa RDC ENTRY of channel %0d", k));
+      rd_check(pram_addr(32 * k + ctrl_slot), ctrl, '1, $sformatf("isa RDC CTRL after WRC of channel %0d", k));
+      rd_check(chan_addr(k, CH_CTRL), ctrl, '1, $sformatf("isa CTRL of channel %0d", k));
+      rd_check(chan_addr(k, CH_ENTRY), 32'(4 * k), '1, $sformatf("isa ENTRY of channel %0d", k));
     end
+    if (ch_oe !== exp_oe) fail($sformatf("isa: ch_oe 0x%08h after CTRL read-modify-writes, expected 0x%08h", ch_oe, exp_oe));
   endtask
 
   // WORKLOAD
@@ -762,7 +779,7 @@ module tpu_tb;
     workload_program(128);
 
     for (int k = 0; k < 32; k++) begin
-      ch_write(k, CH_CTRL, ctrl_word(4 * k, 2 + k % 2, 1, 1, 0, 0, 0, 0, 1));
+      ch_setup(k, 4 * k, ctrl_word(2 + k % 2, 1, 1, 0, 0, 0, 0, 1));
       toggles[k] = 0;
     end
     start_threads('1);
@@ -866,10 +883,10 @@ module tpu_tb;
     prog.push_back(asm_end());
     load_code(32, prog);
 
-    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 2, 1, 1, 0, 3));
+    for (int k = 0; k < 32; k++) ch_setup(k, 0, ctrl_word(2, 1, 1, 0, 3));
     start_threads('1);
     wait_idle('1, 100, "latency setup");
-    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(32, 2, 1, 1, 0, 3));
+    for (int k = 0; k < 32; k++) ch_write(k, CH_ENTRY, 32'd32);
     foreach (expected[k]) expected[k] = toggles[k];
 
     worst = 0;
@@ -943,7 +960,7 @@ module tpu_tb;
     s.prio[low] = 0;
     for (int k = 0; k < 32; k++) begin
       s.active[k] = mask[k];
-      if (mask[k]) ch_write(k, CH_CTRL, ctrl_word(0, s.prio[k], 1));
+      if (mask[k]) ch_setup(k, 0, ctrl_word(s.prio[k], 1));
       first[k] = -1;
       last[k] = -1;
     end
@@ -1128,10 +1145,11 @@ module tpu_tb;
 
     // Channel and global registers
     for (int k = 0; k < 32; k++) begin
-      ch_write(k, CH_CTRL, $urandom & 32'hfe1f_dfff);
+      ch_write(k, CH_CTRL, $urandom & 32'hffff_c3fb);
+      ch_write(k, CH_ENTRY, $urandom);
       ch_write(k, CH_MATCHA, {8'hff, 24'($urandom_range(24'h1000, 24'h7fffff))});
       ch_write(k, CH_MATCHB, {8'h5a, 24'($urandom_range(24'h1000, 24'h7fffff))});
-      host_write(chan_addr(k, 4'(9 + k % 7)), $urandom);
+      host_write(chan_addr(k, 4'(10 + k % 6)), $urandom);
       host_write(chan_addr(k, CH_CAPTA), $urandom);
     end
     for (int k = 0; k < 32; k++) begin
@@ -1140,7 +1158,8 @@ module tpu_tb;
       rd_check(chan_addr(k, CH_MATCHB), m.chan[k][CH_MATCHB], '1, $sformatf("MATCHB of channel %0d", k));
       rd_check(chan_addr(k, CH_STATUS), 32'h300, 32'hfff, $sformatf("STATUS of channel %0d after arming", k));
       rd_check(chan_addr(k, CH_CAPTA), 32'd0, '1, $sformatf("CAPTA of channel %0d after a write", k));
-      rd_check(chan_addr(k, 4'(9 + k % 7)), 32'd0, '1, $sformatf("undefined register %0d of channel %0d", 9 + k % 7, k));
+      rd_check(chan_addr(k, CH_ENTRY), m.chan[k][CH_ENTRY], '1, $sformatf("ENTRY of channel %0d", k));
+      rd_check(chan_addr(k, 4'(10 + k % 6)), 32'd0, '1, $sformatf("undefined register %0d of channel %0d", 10 + k % 6, k));
       rd_check(chan_addr(k, CH_HOSTREQ), 32'd0, '1, "HOSTREQ read");
       rd_check(chan_addr(k, CH_OUTCTL), 32'd0, '1, "OUTCTL read");
     end
@@ -1237,7 +1256,7 @@ module tpu_tb;
     prog.push_back(asm_end());
     load_code(300, prog);
     load_pram(200, '{32'd0, 32'd0});
-    ch_write(5, CH_CTRL, ctrl_word(300, 1, 1));
+    ch_setup(5, 300, ctrl_word(1, 1));
     start_threads(32'h20);
     last = 0;
     ids.delete();
@@ -1270,7 +1289,7 @@ module tpu_tb;
     for (int k = 0; k < 32; k++) begin
       load_pram(32 * k + 3, '{32'd0, 32'd0, 32'd0});
       ch_write(k, CH_MATCHA, 24'($urandom_range(24'h1000, 24'h7fffff)));
-      ch_write(k, CH_CTRL, ctrl_word(4 * k, k % 3, 1, 1, 0, 0, 0, 0, k[2]));
+      ch_setup(k, 4 * k, ctrl_word(k % 3, 1, 1, 0, 0, 0, 0, k[2]));
     end
     start_threads('1);
     host_limit = 40;
@@ -1314,7 +1333,7 @@ module tpu_tb;
     prog.push_back(asm_end());
     load_code(400, prog);
     ch_write(9, CH_MATCHB, 32'h000123);
-    ch_write(9, CH_CTRL, ctrl_word(400, 0, 1));
+    ch_setup(9, 400, ctrl_word(0, 1));
     start_threads(32'h200);
     core_cycles(100);
     host_limit = 24;
@@ -1335,7 +1354,7 @@ module tpu_tb;
     prog.push_back(asm_br(COND_NE, 5, 0, loop));
     prog.push_back(asm_end());
     load_code(450, prog);
-    ch_write(20, CH_CTRL, ctrl_word(450, 2, 1));
+    ch_setup(20, 450, ctrl_word(2, 1));
     overwritten = 0;
     for (int offset = 0; offset < 120; offset += 3) begin
       ch_write(20, CH_MATCHA, 32'h10);
@@ -1375,11 +1394,11 @@ module tpu_tb;
         logic next;
         ctrl = m.chan[k][CH_CTRL];
         next = pin_m[k];
-        if (ctrl[14]) begin
+        if (ctrl[3]) begin
           next = sync2_m[k];
         end else if (sync2_m[k] != pin_m[k]) begin
           filter_count[k]++;
-          if (filter_count[k] >= int'(ctrl[18:15]) + 1) begin
+          if (filter_count[k] >= int'(ctrl[7:4]) + 1) begin
             next = sync2_m[k];
             filter_count[k] = 0;
           end
@@ -1389,7 +1408,7 @@ module tpu_tb;
         if (next != pin_m[k]) begin
           if (next) rise_m[k] = 1'b1;
           else fall_m[k] = 1'b1;
-          if ((next && ctrl[19]) || (!next && ctrl[20])) begin
+          if ((next && ctrl[8]) || (!next && ctrl[9])) begin
             if (trans_m[k]) ovr_m[k] = 1'b1;
             trans_m[k] = 1'b1;
           end
@@ -1443,7 +1462,7 @@ module tpu_tb;
 
     // Filter and edge selection
     for (int k = 0; k < 32; k++) begin
-      ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, k % 8 == 0, flens[k % 8], k / 8, 0, 0, k[0]));
+      ch_write(k, CH_CTRL, ctrl_word(0, 0, k % 8 == 0, flens[k % 8], k / 8, 0, 0, k[0]));
       filter_count[k] = 0;
     end
     chan_model_on = 1;
@@ -1493,16 +1512,16 @@ module tpu_tb;
     clear_all_status();
 
     // Match actions, their order within one cycle and the wrap of the compare
-    for (int k = 16; k < 24; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 1));
+    for (int k = 16; k < 24; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 1));
     loopback[23:16] = 8'hff;
     core_cycles(10);
     clear_all_status();
-    ch_write(0, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 0, 1));
-    ch_write(1, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 3, 1, 1));
-    ch_write(2, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 3, 1));
-    ch_write(3, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 2, 1));
-    ch_write(4, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 1, 1));
-    ch_write(5, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 1, 1, 1));
+    ch_write(0, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 1, 0, 1));
+    ch_write(1, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 3, 1, 1));
+    ch_write(2, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 1, 3, 1));
+    ch_write(3, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 1, 2, 1));
+    ch_write(4, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 1, 1, 1));
+    ch_write(5, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 1, 1, 1));
     foreach (toggles[k]) toggles[k] = 0;
     host_read(glob_addr(GL_TIME), t0);
     now = t0[23:0];
@@ -1561,7 +1580,7 @@ module tpu_tb;
     load_pram(32 * 11 + 6, '{32'hd});
     host_write(glob_addr(GL_IRQ_ENABLE), 32'h0000_0500);
     host_write(glob_addr(GL_DMA_ENABLE), 32'h0000_0a00);
-    for (int k = 8; k < 12; k++) ch_write(k, CH_CTRL, ctrl_word(4 * k, 1, 1, 1, 0, 0, 0, 0, 1));
+    for (int k = 8; k < 12; k++) ch_setup(k, 4 * k, ctrl_word(1, 1, 1, 0, 0, 0, 0, 1));
     foreach (toggles[k]) toggles[k] = 0;
     start_threads(32'h0000_0f00);
     wait_idle(32'h0000_0f00, 50, "OUTCTL threads");
@@ -1604,12 +1623,12 @@ module tpu_tb;
     prog.push_back(asm_wrc(2, CH_STATUS));
     prog.push_back(asm_end());
     load_code(500, prog);
-    ch_write(12, CH_CTRL, ctrl_word(500, 2, 1, 1, 0, 1));
+    ch_setup(12, 500, ctrl_word(2, 1, 1, 0, 1));
     pins[12] = 1'b0;
     start_threads(32'h1000);
     wait_idle(32'h1000, 50, "W1C setup");
 
-    ch_write(12, CH_CTRL, ctrl_word(500 + 8, 2, 1, 1, 0, 1));
+    ch_write(12, CH_ENTRY, 32'd508);
     previous = toggles[12];
     @(posedge core_clk);
     #(core_period * 0.25);
@@ -1621,7 +1640,7 @@ module tpu_tb;
     pins[12] = 1'b0;
     if (set_delay < 1 || set_delay > 6) fail($sformatf("W1C offsets: pin to TRANS delay of %0d cycles", set_delay));
     $display("pin to TRANS delay %0d cycles", set_delay);
-    ch_write(12, CH_CTRL, ctrl_word(500, 2, 1, 1, 0, 1));
+    ch_write(12, CH_ENTRY, 32'd500);
 
     for (int offset = -3; offset <= 3; offset++) begin
       previous = toggles[12];
@@ -1716,7 +1735,7 @@ module tpu_tb;
     core_period = 250.0;
     core_cycles(20);
     check_rate(0, 60, "time base with a slow core clock");
-    for (int k = 0; k < 8; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 3, 3, 1));
+    for (int k = 0; k < 8; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 3, 3, 1));
     foreach (toggles[k]) toggles[k] = 0;
     host_read(glob_addr(GL_TIME), now);
     for (int k = 0; k < 8; k++) begin
@@ -1799,12 +1818,13 @@ module tpu_tb;
     host_limit = 8;
     rd_check(glob_addr(GL_RUNNING), 32'd0, '1, "RUNNING after core reset");
     rd_check(chan_addr(2, CH_CTRL), 32'd0, '1, "CTRL after core reset");
+    rd_check(chan_addr(2, CH_ENTRY), 32'd0, '1, "ENTRY after core reset");
   endtask
 
   task automatic core_traffic_start();
     logic [31:0] prog[$];
     clear_all_status();
-    for (int k = 0; k < 4; k++) ch_write(k, CH_CTRL, ctrl_word(600, 2, 1));
+    for (int k = 0; k < 4; k++) ch_setup(k, 600, ctrl_word(2, 1));
     start_threads(32'h0f);
   endtask
 
@@ -1898,9 +1918,9 @@ module tpu_tb;
     prog.push_back(asm_st(3, 0, 5));
     prog.push_back(asm_end());
     load_code(700, prog);
-    ch_write(2, CH_CTRL, ctrl_word(600, 2, 1));
-    ch_write(3, CH_CTRL, ctrl_word(650, 2, 1));
-    ch_write(4, CH_CTRL, ctrl_word(700, 2, 1));
+    ch_setup(2, 600, ctrl_word(2, 1));
+    ch_setup(3, 650, ctrl_word(2, 1));
+    ch_setup(4, 700, ctrl_word(2, 1));
     start_threads(32'h04);
     host_write(glob_addr(GL_IRQ_ENABLE), 32'h08);
     start_threads(32'h08);
@@ -1981,7 +2001,7 @@ module tpu_tb;
     int previous [32];
 
     do host_read(glob_addr(GL_TIME), now); while (now[23:0] < 24'h100);
-    for (int k = 0; k < 8; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 0, 1, 0, 0, 3, 3, 1));
+    for (int k = 0; k < 8; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 3, 3, 1));
     ch_write(0, CH_MATCHA, 32'h7fff00);
     ch_write(1, CH_MATCHA, 32'h800080);
     ch_write(2, CH_MATCHB, 32'h800001);
@@ -2043,7 +2063,7 @@ module tpu_tb;
     prog.push_back(asm_end());
     load_code(128, prog);
     for (int k = 8; k < 12; k++) load_pram(32 * k + 8, '{32'd0});
-    for (int k = 8; k < 12; k++) ch_write(k, CH_CTRL, ctrl_word(4 * k, 1, 1, 1, 0, 0, 3, 0, 1));
+    for (int k = 8; k < 12; k++) ch_setup(k, 4 * k, ctrl_word(1, 1, 1, 0, 0, 3, 0, 1));
 
     tb_reset_round(3, "restart after one TBCTRL load");
     set_timebase(1, 1);
