@@ -1,0 +1,53 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at ss_100C_1v60 with
+5% OCV and the specification's uncertainty; hold is at ff_n40C_1v95. Area is
+standard-cell area without fill and taps. The commit is that of the RTL; the
+flow scripts of these runs are those of d7f2d65. The SRAMs have a typical
+view only,
+so every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - 382292e
+     - placement, repair
+     - -2.71
+     - -70.3
+     - not run
+     - not run
+     - not run
+     - 325,019 (synthesis)
+     - `P1: first placement <p1_first_placement.rst>`_
+   * - P2
+     - 478b231
+     - placement, repair
+     - +0.97
+     - 0
+     - not run
+     - 3,049 (global route probe)
+     - not run
+     - 332,229 (synthesis)
+     - `P2: placement after pipelining <p2_pipelined_paths.rst>`_
+   * - C1
+     - 382292e
+     - clock tree, global route
+     - -1.52 (global route)
+     - -38.2
+     - +0.01
+     - 55,297
+     - not run
+     - not recorded
+     - `C1: first clock trees <c1_first_trees.rst>`_
