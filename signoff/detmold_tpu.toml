@@ -41,6 +41,11 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
 [[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 6.3]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
