@@ -29,13 +29,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# SLEW LIMIT
-# The run-time Liberty copies drop the SRAMs' 0.04 ns limit on addr and
-# wmask, which no cell meets. SDC sets a slew limit only on ports and whole
-# designs, so the view's limit for its other inputs (0.5 ns) is set here for
-# every net.
-set_max_transition 0.5 [current_design]
-
 # AHB-LITE AND REQUEST LINES (HCLK)
 source /opt/signoff/sdc.tcl
 set hclk_outside [at_mean_arrival HCLK]
@@ -55,13 +48,10 @@ set channel_outputs [get_ports {ch_out[*] ch_oe[*]}]
 set_output_delay {*}$core_outside -max 6.3 $channel_outputs
 set_output_delay {*}$core_outside -min 0.0 $channel_outputs
 
-# SCAN CHAIN INPUTS (CORE_CLK)
-# scan_in reaches only the scan inputs of flops, which scan_en holds off in
-# this mode. The inputs still get the channel pins' budget on the core clock,
-# so that every input is timed.
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -max 6.3 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+# SCAN CHAIN INPUTS
+# scan_in reaches only the scan data pins of flops of all three domains,
+# which scan_en holds off in this mode, and is static outside scan shift.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ASYNCHRONOUS INPUTS
 # ch_in and the three resets are asynchronous at the port and enter two-flop

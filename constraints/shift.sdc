@@ -23,13 +23,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# SLEW LIMIT
-# The run-time Liberty copies drop the SRAMs' 0.04 ns limit on addr and
-# wmask, which no cell meets. SDC sets a slew limit only on ports and whole
-# designs, so the view's limit for its other inputs (0.5 ns) is set here for
-# every net.
-set_max_transition 0.5 [current_design]
-
 # PORTS (SCAN_CLK)
 # The tester drives and strobes every synchronous port on scan_clk in shift,
 # with a fifth of the period outside the block.

@@ -133,8 +133,8 @@ runs land.
      - The SRAMs' 0.04 ns slew limit on address and write-mask pins is met
        by no cell and stalls the repair.
      - minor
-     - Run-time Liberty copy without the limit, an SDC max transition, and
-       the pins listed as macro pins in the sign-off configuration.
+     - Run-time Liberty copy without the limit, so the view's default of
+       0.5 ns holds those pins as it holds the macro's other inputs.
      - sign-off electrical at ss
      - planned
    * - DR-14

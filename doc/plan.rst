@@ -500,13 +500,15 @@ therefore an estimate, and the run records mark it as one.
 
 The macro Liberty sets a 0.04 ns max transition on the address and write-mask
 pins, which is also the top of its tables. No cell meets it on a placed net,
-and the repair would try to buffer those inputs without end. The flow
-therefore reads a copy of the Liberty without that limit, made in the build
-folder at run time, and leaves the PDK file untouched. The SDC puts a 0.5 ns
-max transition on every macro input in its place, the limit that the view
-sets on its other inputs. The sign-off configuration lists those pins as
-macro pins whose Liberty limit no cell meets, which holds them to the SDC
-value.
+and the repair would try to buffer those inputs without end. The flow and
+sign-off therefore read a copy of the Liberty without that limit, made in the
+build folder at run time, and leave the PDK file untouched. The copy's
+default of 0.5 ns then holds those pins, as it already holds the macro's other
+inputs. A first version set 0.5 ns in the SDC for the whole design instead,
+since an SDC limit cannot name pins; that added about 12,800 buffers at
+placement (49,370 placed cells against 36,571 without it), so the limit now
+comes from the view alone and the standard cells keep their own library
+limits.
 
 Floorplan
 ---------

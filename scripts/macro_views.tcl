@@ -23,8 +23,9 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 
   # LIBERTY
   # The address and mask buses carry max_transition 0.04, which no cell of
-  # the library can drive. The limit is dropped here and set on those nets in
-  # the SDC instead.
+  # the library can drive. Dropping it leaves the view's default of 0.5 ns,
+  # which its other inputs already have, so every SRAM input is held to
+  # 0.5 ns by the view itself.
   copy_with $kit/lib/${macro}_TT_1p8V_25C.lib $out_dir/${macro}_TT_1p8V_25C.lib {
     set count [regsub -all {\n[ \t]*max_transition[ \t]*:[ \t]*0\.04[ \t]*;} $text "" text]
     if {$count != 3} {

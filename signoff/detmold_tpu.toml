@@ -30,20 +30,11 @@ gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1
 lib = { typical = "build/synth/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "the typical view limits these pins to 0.04 ns, which no cell meets; the SDC holds them to 0.5 ns, the view's limit on its other inputs"
-
 # PORTS
 [[timing.port]]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
-
-[[timing.port]]
-name = ["scan_in"]
-modes = ["func"]
-input_ns = [0.0, 6.3]
 
 [[timing.port]]
 name = ["*"]
