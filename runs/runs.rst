@@ -51,3 +51,13 @@ so every figure that rests on them is an estimate.
      - not run
      - not recorded
      - `C1: first clock trees <c1_first_trees.rst>`_
+   * - P3
+     - 252197a
+     - placement, repair
+     - +0.98
+     - 0
+     - not run
+     - not run
+     - not run
+     - 319,126 (synthesis)
+     - `P3: placement without the design-wide slew limit <p3_slew_limit.rst>`_
