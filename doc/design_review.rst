@@ -9,8 +9,8 @@ found six more cases (R2 rows), most of them around resets of one domain
 alone.
 
 The last two columns name the testbench run, sign-off check or own script
-that must show the fix, and whether it has been run. Status is updated as
-runs land.
+that must show the fix, and whether it has been run. Bench figures come
+from the runs of commit bf2d273; sign-off items name the run record.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +30,14 @@ runs land.
        no LD or ST in EX and force a slot only after 8 cycles. Only code
        writes take a slot.
      - workload run, FIGURE issue_per_kcycle = 1000
-     - planned
+     - bench run passes (1000)
    * - DR-2
      - A host channel-register read and a thread's RDC needed the one channel
        read multiplexer in the same cycle.
      - serious
      - Host reads of channel registers have their own multiplexer.
      - host run, back-to-back channel reads against 32 busy threads
-     - planned
+     - bench run passes
    * - DR-3
      - A thread reads a status or control word in OP and writes it in ME. An
        edge, match or host write in between was lost.
@@ -45,7 +45,7 @@ runs land.
      - Flags are set by hardware only and cleared by W1C. A host write to
        channel k masks thread k and waits until it has nothing in flight.
      - channel run, edges and host writes at every offset from OP to ME
-     - planned
+     - bench runs pass
    * - DR-4
      - Six high threads busy, one middle and one low ready. Both lower levels
        and a host slot claimed the same slot, and the middle level could
@@ -55,7 +55,7 @@ runs land.
        starved middle, starved low, forced host slot, then normal. Host slots
        are not counted, and the low level waits 7 in the tie.
      - scheduler run, that mix with and without host slots
-     - planned
+     - bench run passes (waits 6 and 6)
    * - DR-5
      - The plan had the macro pin faces wrong (port 0 on south and west, port
        1 on north and east, the bank read address on three faces).
@@ -65,14 +65,14 @@ runs land.
        to the east.
      - floorplan script in CI, sign-off placement and routing, ss timing of
        the DE path to addr1
-     - planned
+     - floorplan check passes; routing not run
    * - DR-6
      - Port 1 of six macros tied off left six clk1 pins unclocked, which fails
        the constrained check in both modes.
      - serious
      - Port 1 is the host read port, and every clk1 is on the CORE_CLK tree.
      - sign-off early run (constrained) on the first placed layout
-     - planned
+     - early run: constrained passes
    * - DR-7
      - tb_rst_n alone at time 0xA00000 with a match armed at 0xC00000. The
        count restarted at 0 and the match fired about 105 ms early, and the
@@ -82,7 +82,7 @@ runs land.
        The fall of valid disarms every match and sets TBRST in every channel.
      - reset_tb run, matches on both sides of 0x800000, resets at random
        phases and with a slow core clock
-     - planned
+     - bench run passes
    * - DR-8
      - core_rst_n during a waiting PRAM access held hreadyout low for the whole
        reset, and the clear reached SRAM address and write-enable registers at
@@ -93,7 +93,7 @@ runs land.
        asserted copy.
      - reset_core run, reset at every offset of PRAM and code accesses, full
        readback, access in the first cycle after release
-     - planned
+     - bench run passes
    * - DR-9
      - hresetn pulsed during a slot. The core finished the slot, and its
        completion answered the first transfer after release with another
@@ -103,7 +103,7 @@ runs land.
        completion. Requests carry a sequence bit.
      - reset_host run, pulses of 1 to 6 HCLK cycles at every core cycle of a
        read, then a read of another word
-     - planned
+     - bench run passes
    * - DR-10
      - In shift the short TBCLK tree put its chain's scan port registers about
        2.3 ns from SCAN_CLK's mean arrival, against 1.5 ns, and made the Gray
@@ -112,7 +112,7 @@ runs land.
      - All trees built to one insertion target, TBCLK within 0.7 ns of
        CORE_CLK. Functional D paths disabled by scan_en in shift.
      - sign-off clocks and slack in shift, own insertion and skew script
-     - planned
+     - not run
    * - DR-11
      - A stock tree to an event unit spread over 1,000 um of the east edge came
        to about 4.2 ns at ss, and a 24-flop gate leaf to about 197 ps of slew.
@@ -120,7 +120,7 @@ runs land.
      - Channel pins on the southern 600 um. A placed clkbuf_16 trunk in
        segments of about 1 mm. At most 16 flops a clock gate.
      - own insertion and skew script at every corner, sign-off clocks
-     - planned
+     - trial tree misses (5.62 ns, 1.18 ns skew)
    * - DR-12
      - Fed over whole met5 straps the grid showed little drop. Fed at the
        strap ends, the middle macros dropped about 2% in met5 alone.
@@ -128,7 +128,7 @@ runs land.
      - IR judged with sources at the met5 strap ends and each SRAM at 8 mW.
        met5 straps sized for that (3.2 um at 27.2 um).
      - sign-off ir
-     - planned
+     - not run
    * - DR-13
      - The SRAMs' 0.04 ns slew limit on address and write-mask pins is met
        by no cell and stalls the repair.
@@ -136,7 +136,7 @@ runs land.
      - Run-time Liberty copy without the limit, so the view's default of
        0.5 ns holds those pins as it holds the macro's other inputs.
      - sign-off electrical at ss
-     - planned
+     - not run
    * - DR-14
      - A prescaler change from 7 to 8 could be sampled half changed in TBCLK,
        and the crossing had no qualifier.
@@ -145,7 +145,7 @@ runs land.
        prescaler boundary.
      - sign-off crossings, timebase run changing the prescaler at random
        TBCLK phases
-     - planned
+     - timebase run passes; crossings not run
    * - DR-15
      - htrans[0] and hsize[2] drove nothing after synthesis, and scan_out
        toggled unconstrained in func.
@@ -153,7 +153,7 @@ runs land.
      - hsize[2] rejects wide transfers. htrans[0] is listed as an unread
        input with its reason. scan_out is gated by scan_mode.
      - sign-off structure and constrained
-     - planned
+     - early run passes; structure not run
    * - DR-16
      - Chains kept strictly within one domain left about 6,300 CORE_CLK places
        for up to 6,200 flops.
@@ -161,7 +161,7 @@ runs land.
      - A chain may cross domains once, through a lockup latch.
      - own scan shift simulation through every chain, chain lengths in the CI
        floorplan check
-     - planned
+     - chain lengths pass; shift simulation on a trial stitch only
    * - R2-1
      - A host write to a channel whose thread polls alone never completes.
        The thread is granted again every sixth cycle and is never outside SEL
@@ -170,7 +170,7 @@ runs land.
      - Thread k is masked as soon as the write is pending. The write waits
        for its instructions to leave ME, is done, and thread k is unmasked.
      - host run, channel write to a thread polling alone
-     - planned
+     - bench run passes
    * - R2-2
      - core_rst_n alone or hresetn alone leaves the bridge's sequence bits out
        of step, and it repeats an old host write.
@@ -180,7 +180,7 @@ runs land.
        until bridge_ready is 1.
      - reset_core and reset_host runs, a write in the first cycle after
        release
-     - planned
+     - bench runs pass
    * - R2-3
      - Asynchronous reset assertion clears upstream registers at different
        times, and an SRAM-driving register captures a partly cleared address.
@@ -189,7 +189,8 @@ runs land.
        the synchronously asserted copy, so all clear on one edge.
      - reset_core run with full readback, sign-off slack (recovery and
        removal)
-     - planned
+     - bench run passes, but a zero-delay simulation clears all bits
+       together and cannot show the tear; recovery and removal not run
    * - R2-4
      - After tb_rst_n alone the time base may stay disabled, depending on
        whether the number of TBCTRL loads was odd or even.
@@ -197,7 +198,7 @@ runs land.
      - After each TBCLK reset the held configuration is copied once, whatever
        the toggle shows, before valid rises.
      - reset_tb run after odd and even numbers of loads
-     - planned
+     - bench run passes
    * - R2-5
      - A running thread arms a match computed from the old time after a
        time-base reset, and it fires at once.
@@ -205,7 +206,7 @@ runs land.
      - A write arms a match register only while TBRST is clear. The restart
        service clears TBRST before writing new matches.
      - reset_tb run, thread writing matches across the reset
-     - planned
+     - bench run passes
    * - R2-6
      - With a slow core clock a short time-base reset is not seen, and old
        matches fire.
@@ -213,7 +214,7 @@ runs land.
      - Valid stays low and the counter at 0 until the core's synchronized
        valid has come back low to TBCLK through a synchronizer.
      - reset_tb run with the core clock slower than TBCLK, short reset pulses
-     - planned
+     - bench run passes
 
 The review also recomputed and found sound the outline arithmetic, six-cycle
 reissue without forwarding, the SRAM half-cycle reads in DE, OP and ME, the
