@@ -32,6 +32,10 @@ endef
 .PHONY: all synth floorplan place check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
 all: synth
 
+# The netlist that the equivalence check compares with the RTL; a later stage
+# can name another on the command line.
+EQ_NETLIST ?= build/flow/placed.v
+
 include tools/tools.mk
 
 # MACRO VIEWS
@@ -95,7 +99,6 @@ build/flow/placed.def: place
 	DEF_SOURCE_ODB=$(FLOW_RESULTS)/3_place.odb DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl
 
 # The last netlist of the placed flow, for the equivalence check.
-EQ_NETLIST = build/flow/placed.v
 build/flow/placed.v: place
 	DEF_SOURCE_ODB=$(FLOW_RESULTS)/3_place.odb VERILOG_OUTPUT=$@ $(PNR_SCRIPT_RUN) scripts/export_verilog.tcl
 
