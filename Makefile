@@ -152,7 +152,7 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 ci: ci-signoff synth check-placed early check-floorplan eqcheck
 
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -83,7 +83,8 @@
       "+test=timebase",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=reset_tb"
+      "+test=reset_tb",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

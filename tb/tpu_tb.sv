@@ -77,12 +77,16 @@ module tpu_tb;
 
   // hclk toggles on every rising core edge, so its rising edges line up
   // with every second core edge.
+  bit clocks_held = 0;             // core_clk, hclk and tb_clk stop low
+
   initial begin
     #3.0;
     forever begin
       #(core_period / 2.0);
-      core_clk = 1'b1;
-      hclk = !hclk;
+      if (!clocks_held) begin
+        core_clk = 1'b1;
+        hclk = !hclk;
+      end
       #(core_period / 2.0);
       core_clk = 1'b0;
     end
@@ -90,7 +94,7 @@ module tpu_tb;
 
   initial begin
     #7.3;
-    forever #25.0 tb_clk = !tb_clk;
+    forever #25.0 tb_clk = clocks_held ? 1'b0 : !tb_clk;
   end
 
   initial begin
@@ -394,7 +398,7 @@ module tpu_tb;
     if (!core_rst_n) core_reset_cycles++;
     else core_reset_cycles = 0;
 
-    if (checks_on && scan_out !== 16'd0)
+    if (checks_on && !scan_mode && scan_out !== 16'd0)
       fail($sformatf("scan_out 0x%04h while scan_mode is 0", scan_out));
 
     if (core_reset_cycles >= 2) begin
@@ -1229,7 +1233,53 @@ module tpu_tb;
     ahb_raw(glob_addr(GL_DMA_ENABLE), 1, 3'd2, 32'h5a3c_f069, data, error, waits, aborted);
     if (error || waits != 1) fail($sformatf("request-line register write: error %0d, %0d wait states, expected 1", error, waits));
 
+    pram_write_beside_loads();
     host_collisions();
+  endtask
+
+  // A lone thread that only loads leaves five free EX stages in six, so a
+  // host PRAM write beside it must not wait longer than with the threads idle.
+  task automatic pram_write_beside_loads();
+    logic [31:0] prog[$];
+    logic [31:0] data;
+    bit error;
+    int waits;
+    bit aborted;
+    int idle_waits;
+    int loop;
+
+    asm_setup(prog);
+    loop = 700 + prog.size();
+    for (int i = 0; i < 30; i++) prog.push_back(asm_ld(1, 0, 960));
+    prog.push_back(asm_br(COND_EQ, 1, 0, loop));
+    prog.push_back(asm_end());
+    load_code(700, prog);
+    load_pram(960, '{32'd0});
+    clear_all_status();
+
+    idle_waits = 0;
+    for (int i = 0; i < 8; i++) begin
+      m.pram[961 + i] = $urandom;
+      ahb_raw(pram_addr(961 + i), 1, 3'd2, m.pram[961 + i], data, error, waits, aborted);
+      if (waits > idle_waits) idle_waits = waits;
+      core_cycles(i % 3);
+    end
+
+    ch_setup(6, 700, ctrl_word(1, 1));
+    start_threads(32'h40);
+    core_cycles(40);
+    for (int i = 0; i < 24; i++) begin
+      m.pram[970 + i] = $urandom;
+      ahb_raw(pram_addr(970 + i), 1, 3'd2, m.pram[970 + i], data, error, waits, aborted);
+      if (error || waits > idle_waits + 1)
+        fail($sformatf("PRAM write beside a loading thread: %0d wait states, %0d with the threads idle", waits, idle_waits));
+      core_cycles(i % 5);
+    end
+    host_write(pram_addr(960), 32'd1);
+    m.pram[960] = 32'd1;
+    wait_idle(32'h40, 50, "loading thread");
+    ch_write(6, CH_CTRL, 32'd0);
+    check_pram(960, 40, "PRAM writes beside a loading thread");
   endtask
 
   task automatic host_collisions();
@@ -1466,7 +1516,7 @@ module tpu_tb;
       filter_count[k] = 0;
     end
     chan_model_on = 1;
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < 12; round++) begin
       for (int k = 0; k < 32; k++) begin
         int flen;
         flen = flens[k % 8];
@@ -1486,6 +1536,10 @@ module tpu_tb;
         for (int k = 0; k < 32; k++) host_write(chan_addr(k, CH_STATUS), 32'h21);
         trans_m = '0;
         ovr_m = '0;
+
+        // Every channel takes each EDGE setting in turn
+        for (int k = 0; k < 32; k++)
+          ch_write(k, CH_CTRL, ctrl_word(0, 0, k % 8 == 0, flens[k % 8], (k / 8 + round / 3 + 1) % 4, 0, 0, k[0]));
       end
     end
 
@@ -1510,6 +1564,8 @@ module tpu_tb;
     pins = '0;
     core_cycles(40);
     clear_all_status();
+    capture_rounds();
+    w1c_host_sweep();
 
     // Match actions, their order within one cycle and the wrap of the compare
     for (int k = 16; k < 24; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 1));
@@ -1601,8 +1657,180 @@ module tpu_tb;
     core_cycles(6);
     if (irq !== 32'd0 || dma_req !== 32'd0) fail($sformatf("irq 0x%08h dma_req 0x%08h after W1C, expected 0", irq, dma_req));
     rd_check(glob_addr(GL_DMA_STATUS), 32'd0, '1, "DMA_STATUS after W1C");
+    outctl_actions();
+    request_flags_w1c();
 
     w1c_offsets();
+  endtask
+
+  // Every channel captures the same pin edges. PRE 7 makes a time step
+  // last about 32 core cycles, so the two TIME reads around an edge
+  // differ by at most one and every bit of a capture is checked.
+  task automatic capture_rounds();
+    logic [31:0] t0;
+    logic [31:0] t1;
+    logic [31:0] data;
+    logic [31:0] other [32];
+    int ids[$];
+    int exact;
+
+    set_timebase(1, 7);
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, k % 4));
+    exact = 0;
+    for (int round = 0; round < 32; round++) begin
+      bit rising;
+      logic [3:0] index;
+      rising = !round[0];
+      index = rising ? CH_CAPTA : CH_CAPTB;
+      ids.delete();
+      for (int k = 0; k < 32; k++) ids.push_back(ahb_issue(chan_addr(k, rising ? CH_CAPTB : CH_CAPTA), 0, 3'd2, 32'd0));
+      foreach (ids[k]) ahb_collect(ids[k], other[k]);
+      host_read(glob_addr(GL_TIME), t0);
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      pins = rising ? '1 : '0;
+      core_cycles(6);
+      host_read(glob_addr(GL_TIME), t1);
+      if (t1 == t0) exact++;
+      if (t1[23:0] - t0[23:0] > 24'd1)
+        fail($sformatf("capture round %0d: time moved from 0x%06h to 0x%06h around the edge", round, t0, t1));
+
+      ids.delete();
+      for (int k = 0; k < 32; k++) ids.push_back(ahb_issue(chan_addr(k, index), 0, 3'd2, 32'd0));
+      for (int k = 0; k < 32; k++) ids.push_back(ahb_issue(chan_addr(k, rising ? CH_CAPTB : CH_CAPTA), 0, 3'd2, 32'd0));
+      for (int k = 0; k < 32; k++) begin
+        ahb_collect(ids[k], data);
+        if (data !== t0 && data !== t1)
+          fail($sformatf("%s edge of channel %0d captured 0x%08h, time read 0x%06h before and 0x%06h after",
+                         rising ? "rising" : "falling", k, data, t0, t1));
+      end
+      for (int k = 0; k < 32; k++) begin
+        ahb_collect(ids[32 + k], data);
+        if (data !== other[k])
+          fail($sformatf("%s edge of channel %0d changed %s from 0x%08h to 0x%08h", rising ? "rising" : "falling",
+                         k, rising ? "CAPTB" : "CAPTA", other[k], data));
+      end
+    end
+    $display("capture rounds with one time value around the edge: %0d of 32", exact);
+    if (exact < 4) fail($sformatf("captures: only %0d rounds saw one time value around the edge", exact));
+    clear_all_status();
+    set_timebase(1, 0);
+  endtask
+
+  // Host W1C of TRANS against a pin edge. An edge before the write sets OVR
+  // and one from the write's cycle on sets TRANS alone, so the two flags
+  // must never be seen set together.
+  task automatic host_w1c_trial(int k, int offset, output logic [1:0] flags);
+    int id;
+    logic [31:0] data;
+    host_write(chan_addr(k, CH_STATUS), 32'h3f);
+    pins[k] = !pins[k];
+    core_cycles(6);
+    @(negedge core_clk iff !hclk);
+    id = ahb_issue(chan_addr(k, CH_STATUS), 1, 3'd2, 32'h01);
+    repeat (offset) @(posedge core_clk);
+    #(core_period * 0.25);
+    pins[k] = !pins[k];
+    ahb_collect(id, data);
+    core_cycles(8);
+    host_read(chan_addr(k, CH_STATUS), data);
+    flags = {data[5], data[0]};
+  endtask
+
+  task automatic w1c_host_sweep();
+    logic [1:0] flags;
+    int boundary;
+
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 3));
+    boundary = -1;
+    for (int offset = 1; offset <= 20 && boundary < 0; offset++) begin
+      host_w1c_trial(0, offset, flags);
+      if (flags == 2'b11) fail($sformatf("host W1C of channel 0 against an edge at offset %0d: TRANS and OVR both set", offset));
+      else if (flags == 2'b01) boundary = offset;
+      else if (flags != 2'b10) fail($sformatf("host W1C of channel 0 against an edge at offset %0d: TRANS %0d OVR %0d",
+                                             offset, flags[0], flags[1]));
+    end
+    $display("host W1C meets an edge placed %0d cycles after the transfer", boundary);
+    if (boundary < 3) fail($sformatf("host W1C sweep found its boundary at offset %0d", boundary));
+
+    for (int k = 0; k < 32; k++) begin
+      int first_trans;
+      first_trans = -1;
+      for (int offset = boundary - 2; offset <= boundary + 2; offset++) begin
+        host_w1c_trial(k, offset, flags);
+        if (flags == 2'b01 && first_trans < 0) first_trans = offset;
+        if (flags == 2'b11 || flags == 2'b00 || (flags == 2'b10 && first_trans >= 0))
+          fail($sformatf("host W1C of channel %0d against an edge at offset %0d: TRANS %0d OVR %0d",
+                         k, offset, flags[0], flags[1]));
+      end
+      if (first_trans <= boundary - 2)
+        fail($sformatf("host W1C of channel %0d: no edge before the write set OVR", k));
+    end
+    pins = '0;
+    core_cycles(8);
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, 32'd0);
+    clear_all_status();
+  endtask
+
+  // OUTCTL actions from both levels
+  task automatic outctl_actions();
+    logic [1:0] actions[8] = '{2'd1, 2'd0, 2'd1, 2'd2, 2'd0, 2'd2, 2'd3, 2'd3};
+    logic [31:0] level;
+    logic [31:0] data;
+    int ids[$];
+
+    level = ch_out;
+    foreach (actions[step]) begin
+      ids.delete();
+      for (int k = 0; k < 32; k++) begin
+        ids.push_back(ahb_issue(chan_addr(k, CH_OUTCTL), 1, 3'd2, {30'd0, actions[step]}));
+        level[k] = apply_action(level[k], actions[step]);
+      end
+      foreach (ids[i]) ahb_collect(ids[i], data);
+      core_cycles(4);
+      if (ch_out !== level)
+        fail($sformatf("OUTCTL action %0d: ch_out 0x%08h, expected 0x%08h", actions[step], ch_out, level));
+      host_read(chan_addr(step * 4 + 3, CH_STATUS), data);
+      if (data[11] !== level[step * 4 + 3])
+        fail($sformatf("OUTCTL action %0d: STATUS.OUT of channel %0d is %0d", actions[step], step * 4 + 3, data[11]));
+    end
+  endtask
+
+  // IRQ and DMA flags, one W1C bit at a time
+  task automatic request_flags_w1c();
+    logic [31:0] irq_left;
+    logic [31:0] dma_left;
+    logic [31:0] data;
+    int ids[$];
+
+    host_write(glob_addr(GL_IRQ_ENABLE), '1);
+    host_write(glob_addr(GL_DMA_ENABLE), '1);
+    for (int k = 0; k < 32; k++) ids.push_back(ahb_issue(chan_addr(k, CH_OUTCTL), 1, 3'd2, 32'hc));
+    foreach (ids[i]) ahb_collect(ids[i], data);
+    core_cycles(8);
+    rd_check(glob_addr(GL_IRQ_STATUS), '1, '1, "IRQ_STATUS after OUTCTL writes to every channel");
+    rd_check(glob_addr(GL_DMA_STATUS), '1, '1, "DMA_STATUS after OUTCTL writes to every channel");
+    if (irq !== '1 || dma_req !== '1) fail($sformatf("irq 0x%08h dma_req 0x%08h, expected all set", irq, dma_req));
+
+    irq_left = '1;
+    dma_left = '1;
+    for (int i = 0; i < 32; i++) begin
+      int irq_bit;
+      int dma_bit;
+      irq_bit = (i * 7) % 32;
+      dma_bit = 31 - irq_bit;
+      host_write(glob_addr(GL_IRQ_STATUS), 32'd1 << irq_bit);
+      host_write(glob_addr(GL_DMA_STATUS), 32'd1 << dma_bit);
+      irq_left[irq_bit] = 1'b0;
+      dma_left[dma_bit] = 1'b0;
+      rd_check(glob_addr(GL_IRQ_STATUS), irq_left, '1, $sformatf("IRQ_STATUS after W1C of bit %0d", irq_bit));
+      rd_check(glob_addr(GL_DMA_STATUS), dma_left, '1, $sformatf("DMA_STATUS after W1C of bit %0d", dma_bit));
+      core_cycles(4);
+      if (irq !== irq_left || dma_req !== dma_left)
+        fail($sformatf("irq 0x%08h dma_req 0x%08h, expected 0x%08h 0x%08h", irq, dma_req, irq_left, dma_left));
+    end
+    host_write(glob_addr(GL_IRQ_ENABLE), 32'd0);
+    host_write(glob_addr(GL_DMA_ENABLE), 32'd0);
   endtask
 
   // A thread W1C of TRANS against a pin edge, swept over the cycles around
@@ -1871,6 +2099,60 @@ module tpu_tb;
       if (data !== m.code[1024 + i] && !(code_alt.exists(i) && data === code_alt[i]))
         fail($sformatf("core reset: code[%0d] expected 0x%08h got 0x%08h", 1024 + i, m.code[1024 + i], data));
     end
+    reset_armed_channels();
+  endtask
+
+  // Core reset of armed channels
+  task automatic reset_armed_channels();
+    int cleared[5] = '{GL_TBCTRL, GL_RUNNING, GL_PENDING, GL_ISSUE_SNAP, GL_CYCLE_SNAP};
+    logic [31:0] now;
+    logic [31:0] data;
+    int ids[$];
+
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(k % 4, 0, 1, k % 16, 3, 1, 2, 1));
+    clear_all_status();
+    set_timebase(1, 0);
+    wait_valid();
+    host_read(glob_addr(GL_TIME), now);
+    for (int k = 0; k < 32; k++) begin
+      ch_write(k, CH_ENTRY, 32'(37 * k + 5));
+      ch_write(k, CH_MATCHA, now[23:0] + 24'h400000 + 24'(k));
+      ch_write(k, CH_MATCHB, now[23:0] + 24'h300000 + 24'(k));
+      host_write(chan_addr(k, CH_OUTCTL), 32'h1);
+    end
+    core_cycles(20);
+    pins = '1;
+    core_cycles(20);
+    pins = '0;
+    core_cycles(20);
+    pins = '1;
+    start_threads('1);
+    core_cycles(10);
+    for (int k = 0; k < 32; k++)
+      rd_check(chan_addr(k, CH_STATUS), 32'hf29, 32'hf3f, $sformatf("STATUS of channel %0d before core reset", k));
+    if (ch_out !== '1) fail($sformatf("ch_out 0x%08h before core reset, expected all set", ch_out));
+
+    pins = '0;
+    @(negedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    exp_oe = '0;
+    core_cycles(12);
+    core_rst_n = 1'b1;
+    core_cycles(16);
+    if (ch_out !== '0) fail($sformatf("ch_out 0x%08h after core reset", ch_out));
+    for (int k = 0; k < 32; k++) begin
+      ids.delete();
+      for (int i = 0; i < 16; i++) ids.push_back(ahb_issue(chan_addr(k, 4'(i)), 0, 3'd2, 32'd0));
+      foreach (ids[i]) begin
+        ahb_collect(ids[i], data);
+        if (i != CH_TIME && data !== 32'd0)
+          fail($sformatf("core reset: channel %0d register %0d is 0x%08h, expected 0", k, i, data));
+      end
+      for (int i = 0; i < 16; i++) m.chan[k][i] = 32'd0;
+    end
+    foreach (cleared[i])
+      rd_check(glob_addr(cleared[i]), 32'd0, '1, $sformatf("global register %0d after core reset", cleared[i]));
   endtask
 
   // HOST RESET
@@ -2083,6 +2365,74 @@ module tpu_tb;
     rd_check(chan_addr(0, CH_STATUS), 32'h10, 32'h10, "TBRST after a 20 ns time-base reset with a slow core clock");
   endtask
 
+  // SCAN CLOCKING
+  // With scan_mode at 1 and scan_en at 0 the flops keep their function but
+  // every tree runs on scan_clk. The functional clocks are stopped low first
+  // and scan_mode changes while scan_clk is low, so that no tree sees a
+  // short pulse. A thread toggling its output shows the core tree, its IRQ
+  // and DMA flags the HCLK tree, and a match the time base.
+  task automatic test_scan();
+    logic [31:0] prog[$];
+    logic [31:0] now;
+    logic [31:0] out_before;
+    int loop;
+    int scan_toggles;
+    int total_toggles;
+
+    watchdog_cycles = 40000;
+    reset_all();
+    clear_all_status();
+    set_timebase(1, 0);
+    wait_valid();
+
+    asm_setup(prog);
+    push_const(prog, 3, 24'd20);
+    loop = 200 + prog.size();
+    prog.push_back(asm_wrc(1, CH_OUTCTL));
+    prog.push_back(asm_i(OP_SUB, 3, 3, 1));
+    prog.push_back(asm_br(COND_NE, 3, 0, loop));
+    push_const(prog, 4, 24'hc);
+    prog.push_back(asm_wrc(4, CH_OUTCTL));
+    prog.push_back(asm_end());
+    load_code(200, prog);
+    ch_write(4, CH_ENTRY, 32'd200);
+    ch_write(4, CH_CTRL, ctrl_word(2, 1, 1, 0, 0, 0, 0, 1));
+    ch_write(9, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 1, 0, 1));
+    host_write(glob_addr(GL_IRQ_ENABLE), 32'h10);
+    host_write(glob_addr(GL_DMA_ENABLE), 32'h10);
+    host_read(glob_addr(GL_TIME), now);
+    ch_write(9, CH_MATCHA, now[23:0] + 24'd80);
+    total_toggles = -toggles[4];
+    start_threads(32'h10);
+
+    // Stop the functional clocks and switch the trees
+    @(negedge core_clk iff !hclk);
+    clocks_held = 1;
+    #(core_period);
+    checks_on = 0;
+    total_toggles += toggles[4];
+    out_before = ch_out;
+    if (ch_out[9] !== 1'b0) fail("scan: match of channel 9 acted before scan_mode was set");
+    @(negedge scan_clk);
+    #5.0;
+    scan_mode = 1'b1;
+
+    scan_toggles = 0;
+    repeat (600) begin
+      @(negedge scan_clk);
+      if (ch_out[4] !== out_before[4]) scan_toggles++;
+      out_before[4] = ch_out[4];
+    end
+    total_toggles += scan_toggles;
+    $display("scan: %0d of 20 output toggles on scan_clk", scan_toggles);
+    if (scan_toggles < 10 || total_toggles != 20)
+      fail($sformatf("scan: ch_out[4] toggled %0d times on scan_clk and %0d in all, expected 20", scan_toggles, total_toggles));
+    if (ch_out[9] !== 1'b1) fail("scan: match of channel 9 did not act with the time base on scan_clk");
+    if (irq !== 32'h10 || dma_req !== 32'h10)
+      fail($sformatf("scan: irq 0x%08h dma_req 0x%08h, expected 0x00000010 with the HCLK tree on scan_clk", irq, dma_req));
+    if ((ch_out & ~32'h210) !== 32'd0) fail($sformatf("scan: ch_out 0x%08h", ch_out));
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, which keeps the compiled bench small.
   bit started = 0;
@@ -2095,7 +2445,8 @@ module tpu_tb;
     void'($value$plusargs("test=%s", test_name));
     drive_idle();
     case (test_name)
-      "workload", "latency", "isa", "scheduler", "host", "channel", "timebase", "reset_core", "reset_host", "reset_tb":
+      "workload", "latency", "isa", "scheduler", "host", "channel", "timebase", "reset_core", "reset_host", "reset_tb",
+      "scan":
         started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2180,6 +2531,14 @@ module tpu_tb;
     wait (started);
     if (test_name == "reset_tb") begin
       test_reset_tb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "scan") begin
+      test_scan();
       finish_run();
     end
   end
