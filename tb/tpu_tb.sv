@@ -2363,6 +2363,22 @@ module tpu_tb;
     tb_rst_n = 1'b1;
     core_cycles(40);
     rd_check(chan_addr(0, CH_STATUS), 32'h10, 32'h10, "TBRST after a 20 ns time-base reset with a slow core clock");
+
+    // At 1 MHz a core period outlasts the time base's own settling after
+    // reset, so only the return of the core's view of valid keeps valid low
+    // until the core has seen it fall.
+    core_period = 1000.0;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      core_cycles(4);
+      clear_all_status();
+      #($urandom_range(900000) * 0.001);
+      tb_rst_n = 1'b0;
+      #20.0;
+      tb_rst_n = 1'b1;
+      core_cycles(12);
+      rd_check(chan_addr(0, CH_STATUS), 32'h10, 32'h10,
+               $sformatf("TBRST after 20 ns time-base reset %0d with a 1 MHz core clock", pulse));
+    end
   endtask
 
   // SCAN CLOCKING
