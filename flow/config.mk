@@ -48,8 +48,11 @@ export SCAN_TAIL_EXCLUDE = stage1 ^u_clocks   # synchronizer first stages, reset
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.txt
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The logic band is about 16% full. At 0.55 the placer packed the logic
+# between and above the register banks and global routing overflowed there.
+export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOOR_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOOR_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOOR_DIR)/place_padding.tcl
 
@@ -58,8 +61,6 @@ export PRE_CTS_TCL = $(FLOOR_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOOR_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC := $(SDC_FILE)
-export CLOCK_TAPS = 4
-export CLOCK_TRUNK_STEP = 1000
 export CTS_MAX_SKEW = 0.3
 export CTS_MAX_SLEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1

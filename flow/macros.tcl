@@ -7,7 +7,10 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 set edge_space 40.0     ;# west and north channels for macro pins
-set column_gap 80.0
+# Lower-row dout1 pins face north, so their nets and those of the upper row
+# come down the column channels. At 80 um the western channel overflowed
+# the global router by about 5 vertical tracks per gcell.
+set column_gap 120.0
 set row_gap 100.0
 set halo 20.0
 
@@ -96,9 +99,13 @@ set bank_height [expr {[$master getHeight] / double($dbu)}]
 set bank_top [top_edge_below [expr {$core_ly + 160.0 + $bank_height}]]
 set bank_y [expr {$bank_top - $bank_height}]
 set bank_x [snap [expr {$core_lx + 0.32 * ($core_ux - $core_lx)}] 0.46]
+
+# The decode and operand logic gathers in the channel between the banks. At
+# 200 um the channel overflowed the global router.
+set bank_gap 300.0
 foreach inst $register_banks {
   put_macro $inst $bank_x $bank_y
-  set bank_x [snap [expr {$bank_x + $bank_width + 200.0}] 0.46]
+  set bank_x [snap [expr {$bank_x + $bank_width + $bank_gap}] 0.46]
 }
 
 # CHANNEL BLOCKAGES

@@ -1,12 +1,25 @@
 set block [ord::get_db_block]
 
+# The tree builder may put a buffer between the port and its multiplexer.
 proc clock_root_net {port} {
   set block [ord::get_db_block]
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *mux2* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm X] getNet]
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *mux2* $master]} {
+        return [[$inst findITerm X] getNet]
+      }
+      if {[string match *clkbuf* $master] && [$iterm isInputSignal]} {
+        set next [[$inst findITerm X] getNet]
+      }
     }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
   }
   utl::error FLW 50 "no clock multiplexer behind port $port"
 }
@@ -31,64 +44,34 @@ proc latest_arrival {pins} {
   return $latest
 }
 
-# SRAM CLOCK PINS
-# Each macro clock goes onto the leaf net of the nearest register that
-# drives that port's address, so launch and capture share the same branch.
-proc address_registers {inst port} {
-  set registers {}
-  set seen [dict create]
-  set nets [list [[$inst findITerm addr${port}\[0\]] getNet]]
-  for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set master [[$driver getInst] getMaster]
-      if {[$master isSequential]} {
-        lappend registers [$driver getInst]
-      } elseif {[$master getType] ne "BLOCK"} {
-        foreach iterm [[$driver getInst] getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend next [$iterm getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $registers
+# The multiplexers were kept out of reach of the tree builder only.
+foreach port {core_clk hclk tb_clk} {
+  unset_dont_touch [[[clock_root_net $port] getFirstOutput] getInst]
 }
 
+# SRAM CLOCK BRANCH
+# The macro clock pins get their own tree from a clkbuf_16 beside the
+# multiplexer. Hung on the leaf of their nearest address register instead,
+# the upper-row pins ended 1 mm of bare wire away and 2 ns after the
+# registers. The branch is delayed at its root to the registers' mean below.
+set core_root [clock_root_net core_clk]
+set mux [[$core_root getFirstOutput] getInst]
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] sram_clock_root]
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+[$sram_root findITerm A] connect $core_root
+[$sram_root findITerm X] connect $sram_net
+lassign [$mux getLocation] x y
+$sram_root setLocation $x [expr {$y + [[$mux getMaster] getHeight]}]
+$sram_root setPlacementStatus PLACED
+set sram_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
-  set inst [$block findInst $inst_name]
-  set sram_box [$inst getBBox]
-  set best_net NULL
-  set best_distance 1e18
-  foreach register [address_registers $inst [string index $pin_name end]] {
-    set clock_iterm [$register findITerm CLK]
-    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$register getLocation] x y
-    set distance [expr {hypot($x - [$sram_box xCenter], $y - [$sram_box yCenter])}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net [$clock_iterm getNet]
-    }
-  }
-  if {$best_net eq "NULL"} {
-    utl::error FLW 51 "no register drives the address of $inst_name/$pin_name"
-  }
-  [$inst findITerm $pin_name] connect $best_net
-  utl::info FLW 52 "$inst_name/$pin_name on [$best_net getName]"
+  [[$block findInst $inst_name] findITerm $pin_name] connect $sram_net
+  lappend sram_pins [get_pins $inst_name/$pin_name]
 }
+detailed_placement
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets sram_clock
 
 # SMALL CLOCKS
 # The tree builder may leave a clock of a few registers unbuffered, and a
@@ -115,6 +98,8 @@ estimate_parasitics -placement
 # HCLK is brought to CORE_CLK's arrival at the host bridge, and TBCLK to
 # CORE_CLK's mean, kept under its own 3.0 ns bound. Delay is added as
 # clock buffers at the root, so it scales with the trees from ss to ff.
+# HCLK stops at 3.7 ns, because routed wires added up to 0.2 ns to the
+# placement estimate.
 set core_pins [register_clock_pins CORE_CLK]
 set bridge_pins {}
 foreach pin $core_pins {
@@ -157,7 +142,31 @@ proc pad_root {clock port target limit} {
     estimate_parasitics -placement
   }
 }
-pad_root HCLK hclk $bridge_mean 3.8
+# SRAM BRANCH DELAY
+# Buffers go in ahead of the branch root, one at a time, as at the HCLK root.
+set count 0
+set previous {}
+set step 0.2
+while {1} {
+  set mean [mean_arrival $sram_pins]
+  if {$previous ne ""} {
+    set step [expr {$mean - $previous}]
+  }
+  utl::info FLW 56 [format "SRAM clocks: mean %.3f ns, latest %.3f ns, target %.3f ns, %d delay buffers" \
+    $mean [latest_arrival $sram_pins] $core_mean $count]
+  if {$mean >= $core_mean - $step / 2.0 || $count >= 40} {
+    break
+  }
+  set previous $mean
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins sram_clock_root/A] \
+    -buffer_name sram_clock_delay_$count -net_name sram_clock_delay_$count \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]]
+  set_dont_touch $buffer
+  incr count
+  estimate_parasitics -placement
+}
+
+pad_root HCLK hclk $bridge_mean 3.7
 pad_root TBCLK tb_clk $core_mean 2.9
 
 # REPAIR
