@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
+.PHONY: all synth floorplan place cts route final clock-report check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
 all: synth
 
 # The netlist that the equivalence check compares with the RTL; a later stage
@@ -114,6 +114,44 @@ check-floorplan: build/flow/placed.def
 	python3 scripts/check_floorplan.py --def build/flow/placed.def \
 	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS)) \
 	  --config flow/config.mk --chains build/flow/scan_chains.txt
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+cts: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+	$(FLOW_MAKE) cts
+
+route: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+	$(FLOW_MAKE) route
+
+FINAL_PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix $(CURDIR)/,$(MACRO_LEFS))
+
+final: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+	$(FLOW_MAKE) finish
+	DEF_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb DEF_OUTPUT=build/flow/final.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -r flow/gds_pins.py
+	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(CURDIR)/build/flow/final.def PICTURE_RESOLUTION=5 \
+	  PICTURE_FILE=$(CURDIR)/build/flow/final.png QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
+
+build/flow/final.def: final
+
+# Insertion delay and skew per domain and corner in both modes.
+CLOCK_REPORT_ENV = CELL_LIB_SS=$(SLOW_LIB) \
+  CELL_LIB_TT=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  CELL_LIB_FF=$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  MACRO_LIBS="$(MACRO_LIBS)" \
+  LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)" \
+  SET_RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+  RC_RULES_SS=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  RC_RULES_TT=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  RC_RULES_FF=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+clock-report:
+	@failed=0; for mode in func shift; do \
+	  $(CLOCK_REPORT_ENV) CLOCK_MODE=$$mode CLOCK_DEF=build/flow/final.def \
+	    CLOCK_SDC=constraints/$$mode.sdc CLOCK_REPORT=$(CURDIR)/build/flow/clock_$$mode.txt \
+	    openroad -exit -no_init scripts/clock_report.tcl > build/flow/clock_$$mode.log 2>&1 || failed=1; \
+	  cat build/flow/clock_$$mode.txt; \
+	done; test $$failed -eq 0
 
 # BENCH
 # Verilator build of the testbench with the SRAM models and the kit's cell

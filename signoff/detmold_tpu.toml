@@ -1,4 +1,4 @@
-include = "signoff/detmold_tpu.limits.toml"
+include = ["signoff/detmold_tpu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
