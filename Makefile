@@ -192,8 +192,11 @@ ci: ci-signoff synth check-placed early check-floorplan eqcheck
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
+# The whole sign-off run on the final layout, then the project's own checks
+# of what it does not measure. Each miss stands in signoff/pending.
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) -k clock-report hold-report xcheck scan-shift size-report
 
 clean:
 	rm -rf build/synth build/signoff
@@ -204,7 +207,7 @@ FINAL_SDC = $(FLOW_RESULTS)/6_final.sdc
 FINAL_DEF = build/flow/final.def
 CHAIN_FILE = $(FLOW_RESULTS)/scan_chains.txt
 SRAM_MODELS = model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv
-XCHECK_NETLIST = build/synth/$(TOP).v
+XCHECK_NETLIST = $(SCAN_NETLIST)
 SCAN_NETLIST = $(CHECK_DIR)/final.v
 PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 

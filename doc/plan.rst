@@ -600,6 +600,29 @@ the global router does not overflow at the SRAM pin rows.
 * East of the rows, 530 um of the north half stays free for routing, buffers
   and growth.
 
+As built, the core is 2765.5 x 1977.4 um (45.0% starting utilization at
+1.40:1 from the measured netlist), and the macros stand as below. The gaps
+between macros in a row were widened from 80 to 120 um after the first global
+route overflowed by about five vertical tracks per gcell in the western gap,
+where the lower row's dout1 nets meet the upper row's south pins; the free
+strip east of the rows is about 450 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Lower left, from the die origin (um)
+   * - CS0, CS1, CS2
+     - u_code.g_bank[0..2]
+     - (50.14, 1013.26), (853.30, 1013.26), (1656.46, 1013.26)
+   * - CS3, PR0, PR1
+     - u_code.g_bank[3], u_pram.g_bank[0..1]
+     - (50.14, 1530.76), (853.30, 1530.76), (1656.46, 1530.76)
+   * - bank A, bank B
+     - u_regs.u_bank_a, u_regs.u_bank_b
+     - (895.16, 169.80), (1674.86, 169.80)
+
 Every macro has a 20 um halo that keeps cells and their pins off the pin
 faces. Halos are placement keep-outs only, and routing may use them. A row
 piece left beside a halo is either wide enough for a tap within 15 um of
@@ -616,9 +639,14 @@ high, 2.74 mm2, or 2.29 mm2 without the banks and their halos). From west to
 east it holds clocks, resets and the time base at the southwest corner, the
 AHB-Lite slave, request lines and host bridge along the south edge, the
 scheduler, pipeline and banks in the middle under the lower row, and the
-event unit in the southeast corner next to its pins. The placement density is
-set so that the 0.40 mm2 of cells stays in this band instead of spreading over
-the free area.
+event unit in the southeast corner next to its pins. A soft blockage over the
+SRAM half keeps the logic in this band. At a placement density of 0.55 the
+placer packed the decode logic between and above the two banks and global
+routing overflowed there; the banks now stand 300 um apart and the density is
+0.35, which spreads the 0.36 mm2 of cells over the band. The time base and
+the clock and reset unit are held in a 200 x 200 um region at the southwest
+corner, beside their pins, because left free the time base spread over 2 mm
+and its tree missed 3.0 ns.
 
 .. list-table::
    :header-rows: 1

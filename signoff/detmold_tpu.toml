@@ -1,5 +1,7 @@
 include = ["signoff/detmold_tpu.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# HCLK is core_clk divided by two outside the block with rising edges aligned.
+related_clocks = [["CORE_CLK", "HCLK"]]
 
 [files]
 synth = "build/synth/detmold_tpu.v"
