@@ -201,6 +201,7 @@ for {set c 0} {$c < [llength $chains]} {incr c} {
 set scan_mode_net [port_net $block scan_mode]
 set and_master [$db findMaster sky130_fd_sc_hd__and2_1]
 set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 set chain_index 0
 
@@ -213,7 +214,16 @@ foreach item [lsort -real -index 0 $by_head] {
   set segments [lindex $item 1]
   set scan_in scan_in\[$chain_index\]
   set scan_out scan_out\[$chain_index\]
-  set previous_net [port_net $block $scan_in]
+  # Each scan port gets its own buffer, as every other port has one.
+  set in_net [port_net $block $scan_in]
+  set in_buffer [odb::dbInst_create $block $port_buffer_master scan_in_buf_$chain_index]
+  [$in_buffer findITerm A] connect $in_net
+  set previous_net [odb::dbNet_create $block scan_in_${chain_index}_buffered]
+  [$in_buffer findITerm X] connect $previous_net
+  set pin [lindex [[lindex [$in_net getBTerms] 0] getBPins] 0]
+  set box [$pin getBBox]
+  place_near $in_buffer [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
+    [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
   set previous_inst NULL
   set length 0
   set lines {}
@@ -261,10 +271,16 @@ foreach item [lsort -real -index 0 $by_head] {
   set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain_index]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm X] connect $out_net
+  set gated_net [odb::dbNet_create $block scan_out_${chain_index}_gated]
+  [$gate findITerm X] connect $gated_net
+  set out_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buf_$chain_index]
+  [$out_buffer findITerm A] connect $gated_net
+  [$out_buffer findITerm X] connect $out_net
   set pin [lindex [[lindex [$out_net getBTerms] 0] getBPins] 0]
   set box [$pin getBBox]
   place_near $gate [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
+    [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  place_near $out_buffer [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
     [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
 
   puts $chain_file "chain $chain_index $scan_in $scan_out $length"

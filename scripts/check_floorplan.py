@@ -302,6 +302,21 @@ def buffered_loads(layout, net):
     return loads
 
 
+def buffered_drivers(layout, net, kind):
+    if "net_of" not in layout:
+        layout["net_of"] = {pin: name for name, (pins, _met5) in layout["nets"].items() for pin in pins}
+    found = []
+    pending = [net]
+    while pending:
+        for inst, pin in layout["nets"].get(pending.pop(), ([], False))[0]:
+            master = layout["components"].get(inst, ("",))[0]
+            if pin == "X" and kind in master:
+                found.append(inst)
+            elif pin == "X" and re.search(r"__(clk)?buf_", master):
+                pending.append(layout["net_of"].get((inst, "A"), ""))
+    return found
+
+
 def check_chains(layout, chain_path, variables, failures):
     components = layout["components"]
     patterns = variables.get("SCAN_TAIL_EXCLUDE", "").split()
@@ -334,8 +349,7 @@ def check_chains(layout, chain_path, variables, failures):
 
         failures.expect((flops[0][1], "SCD") in buffered_loads(layout, chain["in"]), "chain head",
                         f"{chain['in']} does not reach SCD of {flops[0][1]}")
-        pins_out = layout["nets"].get(chain["out"], ([], False))[0]
-        gates = [inst for inst, pin in pins_out if pin == "X" and "and2" in components.get(inst, ("",))[0]]
+        gates = buffered_drivers(layout, chain["out"], "and2")
         failures.expect(bool(gates), "chain tail gate", f"{chain['out']} is not driven by an and2")
     missing = scan_flops - chained
     failures.expect(not missing, "flops on chains", f"{len(missing)} scan flops off the chains, such as {sorted(missing)[:3]}")
