@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final clock-report check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
+.PHONY: all synth floorplan place cts route final eco clock-report check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
 all: synth
 
 # The netlist that the equivalence check compares with the RTL; a later stage
@@ -132,7 +132,34 @@ final: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
 	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(CURDIR)/build/flow/final.def PICTURE_RESOLUTION=5 \
 	  PICTURE_FILE=$(CURDIR)/build/flow/final.png QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
 
-build/flow/final.def: final
+build/flow/final.def: eco
+
+# HOLD ECO IN SHIFT
+# The flow repairs hold in func alone. One scripted round on the routed
+# database repairs shift hold, and the stock flow's last steps report and
+# stream the result as a variant of its own.
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/$(TOP)/eco
+ECO_OBJECTS = $(FLOW_WORK)/objects/sky130hd/$(TOP)/eco
+FAST_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+eco: final
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_WORK_DIR=$(ECO_OBJECTS) \
+	  ECO_SLOW_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(MACRO_LIBS)" \
+	  ECO_RULES_SLOW=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	  ECO_RULES_FAST=$(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
+	  ECO_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_SDC=constraints/shift.sdc ECO_HOLD_MARGIN=0.05 \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	  $(PNR_SCRIPT_RUN) flow/eco_shift_hold.tcl > $(FLOW_WORK)/eco.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/eco.log; exit 1)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	DEF_SOURCE_ODB=$(ECO_RESULTS)/6_final.odb DEF_OUTPUT=$(FLOW_WORK)/final.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
+	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(FLOW_WORK)/final.def PICTURE_RESOLUTION=5 \
+	  PICTURE_FILE=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
 
 # Insertion delay and skew per domain and corner in both modes.
 CLOCK_REPORT_ENV = CELL_LIB_SS=$(SLOW_LIB) \
@@ -194,7 +221,7 @@ ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 
 # The whole sign-off run on the final layout, then the project's own checks
 # of what it does not measure. Each miss stands in signoff/pending.
-signoff: final
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) -k clock-report hold-report xcheck scan-shift size-report
 
@@ -202,8 +229,8 @@ clean:
 	rm -rf build/synth build/signoff
 # PROJECT CHECKS
 CHECK_DIR = build/checks
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_SDC = $(FLOW_RESULTS)/6_final.sdc
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_SDC = $(ECO_RESULTS)/6_final.sdc
 FINAL_DEF = build/flow/final.def
 CHAIN_FILE = $(FLOW_RESULTS)/scan_chains.txt
 SRAM_MODELS = model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv

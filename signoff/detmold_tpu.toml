@@ -6,7 +6,7 @@ related_clocks = [["CORE_CLK", "HCLK"]]
 [files]
 synth = "build/synth/detmold_tpu.v"
 def = "build/flow/final.def"
-gds = "build/flow/results/sky130hd/detmold_tpu/base/6_final.gds"
+gds = "build/flow/results/sky130hd/detmold_tpu/eco/6_final.gds"
 
 # MODES
 [[mode]]

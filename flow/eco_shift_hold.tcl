@@ -1,0 +1,119 @@
+set flow_dir [file dirname [info script]]
+
+# LIBRARIES
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set_dont_use {*probe* *lpflow*}
+
+read_db $::env(ECO_INPUT_ODB)
+set block [ord::get_db_block]
+source $::env(ECO_SET_RC)
+
+# PARASITICS
+# Each corner is extracted with its own rules and cut resistances as in
+# sign-off, and read back per corner.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+  set spef $::env(ECO_WORK_DIR)/eco_input_$corner.spef
+  extract_parasitics -ext_model_file $::env(ECO_RULES_[string toupper $corner])
+  write_spef $spef
+  read_spef -corner $corner $spef
+}
+
+# CONSTRAINTS
+# Port budgets follow the built trees, so the flag is set before the mode's
+# constraints are read.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min
+
+# CELLS BEFORE
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# HOLD REPAIR
+# The router times an output against a later reference register than
+# sign-off does, so the outputs end some 0.1 to 0.4 ns past the margin.
+remove_fillers
+source $flow_dir/route_layers.tcl
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move, so the routed neighbours keep their wires.
+proc changed_cells {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $before $name] master location
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+set changed [changed_cells $block $before]
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+source $flow_dir/place_padding.tcl
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Every net on a new, resized or moved cell loses its wire and is routed
+# again, with the rest of the wiring kept.
+set touched [dict create]
+foreach inst [changed_cells $block $before] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr new_cells
+  }
+}
+utl::info FLW 60 "[llength [changed_cells $block $before]] cells new or changed ($new_cells new), [dict size $touched] nets rerouted"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_WORK_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas
+
+# FILL AND SUPPLIES
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+
+write_db $::env(ECO_OUTPUT_ODB)
