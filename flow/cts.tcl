@@ -27,6 +27,27 @@ foreach port {core_clk hclk tb_clk} {
   utl::info FLW 41 "[$mux getName] moved to its port $port"
 }
 
+# SCAN CLOCK INPUT
+# The input buffer on scan_clk was left 160 um up from its port, outside the
+# southwest region, and fed the three multiplexers back down that wire
+# (0.45 ns more on SCAN_CLK than on CORE_CLK at ss). It joins the region
+# beside its port as a clkbuf_8 and is kept from the repair, which took it
+# down to buf_1 (0.31 ns and 0.3 ns of slew into the multiplexers).
+set scan_port [$block findBTerm scan_clk]
+set box [[lindex [$scan_port getBPins] 0] getBBox]
+set scan_buffers {}
+foreach iterm [[$scan_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match *__buf_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    $inst setLocation [expr {[$core xMin] + 10 * $dbu}] [$box yMin]
+    $inst setPlacementStatus PLACED
+    [$block findRegion southwest] addInst $inst
+    lappend scan_buffers $inst
+    utl::info FLW 45 "[$inst getName] moved to its port scan_clk"
+  }
+}
+
 # SRAM CLOCK PINS
 # The macro pins leave the tree here and get a branch of their own once the
 # register trees stand. Built with them, the whole CORE_CLK tree waited for
@@ -41,6 +62,114 @@ foreach iterm [$core_root getITerms] {
 }
 utl::info FLW 42 "[llength $::sram_clock_pins] SRAM clock pins held back"
 
+# CLOCK GATES
+# An sdlclkp_1 reaches 0.55 ns of slew at ss on its 12 to 14 flops. Each
+# gate is sized to sdlclkp_4 and kept there, because the repair after the
+# tree took 268 of them back to sdlclkp_1 and unbalanced the gated branches
+# (routed skew 0.58 ns at ss against 0.31 ns from the tree builder).
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    lappend gates $inst
+  }
+}
+utl::info FLW 43 "[llength $gates] clock gates sized to sdlclkp_4"
+
+# CORE_CLK TRUNK
+# The tree builder reached the middle of the logic band in three clkbuf_16
+# stages that zigzagged over 2.2 mm (1.7 ns at ss). The trunk is placed by
+# hand instead. One clkbuf_16 beside the multiplexer drives a single wire
+# to three taps, each a clkbuf_16 at the centroid of a third of the
+# CORE_CLK registers (split by x), and the tree builder starts at the taps.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set sinks {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set loads [list $inst]
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    set loads {}
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$gated isInputSignal]} {
+        lappend loads [$gated getInst]
+      }
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  lappend sinks [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $iterm]
+}
+set sinks [lsort -real -index 0 $sinks]
+set register_count 0
+foreach sink $sinks {
+  incr register_count [lindex $sink 2]
+}
+
+set trunk_net [odb::dbNet_create $block core_clock_trunk]
+$trunk_net setSigType CLOCK
+set trunk_driver [odb::dbInst_create $block $buffer_master core_clock_trunk_driver]
+[$trunk_driver findITerm A] connect $core_root
+[$trunk_driver findITerm X] connect $trunk_net
+set mux [clock_mux core_clk]
+lassign [$mux getLocation] x y
+$trunk_driver setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+$trunk_driver setPlacementStatus PLACED
+
+# The trunk driver joins the southwest region, or legalization pushes it
+# 180 um up and out of the region, on a wire from the multiplexer.
+[$block findRegion southwest] addInst $trunk_driver
+
+# Routed at ss, the trunk without a rule reached 1.07 ns of slew at the east
+# tap and took 1.0 ns. Its delay is set by the driver on the wire's
+# capacitance, so the rule doubles the spacing only, against the coupling to
+# neighbours. With double width as well, slew at the east tap rose to
+# 1.27 ns.
+create_ndr -name clock_trunk -spacing {met3:met4 *2}
+assign_ndr -ndr clock_trunk -net core_clock_trunk
+
+set tap_count 3
+set taps {}
+set next 0
+set assigned 0
+for {set tap 0} {$tap < $tap_count} {incr tap} {
+  set tap_net [odb::dbNet_create $block core_clock_tap_$tap]
+  $tap_net setSigType CLOCK
+  set tap_driver [odb::dbInst_create $block $buffer_master core_clock_tap_driver_$tap]
+  [$tap_driver findITerm A] connect $trunk_net
+  [$tap_driver findITerm X] connect $tap_net
+  set limit [expr {$tap == $tap_count - 1 ? $register_count : ($tap + 1) * $register_count / $tap_count}]
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  while {$next < [llength $sinks] && $assigned + $count < $limit} {
+    lassign [lindex $sinks $next] sink_x sink_y sink_count iterm
+    $iterm disconnect
+    $iterm connect $tap_net
+    set sum_x [expr {$sum_x + $sink_x * $sink_count}]
+    set sum_y [expr {$sum_y + $sink_y * $sink_count}]
+    incr count $sink_count
+    incr next
+  }
+  incr assigned $count
+  set tap_x [expr {round($sum_x / $count)}]
+  set tap_y [expr {round($sum_y / $count)}]
+  $tap_driver setLocation $tap_x $tap_y
+  $tap_driver setPlacementStatus PLACED
+  lappend taps $tap_driver
+  utl::info FLW 44 [format "CORE_CLK tap %d at (%.0f, %.0f) um, %d registers" \
+    $tap [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}] $count]
+}
+
 # The tree builder would otherwise copy the multiplexers out to the
 # registers and run the port nets after them through buffers.
 detailed_placement
@@ -48,6 +177,16 @@ foreach port {core_clk hclk tb_clk} {
   set mux [clock_mux $port]
   $mux setPlacementStatus FIRM
   set_dont_touch [$mux getName]
+}
+# The tree builder would otherwise put a repeater on the trunk wire, which
+# costs a stage (0.45 ns at ss) for no gain in slew at the registers.
+foreach inst [concat [list $trunk_driver] $taps] {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+}
+set_dont_touch [get_nets core_clock_trunk]
+foreach inst [concat $gates $scan_buffers] {
+  set_dont_touch [$inst getName]
 }
 
 # TREES

@@ -64,6 +64,7 @@ $sram_net setSigType CLOCK
 lassign [$mux getLocation] x y
 $sram_root setLocation $x [expr {$y + [[$mux getMaster] getHeight]}]
 $sram_root setPlacementStatus PLACED
+[$block findRegion southwest] addInst $sram_root
 set sram_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
