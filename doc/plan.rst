@@ -747,7 +747,7 @@ its mean arrival.
    * - CORE_CLK
      - at most 3.8 ns, aim 3.0 to 3.4 ns
      - 0.7 ns
-     - placed clkbuf_16 trunk, then leaf trees
+     - one clkbuf_16 trunk driver to three taps, then leaf trees
    * - HCLK
      - at most 3.8 ns
      - 0.7 ns
@@ -758,10 +758,18 @@ its mean arrival.
      - local tree at the southwest corner, delayed at its root
 
 The CORE_CLK trunk runs from the southwest corner along the logic band to the
-event unit, about 2.5 mm. It is a chain of placed clkbuf_16 cells about 1 mm
-apart, routed on met3 and met4 with double width and double spacing, and the
-leaf trees are built from its taps. We prototype the trunk at the first
-floorplan and measure it before the rest of the flow depends on it.
+event unit, about 2.5 mm. The first prototype was a chain of placed
+clkbuf_16 cells about 1 mm apart. Each stage cost 0.35 to 0.55 ns at ss, and
+the taps were reached at 2.0 ns, so the trees came to 4.4 to 5.6 ns (run
+C1). The stage delay is set by the driver charging the wire, not by the
+wire's resistance: about 2.7 mm of met3 and met4 has tens of picoseconds of
+Elmore delay of its own. As built, one clkbuf_16 beside the clock
+multiplexer drives a single trunk net (met3 and met4, double spacing) to
+three clkbuf_16 taps at the west, middle and east thirds of the registers,
+and the tree builder works below the taps. The trunk cells are kept fixed and
+out of the repairs, and the time base and the clock unit sit in a corner
+region beside the clock pins, because legalization otherwise pushed the
+trunk driver 180 um away.
 
 HCLK is built to CORE_CLK's insertion delay at the bridge registers, from the
 same buffer cells and at a similar depth. TBCLK has few flops and would come
@@ -771,10 +779,17 @@ at or below 3.7 ns, which the aim of 3.0 to 3.4 ns leaves room for.
 
 Clock gates (tpu_clock_gate, with SCE on scan_en) drive at most 16 flops each.
 A leaf of 24 flops was estimated at about 200 ps of clock slew, against the
-150 ps limit at the register pins. The
-SRAM clock pins hang on the same leaves as the registers that drive their
-address and data pins, not on a separate macro tree. That keeps launch and
-capture close on these short paths at every corner.
+150 ps limit at the register pins. The gates are sized to sdlclkp_4 and kept
+from the repairs, which otherwise took them back to the smallest size, and
+their nets get a heavier placement weight, so that each gate's flops sit
+together.
+
+The plan hung the SRAM clock pins on the leaves of the registers that drive
+their address pins. On the routed layout the upper-row pins then sat on about
+1 mm of unbuffered wire and arrived at 6.4 ns, and putting them into the main
+tree delayed all of CORE_CLK to 5.6 ns. The SRAM pins therefore get a branch
+of their own from a buffer beside the multiplexer, built after the main tree
+and padded at its root to the registers' mean arrival.
 
 Scan
 ----
