@@ -61,3 +61,13 @@ so every figure that rests on them is an estimate.
      - not run
      - 319,126 (synthesis)
      - `P3: placement without the design-wide slew limit <p3_slew_limit.rst>`_
+   * - R1
+     - c964748
+     - routed, whole sign-off
+     - +1.237
+     - 0
+     - +0.094 func, -1.024 shift
+     - 45 (all with free tracks)
+     - 0
+     - 566,451
+     - `R1: first routed layout and whole sign-off <r1_first_signoff.rst>`_
