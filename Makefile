@@ -83,8 +83,15 @@ $(FLOW_OUTLINE): build/synth/$(TOP).v flow/outline.py $(MACRO_LEFS)
 	python3 flow/outline.py --netlist $< --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  $(addprefix --lef ,$(MACRO_LEFS)) --output $@
 
-$(FLOW_RESULTS)/1_2_yosys.v: build/synth/$(TOP).v build/synth/$(TOP).sdc
+# The stock flow sees neither a new netlist (its own synthesis is marked old)
+# nor edited hooks, so when the content of either changes every later stage
+# is removed and built again.
+build/flow/inputs.sha: flow/config.mk $(wildcard flow/*.tcl flow/*.py) FORCE
+	$(stamp)
+
+$(FLOW_RESULTS)/1_2_yosys.v: build/synth/$(TOP).v build/synth/$(TOP).sdc build/flow/inputs.sha
 	mkdir -p $(@D)
+	rm -rf $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_* $(FLOW_WORK)/results/sky130hd/$(TOP)/eco
 	cp build/synth/$(TOP).v $@
 	cp build/synth/$(TOP).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
