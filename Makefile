@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final eco clock-report check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
+.PHONY: all synth floorplan place cts route final eco power-sources clock-report check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
 all: synth
 
 # The netlist that the equivalence check compares with the RTL; a later stage
@@ -139,7 +139,6 @@ final: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
 	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(CURDIR)/build/flow/final.def PICTURE_RESOLUTION=5 \
 	  PICTURE_FILE=$(CURDIR)/build/flow/final.png QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
 
-build/flow/final.def: eco
 
 # HOLD ECO IN SHIFT
 # The flow repairs hold in func alone. One scripted round on the routed
@@ -167,6 +166,13 @@ eco: final
 	klayout -zz -rd gds=$(ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
 	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(FLOW_WORK)/final.def PICTURE_RESOLUTION=5 \
 	  PICTURE_FILE=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
+
+# The IR feed points of the sign-off configuration, from the layout's met5
+# strap ends. The file is committed, since the outline is fixed.
+power-sources:
+	{ echo "# Written by flow/power_sources.tcl from the routed layout: the met5 strap ends"; \
+	  echo "# at the east and west die edges, where the MCU grid continues."; \
+	  echo "[power]"; cat $(FLOW_RESULTS)/power_sources.toml; } > signoff/power_sources.toml
 
 # Insertion delay and skew per domain and corner in both modes.
 CLOCK_REPORT_ENV = CELL_LIB_SS=$(SLOW_LIB) \
@@ -229,6 +235,8 @@ ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 # The whole sign-off run on the final layout, then the project's own checks
 # of what it does not measure. Each miss stands in signoff/pending.
 signoff: eco
+	tail -n +4 signoff/power_sources.toml | cmp -s - $(FLOW_RESULTS)/power_sources.toml \
+	  || (echo "signoff/power_sources.toml does not match the layout: run make power-sources and commit it"; exit 1)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) -k clock-report hold-report xcheck scan-shift size-report
 
@@ -272,7 +280,7 @@ scan-shift: $(SCAN_NETLIST) $(CHAIN_FILE)
 	grep -E '^chain|^PASS' $(CHECK_DIR)/scan_shift.log
 	grep -q '^PASS scan shift' $(CHECK_DIR)/scan_shift.log
 
-size-report: $(FINAL_DEF) build/synth/$(TOP).v $(MACRO_LEFS)
+size-report: build/synth/$(TOP).v $(MACRO_LEFS)
 	python3 scripts/size_report.py --def $(FINAL_DEF) --netlist build/synth/$(TOP).v \
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
 	  $(addprefix --lef ,$(MACRO_LEFS))
