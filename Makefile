@@ -86,10 +86,10 @@ $(FLOW_OUTLINE): build/synth/$(TOP).v flow/outline.py $(MACRO_LEFS)
 # The stock flow sees neither a new netlist (its own synthesis is marked old)
 # nor edited hooks, so when the content of either changes every later stage
 # is removed and built again.
-build/flow/inputs.sha: flow/config.mk $(wildcard flow/*.tcl flow/*.py) FORCE
+$(FLOW_WORK)/inputs.sha: flow/config.mk $(wildcard flow/*.tcl flow/*.py) FORCE
 	$(stamp)
 
-$(FLOW_RESULTS)/1_2_yosys.v: build/synth/$(TOP).v build/synth/$(TOP).sdc build/flow/inputs.sha
+$(FLOW_RESULTS)/1_2_yosys.v: build/synth/$(TOP).v build/synth/$(TOP).sdc $(FLOW_WORK)/inputs.sha
 	mkdir -p $(@D)
 	rm -rf $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_* $(FLOW_WORK)/results/sky130hd/$(TOP)/eco
 	cp build/synth/$(TOP).v $@
@@ -100,7 +100,7 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
 
 place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
 	$(FLOW_MAKE) place
-	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/power_sources.toml build/flow/
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/power_sources.toml $(FLOW_WORK)/
 
 build/flow/placed.def: place
 	DEF_SOURCE_ODB=$(FLOW_RESULTS)/3_place.odb DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl
@@ -134,10 +134,10 @@ FINAL_PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 final: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
 	$(FLOW_MAKE) finish
-	DEF_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb DEF_OUTPUT=build/flow/final.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	DEF_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb DEF_OUTPUT=$(FLOW_WORK)/final.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
 	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -r flow/gds_pins.py
-	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(CURDIR)/build/flow/final.def PICTURE_RESOLUTION=5 \
-	  PICTURE_FILE=$(CURDIR)/build/flow/final.png QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
+	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(FLOW_WORK)/final.def PICTURE_RESOLUTION=5 \
+	  PICTURE_FILE=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
 
 
 # HOLD ECO IN SHIFT
@@ -246,7 +246,7 @@ clean:
 CHECK_DIR = build/checks
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_SDC = $(ECO_RESULTS)/6_final.sdc
-FINAL_DEF = build/flow/final.def
+FINAL_DEF = $(FLOW_WORK)/final.def
 CHAIN_FILE = $(FLOW_RESULTS)/scan_chains.txt
 SRAM_MODELS = model/sram/sky130_sram_1kbyte_1rw1r_32x256_8.sv model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 XCHECK_NETLIST = $(SCAN_NETLIST)

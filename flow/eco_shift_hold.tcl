@@ -52,6 +52,46 @@ source $flow_dir/route_layers.tcl
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# SLEW
+# Antenna repair leaves gates with an open output on long nets, and a few of
+# them see more than the library's 1.5 ns of slew at ss.
+repair_design
+
+# SCAN PORT BUFFERS
+# A scan input whose buffer a repair took out gets one again, as every
+# other port has one.
+set port_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match "scan_in*" $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![string match "sky130_fd_sc_hd__*buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $iterm
+    }
+  }
+  if {$bare eq {}} {
+    continue
+  }
+  set index [string trim [string range $name 7 end] {[]}]
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_in_buf_eco_$index]
+  set buffered [odb::dbNet_create $block scan_in_${index}_eco_buffered]
+  foreach iterm $bare {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 61 "buffer added at $name"
+}
+
 # Only new and resized cells move, so the routed neighbours keep their wires.
 proc changed_cells {block before} {
   set changed {}

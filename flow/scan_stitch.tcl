@@ -220,6 +220,7 @@ foreach item [lsort -real -index 0 $by_head] {
   [$in_buffer findITerm A] connect $in_net
   set previous_net [odb::dbNet_create $block scan_in_${chain_index}_buffered]
   [$in_buffer findITerm X] connect $previous_net
+  $in_buffer setDoNotTouch 1
   set pin [lindex [[lindex [$in_net getBTerms] 0] getBPins] 0]
   set box [$pin getBBox]
   place_near $in_buffer [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
@@ -276,6 +277,7 @@ foreach item [lsort -real -index 0 $by_head] {
   set out_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buf_$chain_index]
   [$out_buffer findITerm A] connect $gated_net
   [$out_buffer findITerm X] connect $out_net
+  $out_buffer setDoNotTouch 1
   set pin [lindex [[lindex [$out_net getBTerms] 0] getBPins] 0]
   set box [$pin getBBox]
   place_near $gate [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
