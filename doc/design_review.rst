@@ -65,14 +65,14 @@ from the runs of commit bf2d273; sign-off items name the run record.
        to the east.
      - floorplan script in CI, sign-off placement and routing, ss timing of
        the DE path to addr1
-     - floorplan check passes; routing not run
+     - floorplan check passes; routed with no DRC violation (R3)
    * - DR-6
      - Port 1 of six macros tied off left six clk1 pins unclocked, which fails
        the constrained check in both modes.
      - serious
      - Port 1 is the host read port, and every clk1 is on the CORE_CLK tree.
      - sign-off early run (constrained) on the first placed layout
-     - early run: constrained passes
+     - sign-off constrained passes (R3)
    * - DR-7
      - tb_rst_n alone at time 0xA00000 with a match armed at 0xC00000. The
        count restarted at 0 and the match fired about 105 ms early, and the
@@ -112,7 +112,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - All trees built to one insertion target, TBCLK within 0.7 ns of
        CORE_CLK. Functional D paths disabled by scan_en in shift.
      - sign-off clocks and slack in shift, own insertion and skew script
-     - not run
+     - sign-off slack and clocks in shift pass (R2); own skew script: SCAN_CLK 1.21 ns at ss (pending)
    * - DR-11
      - A stock tree to an event unit spread over 1,000 um of the east edge came
        to about 4.2 ns at ss, and a 24-flop gate leaf to about 197 ps of slew.
@@ -120,7 +120,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - Channel pins on the southern 600 um. A placed clkbuf_16 trunk in
        segments of about 1 mm. At most 16 flops a clock gate.
      - own insertion and skew script at every corner, sign-off clocks
-     - trial tree misses (5.62 ns, 1.18 ns skew)
+     - CORE_CLK 3.97 ns at ss against 3.8 (pending); tt and ff pass; skew 0.45 ns (R3)
    * - DR-12
      - Fed over whole met5 straps the grid showed little drop. Fed at the
        strap ends, the middle macros dropped about 2% in met5 alone.
@@ -128,7 +128,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - IR judged with sources at the met5 strap ends and each SRAM at 8 mW.
        met5 straps sized for that (3.2 um at 27.2 um).
      - sign-off ir
-     - not run
+     - passes, 0.25% of the supply (R1)
    * - DR-13
      - The SRAMs' 0.04 ns slew limit on address and write-mask pins is met
        by no cell and stalls the repair.
@@ -136,7 +136,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - Run-time Liberty copy without the limit, so the view's default of
        0.5 ns holds those pins as it holds the macro's other inputs.
      - sign-off electrical at ss
-     - not run
+     - SRAM pins pass; one antenna-load gate at 1.534 ns (pending, R3)
    * - DR-14
      - A prescaler change from 7 to 8 could be sampled half changed in TBCLK,
        and the crossing had no qualifier.
@@ -145,7 +145,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
        prescaler boundary.
      - sign-off crossings, timebase run changing the prescaler at random
        TBCLK phases
-     - timebase run passes; crossings not run
+     - timebase run and sign-off crossings pass (R3)
    * - DR-15
      - htrans[0] and hsize[2] drove nothing after synthesis, and scan_out
        toggled unconstrained in func.
@@ -153,7 +153,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - hsize[2] rejects wide transfers. htrans[0] is listed as an unread
        input with its reason. scan_out is gated by scan_mode.
      - sign-off structure and constrained
-     - early run passes; structure not run
+     - sign-off structure and constrained pass (R3)
    * - DR-16
      - Chains kept strictly within one domain left about 6,300 CORE_CLK places
        for up to 6,200 flops.
@@ -161,7 +161,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - A chain may cross domains once, through a lockup latch.
      - own scan shift simulation through every chain, chain lengths in the CI
        floorplan check
-     - chain lengths pass; shift simulation on a trial stitch only
+     - all 16 chains shift end to end on the final netlist (R3)
    * - R2-1
      - A host write to a channel whose thread polls alone never completes.
        The thread is granted again every sixth cycle and is never outside SEL
@@ -190,7 +190,8 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - reset_core run with full readback, sign-off slack (recovery and
        removal)
      - bench run passes, but a zero-delay simulation clears all bits
-       together and cannot show the tear; recovery and removal not run
+       together and cannot show the tear; sign-off recovery and removal
+       pass (R3)
    * - R2-4
      - After tb_rst_n alone the time base may stay disabled, depending on
        whether the number of TBCTRL loads was odd or even.

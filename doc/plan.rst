@@ -871,6 +871,22 @@ range that comes nearest 37,000 placed cells. If the design is still off the
 estimate at 32, the planned size is corrected. Nothing is added to reach a
 count.
 
+At 32 channels the netlist has 28,570 cells (6,414 flops, 319,000 um2), and
+the routed layout places 36,499 standard cells (run R3), so NUM_CHANNELS
+stays at 32. The event unit is 21,400 of the synthesized cells. The first
+placements held about 49,000 to 54,000 cells, because a design-wide slew
+limit and timing-driven placement buffered for wires that the final
+placement does not have (runs P3 and R1).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 242e651. The scan-inserted netlist has 362,000
+um2 of standard cells, and with the macros' 2.09 mm2 a starting utilization
+of 45% at 1.4:1 gives the 2758 x 1972 um core (die 2778.4 x 1995.0 um). A
+later RTL change needs a reason from a report, a review or a failing test,
+given in its commit.
+
 Known risks
 -----------
 

@@ -71,3 +71,23 @@ so every figure that rests on them is an estimate.
      - 0
      - 566,451
      - `R1: first routed layout and whole sign-off <r1_first_signoff.rst>`_
+   * - R2
+     - a553390
+     - ECO, sign-off to LVS
+     - +1.15 (flow)
+     - 0
+     - passed, both modes
+     - 0 with free tracks
+     - 0
+     - 424,153
+     - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_
+   * - R3
+     - 242e651
+     - ECO, whole sign-off
+     - passed
+     - 0
+     - passed, both modes
+     - 0 with free tracks
+     - see record
+     - see record
+     - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_
