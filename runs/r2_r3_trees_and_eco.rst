@@ -54,8 +54,14 @@ are now kept from the repairs. R2's sign-off run was stopped in its DRC step
 once R3's layout was ready; every check before it had run.
 
 R3's clock-pin slew at tt came from the tree builder's slew limit of 0.2 ns
-at ss: after routing, 12 event-unit registers reached 154 ps at tt. The limit
-is now 0.18 ns, and the ECO keeps a 15% slew margin (run R5).
+at ss: after routing, 12 event-unit registers reached 154 ps at tt. Run R5
+rebuilt the layout with a limit of 0.18 ns and a 15% slew margin in the
+ECO's repair. The tree builder then added buffer levels: CORE_CLK came to
+3.45 to 4.24 ns at ss (skew 0.79 ns) and SCAN_CLK's skew in shift to 1.48 ns
+at ss and 0.83 ns at tt, worse than R3 on every figure, so neither change
+was kept and no sign-off ran on R5. The next step is an ECO on R3's routed
+database that upsizes the leaf buffers of those 12 registers and the driver
+of the one antenna-load net, rather than a new tree.
 
 The CORE_CLK insertion stays 0.17 ns over 3.8 ns at ss in every build since
 the hand trunk; its limits are in signoff/pending.

@@ -91,3 +91,13 @@ so every figure that rests on them is an estimate.
      - see record
      - see record
      - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_
+   * - R5
+     - 242e651, tree slew 0.18 ns
+     - ECO, clock report
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_

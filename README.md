@@ -53,8 +53,8 @@ simulation, power and IR drop, and CI through placement.
 Open: CORE_CLK insertion at ss (3.97 ns against 3.8 ns after three tree
 structures), the SCAN_CLK skew in shift that follows from it, clock-pin slew
 at tt on 12 registers and input slew on one antenna-load gate. A rebuild
-with a lower tree slew limit and a slew margin in the ECO (run R5) was
-checked by a partial sign-off run only; see its record.
+with a lower tree slew limit (run R5) made the trees worse and was not
+kept; see its record.
 
 RTL freeze: the RTL is frozen at commit 242e651 with 319,000 um2 of
 synthesized standard cells (28,570 cells) and 362,000 um2 after scan
