@@ -1,5 +1,5 @@
 TOP = detmold_tpu
-THREADS = 4
+THREADS = 8
 SIGNOFF_CONFIG = signoff/detmold_tpu.toml
 
 empty :=

@@ -80,6 +80,11 @@ step.
 | `make ci` | the CI checks (the test command) |
 | `make signoff` | the whole sign-off run, then the project's own checks |
 
+Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
+at 8 (`THREADS`), the count of runs R2 and R3. From a clean clone, `make ci`
+and then `make eco` built the routed GDS with no router violation and no
+setup miss; that clone placed at 4 threads, so its layout differs from R3's.
+
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 sources, bench, mutants and coverage; synthesis; the flow through placement
 with its legality, supply, floorplan and scan checks; early sign-off of the
