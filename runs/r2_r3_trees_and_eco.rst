@@ -65,3 +65,56 @@ of the one antenna-load net, rather than a new tree.
 
 The CORE_CLK insertion stays 0.17 ns over 3.8 ns at ss in every build since
 the hand trunk; its limits are in signoff/pending.
+
+R3 sign-off excerpt
+-------------------
+
+The whole run took 39 minutes, 14 of them in the DRC deck.
+
+::
+
+  PASS  slack        45 of 45 items passed, 343 s
+  FAIL  electrical   17 of 19 items passed, 337 s
+          fail slew/func/ss_100C_1v60: 1 pins over; worst antload4/A 1.534 ns (at most 1.5)
+  FAIL  clocks       11 of 13 items passed, 592 s
+          fail slew/func/tt_025C_1v80: 154.29 ps (at most 150), u_events.u_chan[21].u_channel.flags[0]$_DFF_PP0_/CLK; 12 of 6414 pins over
+  PASS  ir           2 of 2 items passed, 984 s
+  PASS  lvs          11 of 11 items passed, 1479 s
+  PASS  drc          3 of 3 items passed, 2309 s
+  SIGNOFF FAIL detmold_tpu (not signed off): 27 passed; failed: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R3, sign-off)
+     - ss
+     - tt
+     - ff
+   * - setup slack, func
+     - +0.725 ns
+     - +1.524 ns
+     - +1.854 ns
+   * - setup slack, shift
+     - +0.825 ns
+     - +1.624 ns
+     - +1.954 ns
+   * - hold slack, func
+     - +0.309 ns
+     - +0.144 ns
+     - +0.079 ns
+   * - hold slack, shift
+     - +0.537 ns
+     - +0.247 ns
+     - +0.142 ns
+   * - mean clock arrival CORE_CLK / HCLK / TBCLK
+     - 3.75 / 3.52 / 2.76 ns
+     - 2.05 / 1.92 / 1.50 ns
+     - 1.34 / 1.27 / 0.99 ns
+
+Power on the workload run is 117.5 mW, 96.4 mW of it the eight SRAMs at
+the 8 mW each that the configuration states, so it is an estimate; static IR
+drop is 0.24% (4.3 mV). Placed cells 36,499, cell area 424,451 um2,
+utilization 47.1% with taps, wire length 4.34 m, DRC and router violations
+0. The sign-off's own port-skew and clock figures passed in shift (port skew
+0.97 ns against 1.5); the project's clock report, which holds every
+register to 0.7 ns, still reads 1.21 ns of SCAN_CLK skew at ss.

@@ -84,12 +84,12 @@ so every figure that rests on them is an estimate.
    * - R3
      - 242e651
      - ECO, whole sign-off
-     - passed
+     - +0.725
      - 0
-     - passed, both modes
+     - +0.079 func, +0.142 shift
      - 0 with free tracks
-     - see record
-     - see record
+     - 0
+     - 424,451
      - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_
    * - R5
      - 242e651, tree slew 0.18 ns

@@ -30,19 +30,20 @@ estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, both modes | met | met (sign-off slack, 45 of 45 items) | R3 |
-| Hold at ss, tt and ff, both modes | met | met (sign-off slack) | R3 |
+| Setup at ss_100C_1v60, 5% OCV, both modes | met | +0.725 ns func, +0.825 ns shift (sign-off slack, 45 of 45 items) | R3 |
+| Hold at ss, tt and ff, both modes | met | worst +0.079 ns (func, ff), +0.142 ns (shift, ff) | R3 |
 | Insertion delay CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns | 3.97 / 3.53 / 2.77 ns (open) | R3, own clock report |
 | Skew per domain | 0.7 ns | 0.45 / 0.05 / 0.01 ns in func; SCAN_CLK 1.21 ns at ss in shift (open) | R3, own clock report |
 | Clock-pin slew at tt | 150 ps | 154 ps on 12 of 6,414 pins (open) | R3, sign-off clocks |
 | Hold-fix cells | at most 8% of cell area | 0.26% (cross-domain 0.09, macro pin 0.01, scan shift 0.01, other 0.14) | R3, own hold report |
-| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.25% (estimate) | R1, sign-off ir |
+| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.24% (estimate) | R3, sign-off ir |
 | Throughput (FIGURE issue_per_kcycle) | 1000 | 1000 | bench, workload run |
 | Pin latency (FIGURE pin_latency_cycles) | at most 11 cycles | 10 | bench, latency run |
 | Size | about 37,000 cells as placed | 36,499 placed (28,570 synthesized) | R3, own size report |
 | Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end | R3, own scan shift simulation |
 | Starting utilization, outline | 45%, 1.4:1 | 45.1%, 1.40:1 (2758 x 1972 um core) | R3, own size report |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% lines, 96.3% branches; 29 of 30 and 19 of 20 | R1, sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% lines, 96.3% branches; 29 of 30 and 19 of 20 | R3, sign-off |
+| Power, workload run | recorded | 117.5 mW, 96.4 mW of it the SRAMs at 8 mW each (estimate) | R3, sign-off power |
 
 Closed: the specification, reference model and testbench (eleven runs),
 the RTL (frozen, see below), constraints for both modes, synthesis,
