@@ -77,7 +77,7 @@ so every figure that rests on them is an estimate.
      - +1.15 (flow)
      - 0
      - passed, both modes
-     - 0 with free tracks
+     - over the adjusted capacity only, all with free tracks
      - 0
      - 424,153
      - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_
@@ -87,7 +87,7 @@ so every figure that rests on them is an estimate.
      - +0.725
      - 0
      - +0.079 func, +0.142 shift
-     - 0 with free tracks
+     - 55 over the adjusted capacity, all with free tracks
      - 0
      - 424,451
      - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_
