@@ -23,7 +23,8 @@ The design is **not signed off**. The last whole sign-off run (R3, commit
 242e651) passed every check but two, each on a handful of pins, and the
 project's own clock report misses the insertion-delay target by 0.17 ns.
 Both sign-off items and that miss are listed in
-[signoff/pending](signoff/pending). Figures come from the runs in
+[signoff/pending](signoff/pending); a run of those two checks on R3's layout
+with the list in place reads them as OPEN. Figures come from the runs in
 [runs/runs.rst](runs/runs.rst); the SRAMs have a typical view only, so every
 figure that rests on them (timing at their pins, power, IR drop) is an
 estimate.
