@@ -878,6 +878,12 @@ placements held about 49,000 to 54,000 cells, because a design-wide slew
 limit and timing-driven placement buffered for wires that the final
 placement does not have (runs P3 and R1).
 
+The cell figure of the locked limits (74,000) is the base of the sign-off
+size check, which holds the synthesized netlist to 1.5 times that figure.
+It is set at twice the estimate, so that synthesis settings alone cannot
+trip the check, and it does not restate the size. The size stays about
+37,000 standard cells as placed, which the project's size report measures.
+
 RTL freeze
 ----------
 

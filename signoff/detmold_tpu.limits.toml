@@ -82,3 +82,9 @@ min = 1000
 [[goal]]
 figure = "bench_pin_latency_cycles"
 max = 11
+
+# Outline from the RTL freeze: 45% starting utilization at 1.4:1 gives a
+# 2758 x 1972 um core and a 2778 x 1995 um die (5.54 mm2).
+[[goal]]
+figure = "die_area_um2"
+max = 5600000
