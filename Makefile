@@ -284,3 +284,5 @@ size-report: build/synth/$(TOP).v $(MACRO_LEFS)
 	python3 scripts/size_report.py --def $(FINAL_DEF) --netlist build/synth/$(TOP).v \
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
 	  $(addprefix --lef ,$(MACRO_LEFS))
+
+include scripts/views/views.mk
