@@ -48,6 +48,13 @@ foreach iterm [[$scan_port getNet] getITerms] {
   }
 }
 
+# The CORE_CLK multiplexer takes scan_clk from the port itself, beside the
+# buffer, so that SCAN_CLK reaches the deepest tree without the buffer's
+# 0.17 ns at ss. The buffer keeps the HCLK and TBCLK multiplexers.
+set core_scan_input [[clock_mux core_clk] findITerm A1]
+$core_scan_input disconnect
+$core_scan_input connect [$scan_port getNet]
+
 # SRAM CLOCK PINS
 # The macro pins leave the tree here and get a branch of their own once the
 # register trees stand. Built with them, the whole CORE_CLK tree waited for
@@ -193,7 +200,13 @@ foreach inst [concat $gates $scan_buffers] {
 # Trees are built from the clock sources, so that the nets behind the clock
 # gates get buffers too. Under -clk_nets those nets stay as they are, and a
 # gate whose 16 flops spread over 800 um gave 1.7 ns of slew at the flops.
+#
+# Leaves take up to 30 sinks within 150 um. With the builder's own
+# clustering every tap had five or six levels below it, and the registers
+# came out at 3.44 to 3.64 ns at ss in the placement estimate; with these
+# clusters one level goes, and they come out at 3.23 to 3.40 ns.
 set ::env(CTS_ARGS) [list \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 150 \
   -apply_ndr half]

@@ -49,30 +49,68 @@ foreach port {core_clk hclk tb_clk} {
   unset_dont_touch [[[clock_root_net $port] getFirstOutput] getInst]
 }
 
-# SRAM CLOCK BRANCH
-# The macro clock pins get their own tree from a clkbuf_16 beside the
-# multiplexer. Hung on the leaf of their nearest address register instead,
-# the upper-row pins ended 1 mm of bare wire away and 2 ns after the
-# registers. The branch is delayed at its root to the registers' mean below.
-set core_root [clock_root_net core_clk]
-set mux [[$core_root getFirstOutput] getInst]
-set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] sram_clock_root]
-set sram_net [odb::dbNet_create $block sram_clock]
-$sram_net setSigType CLOCK
-[$sram_root findITerm A] connect $core_root
-[$sram_root findITerm X] connect $sram_net
-lassign [$mux getLocation] x y
-$sram_root setLocation $x [expr {$y + [[$mux getMaster] getHeight]}]
-$sram_root setPlacementStatus PLACED
-[$block findRegion southwest] addInst $sram_root
+# SRAM CLOCK BRANCHES
+# Each macro clock pin hangs on a clkbuf_16 beside the CORE_CLK tap nearest
+# to it along x, and each of those gets a small tree of its own. From one
+# root beside the multiplexer the branch crossed 4 mm to the far clk1 pins
+# of the upper row and arrived at 3.6 ns at ss, later than the registers,
+# once the register trees were shortened. The branches are delayed at their
+# roots to the registers' mean below.
+set tap_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match core_clock_tap_driver_* [$inst getName]]} {
+    lappend tap_drivers $inst
+  }
+}
+set branch_pins [dict create]
 set sram_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
-  [[$block findInst $inst_name] findITerm $pin_name] connect $sram_net
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_x [[$iterm getBBox] xMin]
+  set nearest ""
+  set nearest_distance 0
+  foreach tap $tap_drivers {
+    set distance [expr {abs($pin_x - [lindex [$tap getLocation] 0])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tap
+      set nearest_distance $distance
+    }
+  }
+  dict lappend branch_pins [$nearest getName] $iterm
   lappend sram_pins [get_pins $inst_name/$pin_name]
 }
+
+set sram_roots {}
+set sram_nets {}
+set index 0
+dict for {tap_name iterms} $branch_pins {
+  set tap [$block findInst $tap_name]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] sram_clock_root_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$root findITerm A] connect [[$tap findITerm X] getNet]
+  [$root findITerm X] connect $net
+  lassign [$tap getLocation] x y
+  $root setLocation $x [expr {$y + [[$tap getMaster] getHeight]}]
+  $root setPlacementStatus PLACED
+  set pins {}
+  foreach iterm $iterms {
+    $iterm connect $net
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  lappend sram_roots [list [$root getName] $pins]
+  lappend sram_nets [$net getName]
+  utl::info FLW 57 "[$root getName] beside $tap_name drives [llength $iterms] SRAM clock pins"
+  incr index
+}
 detailed_placement
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets sram_clock
+
+# The register trees' clustering would put the few macro pins of a branch
+# under extra levels, so the branches take the builder's own.
+clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -apply_ndr half \
+  -clk_nets $sram_nets
 
 # SMALL CLOCKS
 # The tree builder may leave a clock of a few registers unbuffered, and a
@@ -143,32 +181,67 @@ proc pad_root {clock port target limit} {
     estimate_parasitics -placement
   }
 }
-# SRAM BRANCH DELAY
-# Buffers go in ahead of the branch root, one at a time, as at the HCLK root.
-set count 0
-set previous {}
-set step 0.2
-while {1} {
-  set mean [mean_arrival $sram_pins]
-  if {$previous ne ""} {
-    set step [expr {$mean - $previous}]
+# SRAM BRANCH DELAYS
+# Buffers go in ahead of each branch root, one at a time, as at the HCLK
+# root.
+foreach branch $sram_roots {
+  lassign $branch root_name pins
+  lassign [[$block findInst $root_name] getLocation] x y
+  set count 0
+  set previous {}
+  set step 0.2
+  while {1} {
+    set mean [mean_arrival $pins]
+    if {$previous ne ""} {
+      set step [expr {$mean - $previous}]
+    }
+    utl::info FLW 56 [format "%s: mean %.3f ns, latest %.3f ns, target %.3f ns, %d delay buffers" \
+      $root_name $mean [latest_arrival $pins] $core_mean $count]
+    if {$mean >= $core_mean - $step / 2.0 || $count >= 20} {
+      break
+    }
+    set previous $mean
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $root_name/A] \
+      -buffer_name ${root_name}_delay_$count -net_name ${root_name}_delay_$count \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]]
+    set_dont_touch $buffer
+    incr count
+    estimate_parasitics -placement
   }
-  utl::info FLW 56 [format "SRAM clocks: mean %.3f ns, latest %.3f ns, target %.3f ns, %d delay buffers" \
-    $mean [latest_arrival $sram_pins] $core_mean $count]
-  if {$mean >= $core_mean - $step / 2.0 || $count >= 40} {
-    break
-  }
-  set previous $mean
-  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins sram_clock_root/A] \
-    -buffer_name sram_clock_delay_$count -net_name sram_clock_delay_$count \
-    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]]
-  set_dont_touch $buffer
-  incr count
-  estimate_parasitics -placement
 }
 
 pad_root HCLK hclk $bridge_mean 3.7
 pad_root TBCLK tb_clk $core_mean 2.9
+
+# SCAN CLOCK BALANCE
+# In shift scan_clk enters all three trees at their multiplexers. TBCLK must
+# stay under 3.0 ns in func, so its tree is shorter than CORE_CLK's, and so
+# the scan inputs of the TBCLK and HCLK multiplexers get clock buffers for
+# the difference of the trees below the multiplexers, less the scan input
+# buffer ahead of them (0.17 ns at ss), which the CORE_CLK multiplexer does
+# not see. scan_clk carries no clock in this mode, so a buffer is counted at
+# the 0.16 ns that each clkbuf_2 of the root delays gave at ss.
+proc tree_below_mux {clock port} {
+  set mux [[[clock_root_net $port] getFirstOutput] getInst]
+  set functional_input [get_pins [$mux getName]/A0]
+  return [expr {[mean_arrival [register_clock_pins $clock]] - [get_property $functional_input arrival_max_rise]}]
+}
+set core_below [tree_below_mux CORE_CLK core_clk]
+foreach {clock port} {HCLK hclk TBCLK tb_clk} {
+  set difference [expr {$core_below - [tree_below_mux $clock $port]}]
+  set count [expr {max(0, int(round(($difference - 0.17) / 0.16)))}]
+  set mux [[[clock_root_net $port] getFirstOutput] getInst]
+  lassign [$mux getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$mux getName]/A1] \
+      -buffer_name ${port}_scan_delay_$index -net_name ${port}_scan_delay_$index \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]]
+    set_dont_touch $buffer
+    [$block findRegion southwest] addInst [sta::sta_to_db_inst $buffer]
+  }
+  utl::info FLW 58 [format "%s tree %.3f ns shorter than CORE_CLK's below its multiplexer, %d scan clock buffers" \
+    $clock $difference $count]
+}
 
 # REPAIR
 # Setup and hold are repaired at both corners against the built trees.
