@@ -149,16 +149,37 @@ ECO_OBJECTS = $(FLOW_WORK)/objects/sky130hd/$(TOP)/eco
 FAST_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 
-eco: final
-	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
-	ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_WORK_DIR=$(ECO_OBJECTS) \
+EXTRACT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix $(CURDIR)/,$(MACRO_LEFS))
+
+# One ECO round: the layout is written as DEF and extracted at both corners
+# as sign-off extracts it, and the round repairs against those parasitics.
+# $(1) is the input database, $(2) the output and $(3) the round's name.
+define eco_round
+	DEF_SOURCE_ODB=$(1) DEF_OUTPUT=$(ECO_OBJECTS)/$(3).def $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(ECO_OBJECTS)/$(3)_def.log 2>&1
+	for corner in slow fast; do \
+	  rules=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$( [ $$corner = slow ] && echo max || echo min ).calibre; \
+	  EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(ECO_OBJECTS)/$(3).def EXTRACT_RULES=$$rules \
+	    EXTRACT_SPEF=$(ECO_OBJECTS)/$(3)_$$corner.spef \
+	    openroad -exit -no_init flow/extract_parasitics.tcl > $(ECO_OBJECTS)/$(3)_$$corner.log 2>&1 & \
+	done; wait
+	test -s $(ECO_OBJECTS)/$(3)_slow.spef && test -s $(ECO_OBJECTS)/$(3)_fast.spef
+	ECO_INPUT_ODB=$(1) ECO_OUTPUT_ODB=$(2) ECO_WORK_DIR=$(ECO_OBJECTS) \
 	  ECO_SLOW_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(MACRO_LIBS)" \
-	  ECO_RULES_SLOW=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
-	  ECO_RULES_FAST=$(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
+	  ECO_SPEF_SLOW=$(ECO_OBJECTS)/$(3)_slow.spef ECO_SPEF_FAST=$(ECO_OBJECTS)/$(3)_fast.spef \
 	  ECO_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_SDC=constraints/shift.sdc ECO_HOLD_MARGIN=0.05 \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
-	  $(PNR_SCRIPT_RUN) flow/eco_shift_hold.tcl > $(FLOW_WORK)/eco.log 2>&1 \
-	  || (tail -20 $(FLOW_WORK)/eco.log; exit 1)
+	  $(PNR_SCRIPT_RUN) flow/eco_shift_hold.tcl > $(FLOW_WORK)/eco_$(3).log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/eco_$(3).log; exit 1)
+	grep FLW-0062 $(FLOW_WORK)/eco_$(3).log
+endef
+
+# The second round sees the wires of the first, the router's antenna-load
+# gates among them, and the repairs of the first round.
+eco: final
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+	$(call eco_round,$(FLOW_RESULTS)/6_final.odb,$(ECO_OBJECTS)/round1.odb,round1)
+	$(call eco_round,$(ECO_OBJECTS)/round1.odb,$(ECO_RESULTS)/6_1_fill.odb,round2)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
@@ -187,10 +208,10 @@ CLOCK_REPORT_ENV = CELL_LIB_SS=$(SLOW_LIB) \
 
 clock-report:
 	@failed=0; for mode in func shift; do \
-	  $(CLOCK_REPORT_ENV) CLOCK_MODE=$$mode CLOCK_DEF=build/flow/final.def \
-	    CLOCK_SDC=constraints/$$mode.sdc CLOCK_REPORT=$(CURDIR)/build/flow/clock_$$mode.txt \
-	    openroad -exit -no_init scripts/clock_report.tcl > build/flow/clock_$$mode.log 2>&1 || failed=1; \
-	  cat build/flow/clock_$$mode.txt; \
+	  $(CLOCK_REPORT_ENV) CLOCK_MODE=$$mode CLOCK_DEF=$(FLOW_WORK)/final.def \
+	    CLOCK_SDC=constraints/$$mode.sdc CLOCK_REPORT=$(FLOW_WORK)/clock_$$mode.txt \
+	    openroad -exit -no_init scripts/clock_report.tcl > $(FLOW_WORK)/clock_$$mode.log 2>&1 || failed=1; \
+	  cat $(FLOW_WORK)/clock_$$mode.txt; \
 	done; test $$failed -eq 0
 
 # BENCH

@@ -15,18 +15,12 @@ set block [ord::get_db_block]
 source $::env(ECO_SET_RC)
 
 # PARASITICS
-# Each corner is extracted with its own rules and cut resistances as in
-# sign-off, and read back per corner.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
+# The routed layout is extracted outside this session, as sign-off extracts
+# it. The router's own extraction left the wire capacitance out of long nets
+# into the SRAM pins (0 fF against 0.3 pF in sign-off), so its slew repair
+# passed antenna-load gates that sign-off read at 1.57 ns.
 foreach corner {slow fast} {
-  set spef $::env(ECO_WORK_DIR)/eco_input_$corner.spef
-  extract_parasitics -ext_model_file $::env(ECO_RULES_[string toupper $corner])
-  write_spef $spef
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
 
 # CONSTRAINTS
@@ -36,7 +30,19 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-report_worst_slack -min
+
+# FIGURES BEFORE
+# The round's reading of the layout, for comparison with sign-off.
+proc round_figures {} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  utl::info FLW 62 [format "worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew and %d capacitance misses" \
+    $setup $hold $slew_misses $cap_misses]
+}
+round_figures
+report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # CELLS BEFORE
 set before [dict create]
