@@ -112,7 +112,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - All trees built to one insertion target, TBCLK within 0.7 ns of
        CORE_CLK. Functional D paths disabled by scan_en in shift.
      - sign-off clocks and slack in shift, own insertion and skew script
-     - sign-off slack and clocks in shift pass (R2); own skew script: SCAN_CLK 1.21 ns at ss (pending)
+     - closed: scan input of the TBCLK multiplexer delayed; SCAN_CLK skew 0.35 ns at ss, shift hold and clocks pass in sign-off (R6)
    * - DR-11
      - A stock tree to an event unit spread over 1,000 um of the east edge came
        to about 4.2 ns at ss, and a 24-flop gate leaf to about 197 ps of slew.
@@ -120,7 +120,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - Channel pins on the southern 600 um. A placed clkbuf_16 trunk in
        segments of about 1 mm. At most 16 flops a clock gate.
      - own insertion and skew script at every corner, sign-off clocks
-     - CORE_CLK 3.97 ns at ss against 3.8 (pending); tt and ff pass; skew 0.45 ns (R3)
+     - closed: CORE_CLK 3.69 ns at ss, skew 0.35 ns, clock-pin slew 130 ps at tt (R6)
    * - DR-12
      - Fed over whole met5 straps the grid showed little drop. Fed at the
        strap ends, the middle macros dropped about 2% in met5 alone.
@@ -136,7 +136,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - Run-time Liberty copy without the limit, so the view's default of
        0.5 ns holds those pins as it holds the macro's other inputs.
      - sign-off electrical at ss
-     - SRAM pins pass; one antenna-load gate at 1.534 ns (pending, R3)
+     - closed: SRAM pins pass, no pin over 1.5 ns after the ECO on sign-off's extraction (R6)
    * - DR-14
      - A prescaler change from 7 to 8 could be sampled half changed in TBCLK,
        and the crossing had no qualifier.

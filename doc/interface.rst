@@ -50,7 +50,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output drives
    * - hresetn
      - in
      - 1
-     - async
+     - async, released on HCLK
      - AHB reset, active low
    * - tb_rst_n
      - in

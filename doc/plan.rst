@@ -459,9 +459,11 @@ Two more tpu_sync2 cells carry resets across. The slave sees core_rst_n on
 HCLK and the bridge sees hresetn on CORE_CLK (see tpu_ahb_slave and
 tpu_host_bridge above).
 
-While scan_mode is 1 both copies are forced high in every domain. Shift then
-never clears a flop, whatever the reset ports do, and no chain passes through
-logic that can clear it.
+While scan_mode is 1 both copies are forced high in every domain, so shift
+clears no flop through them. The first two flops of each synchronizer and
+the slave's held address-phase flag (u_host.held_valid) are still cleared by
+the reset ports themselves, and they sit in the chains, so the three resets
+must be held high while the chains shift.
 
 Memories
 --------
@@ -668,8 +670,23 @@ and its tree missed 3.0 ns.
      - met3
 
 The 96 channel pins are grouped by channel (ch_in[k], ch_out[k], ch_oe[k]),
-channel 0 at the south, at a 6.12 um pitch, 588 um in all. Signals and clocks route on met1 to met4. met5 carries only the
-power straps, which continue the MCU grid across the block.
+channel 0 at the south, at a 6.12 um pitch, 588 um in all. Signals and
+clocks route on met1 to met4. met5 carries only the power straps, which
+continue the MCU grid across the block.
+
+As placed, the event unit ends 450 to 500 um short of the east edge, at the
+east end of the logic band, and the channel nets cross that strip on
+buffered wires. We leave it there, with the channel registers among their
+channel logic, for two reasons:
+
+* The channel ports have room. At ss in R6 the worst ch_out or ch_oe path
+  keeps 1.59 ns of setup slack against its 6.3 ns external budget, with 4.4
+  ns from the register's clock pin to the port, most of it the strip's
+  buffered wire. The worst ch_in path reaches its synchronizer in 3.1 ns
+  against the 12.6 ns bound (sign-off extraction, func).
+* Pulled against the pins, the 64 ch_in synchronizer flops and the 64 ch_out
+  and ch_oe registers would need a CORE_CLK branch about 0.7 mm east of the
+  east tap, which would then be the latest branch of the 3.8 ns tree.
 
 Power grid
 ----------
@@ -732,10 +749,12 @@ estimate until sign-off runs IR on the routed block.
 Clock trees
 -----------
 
-All three trees are built to one insertion target. HCLK and CORE_CLK then
-track each other from ss to ff at their crossings, and SCAN_CLK, which drives
-all three in shift, reaches the scan port registers of every chain close to
-its mean arrival.
+HCLK and CORE_CLK are built to one insertion target, so that they track
+each other from ss to ff at their crossings. TBCLK must stay at or below
+3.0 ns and is therefore shorter. In shift, scan_clk drives all three trees
+through their multiplexers, and it is balanced on the scan side of those
+multiplexers, so that SCAN_CLK reaches every chain close to its mean arrival
+without moving TBCLK in func.
 
 .. list-table::
    :header-rows: 1
@@ -747,35 +766,66 @@ its mean arrival.
    * - CORE_CLK
      - at most 3.8 ns, aim 3.0 to 3.4 ns
      - 0.7 ns
-     - one clkbuf_16 trunk driver to three taps, then leaf trees
+     - one clkbuf_16 trunk driver to three taps, leaf trees, SRAM branches
+       from the taps
    * - HCLK
      - at most 3.8 ns
      - 0.7 ns
-     - matched to CORE_CLK at the bridge registers
+     - matched to CORE_CLK at the bridge registers, delayed at its root
    * - TBCLK
      - at most 3.0 ns
      - 0.7 ns
-     - local tree at the southwest corner, delayed at its root
+     - local tree at the southwest corner, delayed at its root to 2.9 ns
+   * - SCAN_CLK (shift)
+     - at most 3.8 ns
+     - 0.7 ns
+     - the three trees, with clock buffers on the scan input of the TBCLK
+       multiplexer
 
 The CORE_CLK trunk runs from the southwest corner along the logic band to the
 event unit, about 2.5 mm. The first prototype was a chain of placed
 clkbuf_16 cells about 1 mm apart. Each stage cost 0.35 to 0.55 ns at ss, and
 the taps were reached at 2.0 ns, so the trees came to 4.4 to 5.6 ns (run
 C1). The stage delay is set by the driver charging the wire, not by the
-wire's resistance: about 2.7 mm of met3 and met4 has tens of picoseconds of
-Elmore delay of its own. As built, one clkbuf_16 beside the clock
-multiplexer drives a single trunk net (met3 and met4, double spacing) to
-three clkbuf_16 taps at the west, middle and east thirds of the registers,
-and the tree builder works below the taps. The trunk cells are kept fixed and
-out of the repairs, and the time base and the clock unit sit in a corner
-region beside the clock pins, because legalization otherwise pushed the
-trunk driver 180 um away.
+wire's resistance: the trunk net has 0.48 pF of extracted wire capacitance,
+and its Elmore delay is tens of picoseconds. As built, one clkbuf_16 beside
+the clock multiplexer drives a single trunk net (met3 and met4, double
+spacing) to three clkbuf_16 taps at the centroids of the west, middle and
+east thirds of the registers, and the tree builder works below the taps. The
+trunk cells are kept fixed and out of the repairs, and the time base and the
+clock unit sit in a corner region beside the clock pins, because
+legalization otherwise pushed the trunk driver 180 um away.
+
+The trunk reaches the taps at 1.15 ns at ss with 0.85 ns of slew, and the
+slow edge costs each tap about 0.25 ns. We tried the two ways to sharpen it
+on the placed layout with the tree builder below the taps (placement
+estimate at ss, latest register):
+
+* a repeater 0.9 mm out on the trunk: the taps' slew fell to 0.50 ns, but
+  they were reached 0.30 ns later, and the registers came to 3.62 ns against
+  3.41 ns (3.71 ns with the repeater 1.2 mm out)
+* one trunk driver for each tap, each with its own wire: 3.76 ns against
+  3.67 ns, because the tree builder then padded the near taps behind the
+  multiplexer
+
+A clkbuf_16 at ss adds about 1 ns for each pF it drives, so a second stage
+costs more than the slow edge that it removes. The single trunk stays, and
+the gain came from below the taps. With the tree builder's own clustering
+every tap had five or six buffer levels under it. Leaves of up to 30 sinks
+within 150 um remove one level, and the routed CORE_CLK insertion at ss fell
+from 3.97 to 3.69 ns (runs R3 and R6).
 
 HCLK is built to CORE_CLK's insertion delay at the bridge registers, from the
-same buffer cells and at a similar depth. TBCLK has few flops and would come
-out near 1 ns. Delay cells at its root bring it within 0.7 ns of CORE_CLK.
-Since TBCLK must also stay at or below 3.0 ns, CORE_CLK must in effect stay
-at or below 3.7 ns, which the aim of 3.0 to 3.4 ns leaves room for.
+same buffer cells and at a similar depth, and delayed at its root to the
+bridge's mean arrival. TBCLK has few flops and would come out near 1.2 ns.
+Clock buffers at its root bring it to 2.9 ns at most. In shift the TBCLK
+tree is still about 0.6 ns shorter than CORE_CLK's below the multiplexers,
+so the scan input of the TBCLK multiplexer gets clock buffers for that
+difference, less the 0.17 ns of the scan input buffer that feeds it. The
+CORE_CLK multiplexer takes scan_clk from the port itself, beside that
+buffer, so that the deepest tree does not carry the buffer's delay. In R6
+SCAN_CLK arrives within 0.35 ns at ss over all three trees, and TBCLK stays
+at 2.79 ns in func.
 
 Clock gates (tpu_clock_gate, with SCE on scan_en) drive at most 16 flops each.
 A leaf of 24 flops was estimated at about 200 ps of clock slew, against the
@@ -787,9 +837,13 @@ together.
 The plan hung the SRAM clock pins on the leaves of the registers that drive
 their address pins. On the routed layout the upper-row pins then sat on about
 1 mm of unbuffered wire and arrived at 6.4 ns, and putting them into the main
-tree delayed all of CORE_CLK to 5.6 ns. The SRAM pins therefore get a branch
-of their own from a buffer beside the multiplexer, built after the main tree
-and padded at its root to the registers' mean arrival.
+tree delayed all of CORE_CLK to 5.6 ns. A branch of their own from a buffer
+beside the multiplexer then crossed 4 mm to the clk1 pins on the north faces
+of the upper row (3.6 ns at ss), which became the latest arrival once the
+register trees were shortened. Each SRAM clock pin now hangs on a clkbuf_16
+beside the CORE_CLK tap nearest to it along x, with a small tree of its own,
+and each of the three branches is padded at its root to the registers' mean
+arrival.
 
 Scan
 ----

@@ -4,7 +4,8 @@ Runs
 Every run that decided something, in order. Timing is at ss_100C_1v60 with
 5% OCV and the specification's uncertainty; hold is at ff_n40C_1v95. Area is
 standard-cell area without fill and taps. The commit is that of the RTL; the
-flow scripts of these runs are those of d7f2d65. The SRAMs have a typical
+flow scripts of runs up to R5 are those of d7f2d65, and later runs name
+their own. The SRAMs have a typical
 view only,
 so every figure that rests on them is an estimate.
 
@@ -101,3 +102,13 @@ so every figure that rests on them is an estimate.
      - not run
      - not recorded
      - `R2 and R3: hand-placed trunk, shift-mode ECO <r2_r3_trees_and_eco.rst>`_
+   * - R6
+     - 242e651, scripts 894f144
+     - ECO, whole sign-off: SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift
+     - not recorded
+     - 0
+     - 424,156
+     - `R6: shorter clock trees and an ECO on sign-off's parasitics <r6_closure.rst>`_

@@ -1,16 +1,16 @@
 name,figure,value
 detmold_tpu,bench_issue_per_kcycle,1000
 detmold_tpu,bench_pin_latency_cycles,10
-detmold_tpu,cell_area_um2,424451
+detmold_tpu,cell_area_um2,424156
 detmold_tpu,core_area_um2,5.43909e+06
 detmold_tpu,die_area_um2,5.5428e+06
-detmold_tpu,excepted_endpoints,347
+detmold_tpu,excepted_endpoints,339
 detmold_tpu,exceptions,14
-detmold_tpu,hold_slack_ns,0.079442
+detmold_tpu,hold_slack_ns,0.072601
 detmold_tpu,max_delays_ns,12.6
 detmold_tpu,period_ns,12.658
-detmold_tpu,power_mw,117.491
-detmold_tpu,setup_slack_ns,0.725003
+detmold_tpu,power_mw,117.106
+detmold_tpu,setup_slack_ns,0.423398
 detmold_tpu,synth_cells,28570
-detmold_tpu,timed_endpoints,33914
-detmold_tpu,wire_length_um,4.33945e+06
+detmold_tpu,timed_endpoints,33910
+detmold_tpu,wire_length_um,4.35759e+06

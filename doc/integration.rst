@@ -1,0 +1,351 @@
+Detmold-TPU integration
+=======================
+
+Detmold-TPU is delivered as a hard block, ``detmold_tpu``, of 2778.4 x 1994.96
+um in sky130hd with eight SRAMs and 36,499 placed standard cells (run R3). It
+has four clock inputs, three asynchronous resets, an AHB-Lite slave, 32
+interrupt and 32 DMA request lines, 96 channel pins and 16 scan chains. Signals
+are routed on met1 to met4, and met5 carries only the supply straps. The views
+describe the cell, its pins and its timing, but not how the top must drive it.
+
+Clocks
+------
+
+========  ========  ==================  =============================================  =================
+Clock     Port      Period              Relation                                       Setup uncertainty
+========  ========  ==================  =============================================  =================
+CORE_CLK  core_clk  12.658 ns (79 MHz)  reference                                      0.4 ns
+HCLK      hclk      25.316 ns           core_clk divided by two, rising edges aligned  0.8 ns
+TBCLK     tb_clk    50 ns (20 MHz)      asynchronous to both                           1.5 ns
+SCAN_CLK  scan_clk  50 ns (20 MHz)      shift only, on all three trees                 1.5 ns
+========  ========  ==================  =============================================  =================
+
+Hold uncertainty is 0.05 ns on every clock. The block times every path between
+CORE_CLK and HCLK as a one-core-cycle path with both clocks starting at 0 and
+without an exception, so the divider must keep the rising edges aligned at the
+pins. Any skew between core_clk and hclk at the pins comes out of the
+crossing hold margins. On R3's layout the router's timer reads them as +0.201
+ns (CORE_CLK to HCLK) and +0.362 ns (HCLK to CORE_CLK) at ff, so hclk may
+arrive at most about 0.2 ns after core_clk and about 0.36 ns before it. The
+TBCLK crossings are synchronized and bounded inside the block, and the top
+needs nothing for them.
+
+The four clock pins stand together at the southwest corner, on the west edge
+(see Pins). Each feeds a clock multiplexer at the root of its tree. The port
+budgets count from each clock's mean arrival at the registers, so the top's
+flops on core_clk and hclk must be balanced against these insertion delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss
+     - tt
+     - ff
+   * - CORE_CLK
+     - 3.75 ns
+     - 2.05 ns
+     - 1.34 ns
+   * - HCLK
+     - 3.52 ns
+     - 1.92 ns
+     - 1.27 ns
+   * - TBCLK
+     - 2.76 ns
+     - 1.50 ns
+     - 0.99 ns
+   * - SCAN_CLK (shift)
+     - 3.85 ns
+     - 2.08 ns
+     - 1.36 ns
+
+The figures are the mean clock arrival over the registers from the sign-off of
+run R3. The R3 record has no SCAN_CLK figure, so that row is the router's
+timer on R3's layout, as the reference arrivals in
+build/views/detmold_tpu_shift.sdc record it. The router reads CORE_CLK at ss
+as 3.63 ns against sign-off's 3.75 ns, so the SCAN_CLK row should be replaced
+by sign-off's figure from the release run along with the rest. Inside the
+block CORE_CLK spreads by 0.45 ns at ss, and SCAN_CLK in shift by 1.21 ns (R3,
+own clock report).
+
+Resets
+------
+
+Every reset is active low and asynchronous at its port. Each domain has a
+reset synchronizer whose second flop is the asynchronous copy and whose third
+flop is the synchronous copy (see Detmold-TPU interface, section Resets).
+
+==========  ==================  ========================  =========================
+Port        Synchronizer clock  Asynchronous copy clears  Synchronous copy clears
+==========  ==================  ========================  =========================
+core_rst_n  CORE_CLK            ch_out, ch_oe             every other CORE_CLK flop
+hresetn     HCLK                nothing                   every HCLK flop
+tb_rst_n    TBCLK               the time-valid flag       every other TBCLK flop
+==========  ==================  ========================  =========================
+
+The synchronous copy asserts on the first clock edge after the port falls and
+releases on the third edge after it rises, so the domain's clock must run
+while its reset is applied. Each reset can be applied without the others:
+
+* core_rst_n clears the core and drives ch_out and ch_oe low at once. The AHB
+  slave sees it through a synchronizer on HCLK and answers core-range
+  transfers with ERROR until two HCLK cycles after that synchronizer
+  releases. IRQ and DMA registers keep their state.
+* hresetn clears the slave and the request lines. The core keeps running and
+  the bridge drops the access in progress. AHB-Lite releases HRESETn on an
+  HCLK edge, and the block relies on that, because the held address-phase
+  flag (u_host.held_valid) and hreadyout take hresetn directly. The slave
+  leaves reset three HCLK edges after release and holds a transfer started
+  in that time with wait states.
+* tb_rst_n drops time-valid at once and clears the counter one TBCLK edge
+  later. The core then disarms every match register and sets each channel's
+  TBRST flag. A TBCTRL write waits for as long as tb_rst_n is held low.
+
+All three resets must be held high during scan shift. scan_mode holds the
+synchronized copies inactive, but the first two flops of each reset
+synchronizer and u_host.held_valid are cleared by the ports directly and sit
+in the scan chains.
+
+Asynchronous inputs
+-------------------
+
+ch_in[31:0] enter one two-flop synchronizer per channel, and the three resets
+enter their own synchronizers (and the crossing synchronizers of the bridge and
+the slave). The block bounds each of these paths with a maximum delay of 12.6
+ns and checks no hold on them. The worst ch_in path reads 2.83 ns at ss on R3's
+layout with the router's timer.
+
+In the Liberty models the bounds come out as setup arcs (ch_in against
+core_clk, core_rst_n and hresetn against core_clk and hclk, tb_rst_n against
+tb_clk). The top leaves ch_in, core_rst_n and tb_rst_n unclocked, so these
+arcs do not time anything there. hresetn is the exception, since it is
+released on an HCLK edge and reaches hreadyout through a combinational arc of
+the model. Its driver should be timed at the top as an HCLK path, and the
+Constraints review below covers what the block does not check.
+
+Scan
+----
+
+There are 16 chains, from scan_in[k] to scan_out[k]. In R3 they hold 77, 308
+and 430 or 431 flops (at most 431 against the limit of 450). The flow writes
+the exact list as scan_chains.txt in build/flow/results/sky130hd/detmold_tpu/base
+(copied to build/flow by ``make place``), with each flop and its clock.
+
+=====  =========  =======  ===========================
+Mode   scan_mode  scan_en  Clock on the trees
+=====  =========  =======  ===========================
+func   0          0        CORE_CLK, HCLK, TBCLK
+shift  1          1        SCAN_CLK on all three trees
+=====  =========  =======  ===========================
+
+Both pins are static in each mode. scan_en also opens the clock gates. Shift
+runs at 20 MHz (SCAN_CLK 50 ns), and the tester has 10 ns outside the block on
+every scan and bus input and every output, counted from SCAN_CLK's mean
+arrival. scan_out is 0 while scan_mode is 0.
+
+Power
+-----
+
+The supply nets are VDD and VSS. Horizontal met5 straps, 3.2 um wide at a
+27.2 um pitch, cross the whole block and end at the east and west edges. The
+LEF gives every strap as a pin shape of its net (72 VDD and 73 VSS straps) and
+leaves met5 free of obstruction, so the chip's met5 grid continues them at
+both edges. The block has no other supply pins.
+
+The feed points assumed at sign-off are the strap ends 1 um inside the east and
+west die edges, listed in signoff/power_sources.toml (written from the layout by
+flow/power_sources.tcl). The limit of 3% of 1.8 V (54 mV) per net is spent
+inside the block from those points. R3 reads 0.24% (4.3 mV), with each SRAM at
+8 mW. The drop of the chip grid up to the block edge belongs to the parent's
+budget. Power on the workload run is 117.5 mW, 96.4 mW of it the SRAMs (R3).
+
+Pins
+----
+
+=====================================  =====  =====  =================================  =======
+Ports                                  Edge   Layer  Position (um from the die origin)  Pitch
+=====================================  =====  =====  =================================  =======
+core_clk, hclk, tb_clk, scan_clk       west   met3   y 30.79 to 55.57                   8.16 um
+core_rst_n, hresetn, tb_rst_n          west   met3   y 71.59 to 88.21                   8.16 um
+scan_mode, scan_en, scan_in, scan_out  south  met2   x 29.99 to 242.79                  6.44 um
+AHB-Lite (hsel to hresp)               south  met2   x 288.97 to 929.57                 7.36 um
+irq, dma_req                           south  met2   x 956.43 to 1420.39                7.36 um
+ch_in, ch_out, ch_oe                   east   met3   y 16.51 to 598.21                  6.12 um
+=====================================  =====  =====  =================================  =======
+
+Channel pins come in threes (ch_in[k], ch_out[k], ch_oe[k]), channel 0 at the
+south end. Pin shapes are 0.28 x 2.0 um on met2 and 2.0 x 0.3 um on met3, on
+the routing tracks (flow/pins.tcl).
+
+Estimates from the SRAM view
+----------------------------
+
+The SRAMs have a typical Liberty view only (tt, 1.8 V, 25 C). It is used at
+every corner with a 10% derate, so these figures are estimates:
+
+* setup and hold at the SRAM pins at ss and ff, inside the block
+* the power figure, 96.4 mW of which is the SRAMs at an assumed 8 mW each
+* the IR drop, which assumes the same 8 mW per SRAM
+
+In the RTL no port reaches an SRAM without a register between, so the port
+arcs of the models do not rest on that view.
+
+Views
+-----
+
+``make eco`` builds the routed and ECO'd database, and ``make views`` then
+writes build/views and checks that every file is there and of its kind.
+
+============================  =================================================================
+File                          Contents
+============================  =================================================================
+detmold_tpu.gds               layout with the SRAMs merged, as sign-off reads it
+detmold_tpu.lef               abstract, met1 to met4 obstructed, VDD and VSS as met5 strap pins
+detmold_tpu_ss_100C_1v60.lib  timing model of the functional mode at ss
+detmold_tpu_tt_025C_1v80.lib  the same at tt
+detmold_tpu_ff_n40C_1v95.lib  the same at ff
+detmold_tpu.v                 netlist without fill, tap and decap cells
+detmold_tpu.pwr.v             netlist of every cell with supply connections
+detmold_tpu_max.spef          parasitics at max RC, for ss
+detmold_tpu_min.spef          parasitics at min RC, for ff
+detmold_tpu_func.sdc          the func constraints, standing alone
+detmold_tpu_shift.sdc         the shift constraints, standing alone
+compare.txt                   slack of the block against its model at each corner
+============================  =================================================================
+
+The views have these limits:
+
+* The models' clock-to-output arcs carry no on-chip-variation derate, while
+  their setup and hold arcs do. The top applies its usual 5% derates.
+* The models hold the tree latency in their arcs, so the top must time them
+  with propagated clocks. An ideal clock would take the latency off the
+  capture edge.
+* The asynchronous inputs come out as setup arcs and must be left unclocked
+  (hresetn aside, see above).
+* There is no model of the shift mode. Shift is timed on the netlist with
+  detmold_tpu_shift.sdc.
+* The models are written without the driving cell, so the top's own driver
+  delay applies at each input.
+* Register-to-output figures of the models are pessimistic by the block's
+  clock reconvergence credit, which the model cannot see. compare.txt (R3's
+  layout) reads 0.090 ns at ss, 0.135 ns at tt and 0.033 ns at ff on the path
+  to ch_out[14], and 0.000 ns on input-to-register paths.
+* The stand-alone SDCs need ``sdc_corner`` set to ss_100C_1v60, tt_025C_1v80
+  or ff_n40C_1v95 before they are read. They name an internal reference
+  register per clock and corner, so they go with the block's netlist and
+  SPEF, not with the model.
+* The router's timer and sign-off's timer differ (CORE_CLK's mean arrival at
+  ss reads 3.63 ns against 3.75 ns on R3's layout). compare.txt therefore
+  compares the router against the router, and its slacks are not sign-off
+  figures.
+* The nominal extraction used at tt stays in build/views_work and is not a
+  view.
+
+Constraints review
+------------------
+
+We read constraints/func.sdc and constraints/shift.sdc against the RTL that
+they name (tpu_clock_reset, tpu_reset_sync, tpu_sync2, tpu_ahb_slave,
+tpu_host_bridge, tpu_time_base, tpu_time_sync). We then ran the router's timer
+read-only on R3's ECO database with the views' parasitics, at 4 threads, to
+see what each exception matches. Scripts and logs are in build/review.
+
+Clock uncertainty
+~~~~~~~~~~~~~~~~~
+
+=====================  =====  =================  ================
+Clock                  Mode   Setup uncertainty  Hold uncertainty
+=====================  =====  =================  ================
+CORE_CLK, HCLK, TBCLK  func   0.4, 0.8, 1.5 ns   0.05 ns
+SCAN_CLK               shift  1.5 ns             0.05 ns
+=====================  =====  =================  ================
+
+Every clock has both. Both modes apply 0.95 and 1.05 derates, with 0.90 and
+1.10 on the SRAM cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+================================================  ===============  ==================
+Ports                                             Mode             Budget (max, min)
+================================================  ===============  ==================
+AHB-Lite inputs (hsel to hready)                  func, HCLK       11.4 ns, 0.0 ns
+AHB-Lite outputs (hrdata, hreadyout, hresp)       func, HCLK       10.1 ns, 0.0 ns
+irq, dma_req                                      func, HCLK       12.7 ns, 0.0 ns
+ch_out, ch_oe                                     func, CORE_CLK   6.3 ns, 0.0 ns
+scan_in and the bus inputs, every output          shift, SCAN_CLK  10.0 ns, 0.0 ns
+ch_in, core_rst_n, hresetn, tb_rst_n              both             exception below
+scan_mode, scan_en                                both             case analysis
+scan_in                                           func             case analysis at 0
+scan_out                                          func             constant 0
+scan_clk                                          func             deselected
+core_clk, hclk, tb_clk                            shift            deselected
+================================================  ===============  ==================
+
+The timer's check of missing input delays lists exactly the unbudgeted inputs
+of this table that are not held by case analysis. Its unconstrained endpoints
+are the synchronizer first stages, which carry only the maximum delay, and
+htrans[0], which the slave does not read. Every path from scan_in ends on a
+scan data pin, so its case analysis in func hides nothing.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Covers (timer)
+     - Reason
+     - Width
+   * - both modes, max delay 12.6 ns and no hold from ch_in and the resets
+     - ch_in to the 32 first stages, core_rst_n to its synchronizer and the
+       slave's, tb_rst_n to its synchronizer, and hresetn to its
+       synchronizer, the bridge's, u_host.held_valid and hreadyout
+     - asynchronous ports into two-flop synchronizers
+     - exact except for hresetn, see finding 1
+   * - func, TBCLK to CORE_CLK, 12.6 ns and no hold
+     - 26 first stages, launched only by gray[23:0], valid and cfg_ack
+     - Gray code sampled within one step
+     - exact
+   * - func, CORE_CLK to TBCLK, 12.6 ns and no hold
+     - 11 pins, launched only by cfg_pre, cfg_en, cfg_toggle and the
+       returned valid
+     - held words, synchronized toggle
+     - exact, and tighter than the two TBCLK edges the words are held
+   * - func, scan_mode, scan_en and scan_in at 0
+     - scan paths and clock gate enables
+     - static outside shift
+     - exact
+   * - shift, scan_mode and scan_en at 1
+     - the functional clock inputs, while functional D paths stay timed
+     - scan shift
+     - exact
+   * - shift, no hold to the 37 crossing pins
+     - the same 37 D pins, every start point
+     - those pins capture nothing in shift
+     - exact for shift, see finding 2
+
+Finding 1. hresetn is treated as asynchronous at u_host.held_valid, whose
+clear it drives, and at hreadyout, which it forces high through logic. Neither
+is a synchronizer, and both rely on hresetn being released on an HCLK edge. So
+the removal check at held_valid and hold on the hreadyout path are not made.
+The 12.6 ns bound minus the 10.1 ns output budget sets the block's worst
+setup slack in func at ss, +0.728 ns on hresetn to hreadyout (router's timer). With hresetn
+given the bus input budget and the exception kept only at its two
+synchronizers, the hreadyout path reads +0.89 ns at ss and +0.38 ns hold at
+ff, but the removal check at held_valid fails by 0.23 ns at ss, 0.11 ns at tt
+and 0.07 ns at ff. That needs a hold fix on the held_valid clear, or a
+minimum delay on hresetn at the top.
+
+Finding 2. The shift exception is as wide as its reason, but no mode times
+capture (scan_mode 1, scan_en 0). The timer in shift still checks the
+functional D paths (the worst hold in shift at ff is +0.15 ns on
+u_sched.stage_tid), so these 37 pins are the capture paths left out. Without
+the exception, 24 of them fail hold at ff (worst -0.078 ns) and 3 at tt
+(-0.059 ns), and none at ss (+0.036 ns). Either the test program masks these
+first stages in capture, or a capture mode is added.
+
+The 12.6 ns bounds are no looser than their reasons. The Gray bound stays just
+under one core cycle, and the held configuration words need only settle
+within two TBCLK edges.

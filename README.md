@@ -12,51 +12,50 @@ TBCLK, SCAN_CLK), two modes (func, shift) and eight SRAMs.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed layout of run R3 (commit 242e651): six SRAMs in
-two rows in the north half, the two register banks and the logic in the
-south band, the clock pins at the south-west corner and the channel pins on
-the east edge.
+The picture is the routed layout of run R6: six SRAMs in two rows in the
+north half, the two register banks and the logic in the south band, the
+clock pins at the south-west corner and the channel pins on the east edge.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (R3, commit
-242e651) passed every check but two, each on a handful of pins, and the
-project's own clock report misses the insertion-delay target by 0.17 ns.
-Both sign-off items and that miss are listed in
-[signoff/pending](signoff/pending); a run of those two checks on R3's layout
-with the list in place reads them as OPEN. Figures come from the runs in
-[runs/runs.rst](runs/runs.rst); the SRAMs have a typical view only, so every
-figure that rests on them (timing at their pins, power, IR drop) is an
-estimate.
+The last whole sign-off run, R6 (RTL 242e651, flow scripts 894f144), gave
+**SIGNOFF PASS** with nothing pending, and every project check passed on
+its layout. Figures come from the runs in [runs/runs.rst](runs/runs.rst);
+the SRAMs have a typical view only, so every figure that rests on them
+(timing at their pins, power, IR drop) is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, both modes | met | +0.725 ns func, +0.825 ns shift (sign-off slack, 45 of 45 items) | R3 |
-| Hold at ss, tt and ff, both modes | met | worst +0.079 ns (func, ff), +0.142 ns (shift, ff) | R3 |
-| Insertion delay CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns | 3.97 / 3.53 / 2.77 ns (open) | R3, own clock report |
-| Skew per domain | 0.7 ns | 0.45 / 0.05 / 0.01 ns in func; SCAN_CLK 1.21 ns at ss in shift (open) | R3, own clock report |
-| Clock-pin slew at tt | 150 ps | 154 ps on 12 of 6,414 pins (open) | R3, sign-off clocks |
-| Hold-fix cells | at most 8% of cell area | 0.26% (cross-domain 0.09, macro pin 0.01, scan shift 0.01, other 0.14) | R3, own hold report |
-| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.24% (estimate) | R3, sign-off ir |
+| Setup at ss_100C_1v60, 5% OCV, both modes | met | +0.423 ns func, +0.566 ns shift (sign-off slack, 45 of 45 items) | R6 |
+| Hold at ss, tt and ff, both modes | met | worst +0.073 ns (func, ff), +0.147 ns (shift, ff) | R6 |
+| Insertion delay CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns | 3.69 / 3.46 / 2.79 ns | R6, own clock report |
+| Skew per domain | 0.7 ns | 0.35 / 0.05 / 0.02 ns in func; SCAN_CLK 0.35 ns at ss in shift | R6, own clock report |
+| Clock-pin slew at tt | 150 ps | 130 ps | R6, sign-off clocks |
+| Hold-fix cells | at most 8% of cell area | 0.31% (cross-domain 0.17, macro pin 0.00, scan shift 0.00, other 0.13) | R6, own hold report |
+| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.24% (estimate) | R6, sign-off ir |
 | Throughput (FIGURE issue_per_kcycle) | 1000 | 1000 | bench, workload run |
 | Pin latency (FIGURE pin_latency_cycles) | at most 11 cycles | 10 | bench, latency run |
-| Size | about 37,000 cells as placed | 36,499 placed (28,570 synthesized) | R3, own size report |
-| Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end | R3, own scan shift simulation |
-| Starting utilization, outline | 45%, 1.4:1 | 45.1%, 1.40:1 (2758 x 1972 um core) | R3, own size report |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% lines, 96.3% branches; 29 of 30 and 19 of 20 | R3, sign-off |
-| Power, workload run | recorded | 117.5 mW, 96.4 mW of it the SRAMs at 8 mW each (estimate) | R3, sign-off power |
+| Size | about 37,000 cells as placed | 36,565 placed (28,570 synthesized) | R6, own size report |
+| Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end | R6, own scan shift simulation |
+| Starting utilization, outline | 45%, 1.4:1, die at most 5.6 mm2 | 45.1%, 1.40:1, 2778.4 x 1995.0 um (5.54 mm2) | R6, own size report and sign-off goals |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% lines, 96.3% branches; 29 of 30 and 19 of 20 | R6, sign-off |
+| Power, workload run | recorded | 117.1 mW, 96.4 mW of it the SRAMs at 8 mW each (estimate) | R6, sign-off power |
 
 Closed: the specification, reference model and testbench (eleven runs),
 the RTL (frozen, see below), constraints for both modes, synthesis,
-floorplan, power grid, scan, clock trees, routing with no DRC violation,
-hold in both modes through a scripted ECO, equivalence, crossings, gate-level
-simulation, power and IR drop, and CI through placement.
+floorplan, power grid, scan, clock trees, routing with no DRC violation, a
+two-round ECO on sign-off's extraction, equivalence, crossings, gate-level
+simulation, power and IR drop, the hand-off views and CI through placement.
 
-Open: CORE_CLK insertion at ss (3.97 ns against 3.8 ns after three tree
-structures), the SCAN_CLK skew in shift that follows from it, clock-pin slew
-at tt on 12 registers and input slew on one antenna-load gate. A rebuild
-with a lower tree slew limit (run R5) made the trees worse and was not
-kept; see its record.
+Open:
+
+- Capture (scan_mode 1, scan_en 0) is timed in no mode. In capture the 37
+  first stages of the TBCLK crossings are clocked by SCAN_CLK like their
+  sources and would miss hold at ff, so the test program must mask them
+  (see the integration notes).
+- The two surviving mutants of R6 got new bench checks after the run, and
+  hresetn gets a bus budget at the slave; neither has been through a whole
+  sign-off run yet.
 
 RTL freeze: the RTL is frozen at commit 242e651 with 319,000 um2 of
 synthesized standard cells (28,570 cells) and 362,000 um2 after scan
@@ -77,15 +76,16 @@ step.
 | `make synth` | netlist and cell counts in build/synth |
 | `make place` | floorplan, power grid, scan and placement in build/flow |
 | `make final` | clock trees, routing, final DEF and GDS |
-| `make eco` | the hold ECO in shift and the views streamed from it |
+| `make eco` | two ECO rounds on sign-off's extraction (hold in shift, slew, capacitance) and the GDS streamed from them |
+| `make views` | hand-off views in build/views: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, stand-alone SDCs |
 | `make bench` | every testbench run on the RTL |
 | `make ci` | the CI checks (the test command) |
 | `make signoff` | the whole sign-off run, then the project's own checks |
 
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
-at 8 (`THREADS`), the count of runs R2 and R3. From a clean clone, `make ci`
-and then `make eco` built the routed GDS with no router violation and no
-setup miss; that clone placed at 4 threads, so its layout differs from R3's.
+at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
+final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
+minutes, and a whole sign-off run about 45.
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 sources, bench, mutants and coverage; synthesis; the flow through placement
@@ -102,6 +102,8 @@ files.
   grid, scan, budgets.
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan
   and the test or run that covers each.
+- [doc/integration.rst](doc/integration.rst): what chip integration needs
+  beyond the views: clocks, resets, scan, power, pins and the views' limits.
 - [runs/runs.rst](runs/runs.rst): the runs and their records.
 - [signoff/pending](signoff/pending): every item not met yet, with its
   figure.
