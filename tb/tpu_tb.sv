@@ -1147,6 +1147,32 @@ module tpu_tb;
         fail($sformatf("back-to-back read %0d expected 0x%08h got 0x%08h", i, expect_data[i], data));
     end
 
+    // Back-to-back byte and halfword writes, each on other lanes than the last
+    for (int i = 0; i < 16; i++) begin
+      int word;
+      bit code;
+      logic [13:0] addr;
+      logic [2:0] size;
+      code = i[0];
+      word = code ? 1900 + i : 700 + i;
+      ids.delete();
+      for (int j = 0; j < 6; j++) begin
+        size = (j == 0 && i >= 8) ? 3'd2 : 3'((i + j) % 2);
+        addr = code ? code_addr(word) : pram_addr(word);
+        if (size == 3'd0) addr += 14'((i + 3 * j) % 4);
+        if (size == 3'd1) addr += 14'(2 * ((i + j) % 2));
+        value = $urandom;
+        ids.push_back(ahb_issue(addr, 1, size, value));
+        if (code) m.code[word] = (m.code[word] & ~lane_mask(addr, size)) | (value & lane_mask(addr, size));
+        else m.pram[word] = (m.pram[word] & ~lane_mask(addr, size)) | (value & lane_mask(addr, size));
+      end
+      ids.push_back(ahb_issue(code ? code_addr(word) : pram_addr(word), 0, 3'd2, 32'd0));
+      foreach (ids[j]) ahb_collect(ids[j], data);
+      if (data !== (code ? m.code[word] : m.pram[word]))
+        fail($sformatf("back-to-back lanes: %s word %0d expected 0x%08h got 0x%08h", code ? "code" : "PRAM", word,
+                       code ? m.code[word] : m.pram[word], data));
+    end
+
     // Channel and global registers
     for (int k = 0; k < 32; k++) begin
       ch_write(k, CH_CTRL, $urandom & 32'hffff_c3fb);
@@ -1504,7 +1530,7 @@ module tpu_tb;
     logic [23:0] now;
     int base;
 
-    watchdog_cycles = 100000;
+    watchdog_cycles = 150000;
     reset_all();
     clear_all_status();
     set_timebase(1, 0);
@@ -1659,6 +1685,8 @@ module tpu_tb;
     rd_check(glob_addr(GL_DMA_STATUS), 32'd0, '1, "DMA_STATUS after W1C");
     outctl_actions();
     request_flags_w1c();
+    both_match_actions();
+    both_match_outctl_sweep();
 
     w1c_offsets();
   endtask
@@ -1831,6 +1859,180 @@ module tpu_tb;
     end
     host_write(glob_addr(GL_IRQ_ENABLE), 32'd0);
     host_write(glob_addr(GL_DMA_ENABLE), 32'd0);
+  endtask
+
+  // Both matches of every channel in one cycle. The time is held while the
+  // matches are armed one step ahead, so that all 64 fire together.
+  task automatic both_match_actions();
+    logic [31:0] start_level;
+    logic [31:0] level;
+    logic [31:0] t0;
+    logic [31:0] data;
+    int ids[$];
+
+    clear_all_status();
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, k % 4, (k / 4) % 4));
+    for (int round = 0; round < 2; round++) begin
+      set_timebase(0, 0);
+      ids.delete();
+      for (int k = 0; k < 32; k++) begin
+        start_level[k] = k[4] ^ round[0];
+        level[k] = apply_action(apply_action(start_level[k], 2'(k % 4)), 2'((k / 4) % 4));
+        ids.push_back(ahb_issue(chan_addr(k, CH_OUTCTL), 1, 3'd2, start_level[k] ? 32'd1 : 32'd2));
+        m.channel_write(k, CH_OUTCTL, start_level[k] ? 32'd1 : 32'd2);
+      end
+      foreach (ids[i]) ahb_collect(ids[i], data);
+      core_cycles(20);
+      host_read(glob_addr(GL_TIME), t0);
+      ids.delete();
+      for (int k = 0; k < 32; k++) begin
+        ids.push_back(ahb_issue(chan_addr(k, CH_MATCHA), 1, 3'd2, {8'd0, t0[23:0] + 24'd1}));
+        ids.push_back(ahb_issue(chan_addr(k, CH_MATCHB), 1, 3'd2, {8'd0, t0[23:0] + 24'd1}));
+      end
+      foreach (ids[i]) ahb_collect(ids[i], data);
+      core_cycles(8);
+      if (ch_out !== start_level)
+        fail($sformatf("both matches: ch_out 0x%08h while the time was held, expected 0x%08h", ch_out, start_level));
+
+      foreach (toggles[k]) toggles[k] = 0;
+      set_timebase(1, 0);
+      core_cycles(40);
+      if (ch_out !== level)
+        fail($sformatf("both matches, round %0d: ch_out 0x%08h, expected 0x%08h", round, ch_out, level));
+      for (int k = 0; k < 32; k++) begin
+        if (toggles[k] != int'(level[k] != start_level[k]))
+          fail($sformatf("both matches: ch_out[%0d] changed %0d times, expected %0d",
+                         k, toggles[k], int'(level[k] != start_level[k])));
+        rd_check(chan_addr(k, CH_STATUS), {20'd0, level[k], 11'h006}, 32'hf3f,
+                 $sformatf("both matches: STATUS of channel %0d", k));
+        m.chan[k][CH_STATUS][11] = level[k];
+      end
+      clear_all_status();
+    end
+  endtask
+
+  // Position of the n-th change of ch_out[k] in the log, or -1.
+  function automatic longint logged_change(int k, int n);
+    int seen;
+    seen = 0;
+    foreach (log_cycle[i]) begin
+      if (log_chan[i] == k) begin
+        if (seen == n) return log_cycle[i];
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int logged_count(int k);
+    int count;
+    count = 0;
+    foreach (log_chan[i]) if (log_chan[i] == k) count++;
+    return count;
+  endfunction
+
+  task automatic wait_change(int k, int n, int limit);
+    for (int i = 0; i < limit && logged_change(k, n) < 0; i++) @(negedge core_clk);
+  endtask
+
+  // Both matches and an OUTCTL clear of one channel in one cycle. The two
+  // toggle actions cancel, so the output ends low in any order. The probe
+  // channel toggles one time step earlier and again with the channel, which
+  // marks the cycle of the fire. A step lasts 79 core cycles with PRE 19, so
+  // one of the next two steps lets the write start on an HCLK edge.
+  task automatic both_match_outctl_sweep();
+    longint issue;
+    longint step_cycles;
+    longint host_latency;
+    int grid;
+    int met;
+    int id;
+    logic [31:0] t0;
+    logic [31:0] data;
+
+    set_timebase(1, 19);
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 3, 3));
+    clear_all_status();
+    log_on = 1;
+
+    // Host write latency and length of a time step
+    log_cycle.delete();
+    log_chan.delete();
+    @(negedge core_clk iff !hclk);
+    issue = core_cycle;
+    grid = int'(issue % 2);
+    id = ahb_issue(chan_addr(0, CH_OUTCTL), 1, 3'd2, 32'd3);
+    ahb_collect(id, data);
+    wait_change(0, 0, 40);
+    host_latency = logged_change(0, 0) - issue;
+    host_read(glob_addr(GL_TIME), t0);
+    host_write(chan_addr(0, CH_MATCHA), {8'd0, t0[23:0] + 24'd2});
+    host_write(chan_addr(0, CH_MATCHB), {8'd0, t0[23:0] + 24'd3});
+    wait_change(0, 2, 400);
+    step_cycles = logged_change(0, 2) - logged_change(0, 1);
+    $display("OUTCTL write lands %0d cycles after its transfer starts, time step %0d cycles", host_latency, step_cycles);
+    if (host_latency < 2 || host_latency > 20 || step_cycles < 70 || step_cycles > 90)
+      fail($sformatf("both matches with OUTCTL: latency %0d and step %0d cycles", host_latency, step_cycles));
+    clear_all_status();
+
+    met = 0;
+    for (int k = 0; k < 32; k++) begin
+      int probe;
+      bit hit;
+      probe = (k + 1) % 32;
+      hit = 0;
+      for (int trial = 0; trial < 4 && !hit; trial++) begin
+        longint first;
+        longint fire;
+        longint fall;
+        logic [23:0] step;
+        int ahead;
+        int ids[$];
+
+        host_write(chan_addr(k, CH_OUTCTL), 32'd1);
+        log_cycle.delete();
+        log_chan.delete();
+        host_read(glob_addr(GL_TIME), t0);
+        step = t0[23:0] + 24'd2;
+        host_write(chan_addr(probe, CH_MATCHA), {8'd0, step});
+        wait_change(probe, 0, 400);
+        first = logged_change(probe, 0);
+
+        // Pick the step whose fire the write can meet
+        ahead = 1;
+        while (ahead < 2 && (first + ahead * step_cycles - host_latency) % 2 != grid) ahead++;
+        issue = first + ahead * step_cycles - host_latency;
+        ids.push_back(ahb_issue(chan_addr(k, CH_MATCHA), 1, 3'd2, {8'd0, step + 24'(ahead)}));
+        ids.push_back(ahb_issue(chan_addr(k, CH_MATCHB), 1, 3'd2, {8'd0, step + 24'(ahead)}));
+        ids.push_back(ahb_issue(chan_addr(probe, CH_MATCHA), 1, 3'd2, {8'd0, step + 24'(ahead)}));
+        foreach (ids[i]) ahb_collect(ids[i], data);
+        while (core_cycle < issue) @(negedge core_clk iff !hclk);
+        id = ahb_issue(chan_addr(k, CH_OUTCTL), 1, 3'd2, 32'd2);
+        ahb_collect(id, data);
+        wait_change(probe, 1, 400);
+        core_cycles(6);
+
+        fire = logged_change(probe, 1);
+        fall = logged_change(k, 0);
+        if (ch_out[k] !== 1'b0 || logged_count(k) != 1)
+          fail($sformatf("both matches of channel %0d with an OUTCTL clear: ch_out %0d after %0d changes, expected 0 after 1",
+                         k, ch_out[k], logged_count(k)));
+        rd_check(chan_addr(k, CH_STATUS), 32'h006, 32'hf3f, $sformatf("both matches with OUTCTL: STATUS of channel %0d", k));
+        hit = fire >= 0 && fall == fire;
+        ids.delete();
+        ids.push_back(ahb_issue(chan_addr(k, CH_STATUS), 1, 3'd2, 32'h3f));
+        ids.push_back(ahb_issue(chan_addr(probe, CH_STATUS), 1, 3'd2, 32'h3f));
+        foreach (ids[i]) ahb_collect(ids[i], data);
+      end
+      if (!hit) fail($sformatf("both matches with OUTCTL: no trial placed the write of channel %0d in the cycle of the fire", k));
+      met += hit;
+    end
+    $display("OUTCTL write met both matches in their cycle on %0d of 32 channels", met);
+    log_on = 0;
+    for (int k = 0; k < 32; k++) m.chan[k][CH_STATUS][11] = ch_out[k];
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, 32'd0);
+    clear_all_status();
+    set_timebase(1, 0);
   endtask
 
   // A thread W1C of TRANS against a pin edge, swept over the cycles around
