@@ -38,11 +38,6 @@ set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$hclk_outside -max 10.1 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
-# AHB-Lite releases hresetn on an HCLK edge, and the held address-phase flag
-# and hreadyout take it without a synchronizer, so it is timed as a bus
-# input. Its two synchronizers keep the asynchronous bound below.
-set_input_delay {*}$hclk_outside -max 11.4 [get_ports hresetn]
-set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
 set request_outputs [get_ports {irq[*] dma_req[*]}]
 set_output_delay {*}$hclk_outside -max 12.7 $request_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $request_outputs
@@ -59,26 +54,17 @@ set_output_delay {*}$core_outside -min 0.0 $channel_outputs
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ASYNCHRONOUS INPUTS
-# ch_in and the core and time-base resets are asynchronous at the port and
-# enter two-flop synchronizers (the resets also clear the synchronizer
-# flops), so only their wire length is bounded and hold is not checked.
-set async_inputs [get_ports {ch_in[*] core_rst_n tb_rst_n}]
+# ch_in and the three resets are asynchronous at the port and enter two-flop
+# synchronizers (the resets also clear the synchronizer flops), so only
+# their wire length is bounded and hold is not checked.
+set async_inputs [get_ports {ch_in[*] core_rst_n hresetn tb_rst_n}]
 set_max_delay 12.6 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
-# hresetn clears the HCLK reset synchronizer and enters the bridge's CORE_CLK
-# synchronizer asynchronously. The bound counts from the start of its bus
-# input delay, so it is that budget (11.4 ns) plus the 12.6 ns of the other
-# asynchronous inputs.
-set sep [expr {[llength [get_cells -quiet u_tsync]] ? "/" : "."}]
-set host_reset_syncs [get_pins "u_clocks${sep}u_host_rst${sep}stage1*/RESET_B u_clocks${sep}u_host_rst${sep}stage2*/RESET_B u_bridge${sep}u_hresetn_sync${sep}stage1*/D"]
-set_max_delay 24.0 -ignore_clock_latency -from [get_ports hresetn] -to $host_reset_syncs
-set_false_path -hold -from [get_ports hresetn] -to $host_reset_syncs
-
 # CLOCK DOMAIN CROSSINGS
 # Synthesis sees the units as modules and joins names with /, the flat
-# netlist with a dot, so the crossing registers are named with either (sep,
-# set above).
+# netlist with a dot, so the crossing registers are named with either.
+set sep [expr {[llength [get_cells -quiet u_tsync]] ? "/" : "."}]
 
 # TBCLK TO CORE_CLK
 # The Gray bus, valid and the load acknowledge enter tpu_sync2 first stages.

@@ -66,7 +66,7 @@ reason = "the AHB slave sees the core reset as a level through a synchronizer on
 scheme = "other"
 from = ["hresetn"]
 to = ["u_host.held_valid*"]
-reason = "AHB-Lite releases HRESETn on an HCLK edge; the held address-phase flag is cleared by it directly, so that no address phase seen while the bus is in reset is taken and a transfer in the first cycle after reset is held; func.sdc times hresetn as an HCLK bus input, so recovery and removal at the flag are checked"
+reason = "AHB-Lite releases HRESETn on an HCLK edge; the held address-phase flag is cleared by it directly, so that no address phase seen while the bus is in reset is taken and a transfer in the first cycle after reset is held"
 
 [[crossing]]
 scheme = "reset"
