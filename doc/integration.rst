@@ -112,16 +112,19 @@ Asynchronous inputs
 ch_in[31:0] enter one two-flop synchronizer per channel, and the three resets
 enter their own synchronizers (and the crossing synchronizers of the bridge and
 the slave). The block bounds each of these paths with a maximum delay of 12.6
-ns and checks no hold on them. The worst ch_in path reads 2.83 ns at ss on R3's
-layout with the router's timer.
+ns and checks no hold on them. The worst ch_in path takes 3.1 ns at ss (R6,
+sign-off extraction).
 
 In the Liberty models the bounds come out as setup arcs (ch_in against
 core_clk, core_rst_n and hresetn against core_clk and hclk, tb_rst_n against
 tb_clk). The top leaves ch_in, core_rst_n and tb_rst_n unclocked, so these
-arcs do not time anything there. hresetn is the exception, since it is
-released on an HCLK edge and reaches hreadyout through a combinational arc of
-the model. Its driver should be timed at the top as an HCLK path, and the
-Constraints review below covers what the block does not check.
+arcs do not time anything there. hresetn is the exception. It is asserted
+asynchronously and released on an HCLK edge, as AHB-Lite requires, and the
+slave's held address-phase flag (u_host.held_valid) and hreadyout take it
+without a synchronizer. The block's constraints treat it as asynchronous, so
+sign-off does not check the removal at that flag (see finding 1 below). The
+top must release hresetn on an HCLK edge and time its driver as an HCLK
+path into the block.
 
 Scan
 ----
@@ -142,6 +145,11 @@ Both pins are static in each mode. scan_en also opens the clock gates. Shift
 runs at 20 MHz (SCAN_CLK 50 ns), and the tester has 10 ns outside the block on
 every scan and bus input and every output, counted from SCAN_CLK's mean
 arrival. scan_out is 0 while scan_mode is 0.
+
+Capture (scan_mode 1, scan_en 0) is timed in no mode. In capture the 37
+first stages of the TBCLK crossings are clocked by SCAN_CLK like their
+sources and can miss hold at ff (see the constraints review), so the test
+program must treat them as unknown in capture.
 
 Power
 -----
@@ -327,24 +335,28 @@ Exceptions
      - exact for shift, see finding 2
 
 Finding 1. hresetn is treated as asynchronous at u_host.held_valid, whose
-clear it drives, and at hreadyout, which it forces high through logic. Neither
-is a synchronizer, and both rely on hresetn being released on an HCLK edge. So
-the removal check at held_valid and hold on the hreadyout path are not made.
-The 12.6 ns bound minus the 10.1 ns output budget sets the block's worst
-setup slack in func at ss, +0.728 ns on hresetn to hreadyout (router's timer). With hresetn
-given the bus input budget and the exception kept only at its two
-synchronizers, the hreadyout path reads +0.89 ns at ss and +0.38 ns hold at
-ff, but the removal check at held_valid fails by 0.23 ns at ss, 0.11 ns at tt
-and 0.07 ns at ff. That needs a hold fix on the held_valid clear, or a
-minimum delay on hresetn at the top.
+clear it drives, and at hreadyout, which it forces high through logic.
+Neither is a synchronizer, and both rely on hresetn being released on an
+HCLK edge, so the removal check at held_valid and hold on the hreadyout path
+are not made. We timed hresetn as an HCLK bus input (11.4 ns and 0.0 ns)
+with the asynchronous bound kept at its two synchronizers, in run R7.
+Sign-off's constraint check failed that, because the specification gives
+hresetn no port budget and the bound into the synchronizers then has to
+count the 11.4 ns budget (24 ns against the 12.6 ns limit), and the changed
+netlist gave a CORE_CLK tree of 3.90 ns. The constraints are therefore R6's.
+Timed as a bus input on R6's layout with sign-off's extraction, the removal
+at held_valid reads +0.034 ns at ss and +0.026 ns at ff, and hreadyout keeps
++0.98 ns of setup at ss. This is an own check, not a sign-off figure, and it
+stays open.
 
 Finding 2. The shift exception is as wide as its reason, but no mode times
 capture (scan_mode 1, scan_en 0). The timer in shift still checks the
 functional D paths (the worst hold in shift at ff is +0.15 ns on
 u_sched.stage_tid), so these 37 pins are the capture paths left out. Without
 the exception, 24 of them fail hold at ff (worst -0.078 ns) and 3 at tt
-(-0.059 ns), and none at ss (+0.036 ns). Either the test program masks these
-first stages in capture, or a capture mode is added.
+(-0.059 ns), and none at ss (+0.036 ns). The test program must therefore
+mask these first stages in capture (treat them as unknown), as is usual for
+synchronizer flops. No capture mode is timed.
 
 The 12.6 ns bounds are no looser than their reasons. The Gray bound stays just
 under one core cycle, and the held configuration words need only settle

@@ -181,7 +181,30 @@ Sign-off excerpt
   SIGNOFF PASS detmold_tpu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Not checked here: capture (scan_mode 1, scan_en 0) is timed in no mode, and
-hresetn was still treated as asynchronous at the slave's held address-phase
-flag and at hreadyout, so the removal check there was not made. Both came
-from the constraints review in the integration notes. The two surviving
-mutants got new bench checks after this run.
+hresetn is treated as asynchronous at the slave's held address-phase flag
+and at hreadyout, so the removal check there is not made. Both came from
+the constraints review in the integration notes. The two surviving mutants
+got new bench checks after this run.
+
+R7: hresetn as a bus input, not kept
+------------------------------------
+
+R7 timed hresetn as an HCLK bus input (11.4 ns and 0.0 ns) and kept the
+asynchronous bound only at its two synchronizers, rebuilt from synthesis.
+Sign-off's constraint, slack, clock and crossing checks on it gave:
+
+::
+
+  FAIL  sdc          23 of 25 items passed, 318 s
+          fail input_delay/func: hresetn: no [[timing.port]] gives input_ns (the SDC has [0, 11.4] ns against the mean clock arrival at ss_100C_1v60)
+          fail limits/func: set_max_delay: 24 (at most 12.6)
+  PASS  slack        45 of 45 items passed, 198 s
+
+The bound into the synchronizers counts the 11.4 ns bus budget, so it could
+not stay within the specification's 12.6 ns, and the specification gives
+hresetn no port budget. The new netlist also moved the clock tree: the own
+clock report read CORE_CLK at 3.90 ns at ss (skew 0.42 ns), with the latest
+register behind two extra buffer stages at the south edge of the middle
+tap's region. The constraints went back to R6's, and the removal at the
+flag stays open with R6's own reading (+0.034 ns at ss, +0.026 ns at ff).
+A rebuild with R6's constraints gave R6's layout again.

@@ -112,3 +112,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,156
      - `R6: shorter clock trees and an ECO on sign-off's parasitics <r6_closure.rst>`_
+   * - R7
+     - 242e651, scripts 073c903
+     - ECO, sign-off of constraints, slack and clocks: not kept
+     - not recorded
+     - not recorded
+     - passed, both modes
+     - not recorded
+     - not run
+     - 436,895
+     - `R6: shorter clock trees and an ECO on sign-off's parasitics <r6_closure.rst>`_

@@ -53,9 +53,11 @@ Open:
   first stages of the TBCLK crossings are clocked by SCAN_CLK like their
   sources and would miss hold at ff, so the test program must mask them
   (see the integration notes).
-- The two surviving mutants of R6 got new bench checks after the run, and
-  hresetn gets a bus budget at the slave; neither has been through a whole
-  sign-off run yet.
+- hresetn is timed as an asynchronous input, so sign-off does not check
+  the removal at the slave's held address-phase flag, which hresetn clears
+  directly. Timed as a bus input on R6's layout it reads +0.034 ns at ss
+  and +0.026 ns at ff (own run, sign-off's extraction). Constraints that
+  time it so (run R7) failed sign-off's constraint check and were not kept.
 
 RTL freeze: the RTL is frozen at commit 242e651 with 319,000 um2 of
 synthesized standard cells (28,570 cells) and 362,000 um2 after scan
