@@ -67,15 +67,3 @@ foreach net_name {VDD VSS} {
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
-
-# PARASITICS
-# Cut resistances and rules per corner as in the hold ECO and sign-off.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-foreach {rules spef} $::env(VIEWS_EXTRACTIONS) {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-}

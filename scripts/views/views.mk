@@ -30,16 +30,31 @@ $(VIEWS_DIR)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
 
 # NETLISTS, ABSTRACT AND PARASITICS
-VIEWS_EXPORT = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pwr.v $(VIEWS_WORK)/abstract.lef \
-  $(foreach rc,max nom min,$(call view_spef,$(rc)))
+VIEWS_EXPORT = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pwr.v $(VIEWS_WORK)/abstract.lef
 
 $(VIEWS_EXPORT) &: $(FINAL_ODB) scripts/views/export.tcl
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEWS_ODB=$(FINAL_ODB) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_POWER_NETLIST=$(VIEWS_DIR)/$(TOP).pwr.v \
 	  VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef \
-	  VIEWS_EXTRACTIONS="$(foreach rc,max nom min,$(call view_rules,$(rc)) $(call view_spef,$(rc)))" \
 	  $(PNR_SCRIPT_RUN) scripts/views/export.tcl > $(VIEWS_WORK)/export.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/export.log; exit 1)
+
+# The parasitics are extracted from the final DEF as sign-off and the ECO
+# extract them. The router's own extraction read 2.8% more capacitance in
+# all, and on some long nets in the ECO none at all.
+$(VIEWS_WORK)/final.def: $(FINAL_ODB)
+	mkdir -p $(@D)
+	DEF_SOURCE_ODB=$< DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(VIEWS_WORK)/final_def.log 2>&1
+
+define view_extraction
+$(call view_spef,$(1)): $(VIEWS_WORK)/final.def flow/extract_parasitics.tcl
+	mkdir -p $$(@D)
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(VIEWS_WORK)/final.def EXTRACT_RULES=$(call view_rules,$(1)) \
+	  EXTRACT_SPEF=$$@ openroad -exit -no_init flow/extract_parasitics.tcl > $(VIEWS_WORK)/extract_$(1).log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/extract_$(1).log; exit 1)
+	test -s $$@
+endef
+$(foreach rc,max nom min,$(eval $(call view_extraction,$(rc))))
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract.lef scripts/views/abstract_lef.py
 	python3 scripts/views/abstract_lef.py $< --output $@
