@@ -11,7 +11,7 @@ PNR_SCRIPT_RUN = $(PNR_EXE) -exit -no_init
 # both designs and is compared as a constant.
 # The checker refuses inputs reached through a link and inputs in its own
 # working folder, so it runs in the real folder with its inputs one below.
-EQ_DIR = $(realpath build)/signoff/eqcheck
+EQ_DIR = $(realpath build)/signoff/equivalence
 EQ_WALL_S = 3600
 EQ_CLOCKS = core_clk, hclk, tb_clk, scan_clk
 
@@ -21,7 +21,7 @@ $(EQ_DIR)/in/ref.v: build/synth/inputs.sha
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB) $(MACRO_LIBS)) --findings $(EQ_DIR)/in/ref.found \
 	  -o $@ $(RTL_FILES)
 
-eqcheck: $(EQ_DIR)/in/ref.v $(EQ_NETLIST)
+equivalence: $(EQ_DIR)/in/ref.v $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/report.json
 	cp -r build/synth/stages $(EQ_DIR)/in/stages
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
@@ -54,7 +54,7 @@ sim:
 	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) > $(SIM_DIR)/files.f
 	poppy sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --threads $(THREADS) +test=workload
 
-.PHONY: eqcheck sim
+.PHONY: equivalence sim
 
 # NETLIST SIMULATION
 # Netlist runs from X with the kit's cell models, without timing.
