@@ -248,7 +248,7 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 # Sign-off of the sources and bench, synthesis, the flow through placement
 # with its checks, early sign-off of the placed layout, and equivalence of
 # the placed netlist with the RTL.
-ci: ci-signoff synth check-placed early check-floorplan eqcheck
+ci: ci-signoff synth check-placed early check-floorplan equivalence
 
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
