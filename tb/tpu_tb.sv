@@ -1155,6 +1155,11 @@ module tpu_tb;
       logic [2:0] size;
       code = i[0];
       word = code ? 1900 + i : 700 + i;
+      // The memories are not cleared by reset, so the lanes that a group
+      // leaves alone are read first.
+      host_read(code ? code_addr(word) : pram_addr(word), data);
+      if (code) m.code[word] = data;
+      else m.pram[word] = data;
       ids.delete();
       for (int j = 0; j < 6; j++) begin
         size = (j == 0 && i >= 8) ? 3'd2 : 3'((i + j) % 2);
