@@ -2,7 +2,7 @@ Detmold-TPU integration
 =======================
 
 Detmold-TPU is delivered as a hard block, ``detmold_tpu``, of 2778.4 x 1994.96
-um in sky130hd with eight SRAMs and 36,499 placed standard cells (run R3). It
+um in sky130hd with eight SRAMs and 36,565 placed standard cells (run R6). It
 has four clock inputs, three asynchronous resets, an AHB-Lite slave, 32
 interrupt and 32 DMA request lines, 96 channel pins and 16 scan chains. Signals
 are routed on met1 to met4, and met5 carries only the supply straps. The views
@@ -24,9 +24,9 @@ Hold uncertainty is 0.05 ns on every clock. The block times every path between
 CORE_CLK and HCLK as a one-core-cycle path with both clocks starting at 0 and
 without an exception, so the divider must keep the rising edges aligned at the
 pins. Any skew between core_clk and hclk at the pins comes out of the
-crossing hold margins. On R3's layout the router's timer reads them as +0.201
-ns (CORE_CLK to HCLK) and +0.362 ns (HCLK to CORE_CLK) at ff, so hclk may
-arrive at most about 0.2 ns after core_clk and about 0.36 ns before it. The
+crossing hold margins. On R6's layout with sign-off's extraction at ff they
+are +0.293 ns (CORE_CLK to HCLK) and +0.237 ns (HCLK to CORE_CLK), so hclk
+may arrive at most about 0.29 ns after core_clk and about 0.24 ns before it. The
 TBCLK crossings are synchronized and bounded inside the block, and the top
 needs nothing for them.
 
@@ -43,30 +43,26 @@ flops on core_clk and hclk must be balanced against these insertion delays.
      - tt
      - ff
    * - CORE_CLK
-     - 3.75 ns
-     - 2.05 ns
-     - 1.34 ns
+     - 3.53 ns
+     - 1.93 ns
+     - 1.26 ns
    * - HCLK
-     - 3.52 ns
-     - 1.92 ns
-     - 1.27 ns
+     - 3.45 ns
+     - 1.89 ns
+     - 1.25 ns
    * - TBCLK
-     - 2.76 ns
+     - 2.79 ns
      - 1.50 ns
      - 0.99 ns
    * - SCAN_CLK (shift)
-     - 3.85 ns
-     - 2.08 ns
-     - 1.36 ns
+     - 3.62 ns
+     - 1.98 ns
+     - 1.29 ns
 
-The figures are the mean clock arrival over the registers from the sign-off of
-run R3. The R3 record has no SCAN_CLK figure, so that row is the router's
-timer on R3's layout, as the reference arrivals in
-build/views/detmold_tpu_shift.sdc record it. The router reads CORE_CLK at ss
-as 3.63 ns against sign-off's 3.75 ns, so the SCAN_CLK row should be replaced
-by sign-off's figure from the release run along with the rest. Inside the
-block CORE_CLK spreads by 0.45 ns at ss, and SCAN_CLK in shift by 1.21 ns (R3,
-own clock report).
+The figures are sign-off's mean clock arrival over the registers in run R6,
+the layout of release 1.0. Inside the block CORE_CLK spreads by 0.35 ns at
+ss (latest register 3.69 ns), and SCAN_CLK in shift by 0.35 ns over all
+three trees (own clock report, R6).
 
 Resets
 ------
@@ -129,7 +125,7 @@ path into the block.
 Scan
 ----
 
-There are 16 chains, from scan_in[k] to scan_out[k]. In R3 they hold 77, 308
+There are 16 chains, from scan_in[k] to scan_out[k]. In R6 they hold 77, 308
 and 430 or 431 flops (at most 431 against the limit of 450). The flow writes
 the exact list as scan_chains.txt in build/flow/results/sky130hd/detmold_tpu/base
 (copied to build/flow by ``make place``), with each flop and its clock.
@@ -163,9 +159,9 @@ both edges. The block has no other supply pins.
 The feed points assumed at sign-off are the strap ends 1 um inside the east and
 west die edges, listed in signoff/power_sources.toml (written from the layout by
 flow/power_sources.tcl). The limit of 3% of 1.8 V (54 mV) per net is spent
-inside the block from those points. R3 reads 0.24% (4.3 mV), with each SRAM at
+inside the block from those points. R6 reads 0.24% (4.3 mV), with each SRAM at
 8 mW. The drop of the chip grid up to the block edge belongs to the parent's
-budget. Power on the workload run is 117.5 mW, 96.4 mW of it the SRAMs (R3).
+budget. Power on the workload run is 117.1 mW, 96.4 mW of it the SRAMs (R6).
 
 Pins
 ----
@@ -235,17 +231,18 @@ The views have these limits:
 * The models are written without the driving cell, so the top's own driver
   delay applies at each input.
 * Register-to-output figures of the models are pessimistic by the block's
-  clock reconvergence credit, which the model cannot see. compare.txt (R3's
-  layout) reads 0.090 ns at ss, 0.135 ns at tt and 0.033 ns at ff on the path
-  to ch_out[14], and 0.000 ns on input-to-register paths.
+  clock reconvergence credit, which the model cannot see. compare.txt (R6's
+  layout) reads 0.094 ns at ss, 0.052 ns at tt and 0.034 ns at ff on the path
+  to ch_out[31], and 0.000 ns on input-to-register paths.
 * The stand-alone SDCs need ``sdc_corner`` set to ss_100C_1v60, tt_025C_1v80
   or ff_n40C_1v95 before they are read. They name an internal reference
   register per clock and corner, so they go with the block's netlist and
   SPEF, not with the model.
-* The router's timer and sign-off's timer differ (CORE_CLK's mean arrival at
-  ss reads 3.63 ns against 3.75 ns on R3's layout). compare.txt therefore
-  compares the router against the router, and its slacks are not sign-off
-  figures.
+* The SPEF views and the models come from the same extraction as sign-off,
+  but from the router's timer, which does not give exactly sign-off's
+  figures (on R3's layout it read CORE_CLK's mean arrival at ss as 3.63 ns
+  against sign-off's 3.75 ns). compare.txt therefore compares the router
+  against the router, and its slacks are not sign-off figures.
 * The nominal extraction used at tt stays in build/views_work and is not a
   view.
 
@@ -256,7 +253,8 @@ We read constraints/func.sdc and constraints/shift.sdc against the RTL that
 they name (tpu_clock_reset, tpu_reset_sync, tpu_sync2, tpu_ahb_slave,
 tpu_host_bridge, tpu_time_base, tpu_time_sync). We then ran the router's timer
 read-only on R3's ECO database with the views' parasitics, at 4 threads, to
-see what each exception matches. Scripts and logs are in build/review.
+see what each exception matches. Figures in this section are from R3's
+layout unless another run is named.
 
 Clock uncertainty
 ~~~~~~~~~~~~~~~~~

@@ -108,6 +108,17 @@ their roots to the registers' mean. The routed CORE_CLK insertion at ss is
 reached: the trunk, tap, gate and buffer behind it take 2.2 ns of the 3.69
 ns on their own.
 
+Clock-pin slew at tt
+--------------------
+
+All 12 register clock pins over 150 ps at tt in R3 hung on one leaf,
+clkbuf_leaf_19_core_clock_tap_1 (a clkbuf_16 at 1447, 713 um), whose 12
+flops spread over 247 x 112 um: 0.109 pF of wire and 0.03 pF of pins, 154 ps
+at the far flops (own extraction at tt, no derate). The tree builder had
+filled that cluster by count alone. With leaves of up to 30 sinks within
+150 um no leaf spans such a distance, and the worst register clock pin in
+R6 reads 130 ps at tt in sign-off, so no ECO stage was needed for it.
+
 SCAN_CLK in shift
 -----------------
 

@@ -12,17 +12,21 @@ TBCLK, SCAN_CLK), two modes (func, shift) and eight SRAMs.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed layout of run R6: six SRAMs in two rows in the
-north half, the two register banks and the logic in the south band, the
-clock pins at the south-west corner and the channel pins on the east edge.
+The picture is the routed layout of release 1.0 (run R6): six SRAMs in two
+rows in the north half, the two register banks and the logic in the south
+band, the clock pins at the south-west corner and the channel pins on the
+east edge.
 
 ## Status
 
-The last whole sign-off run, R6 (RTL 242e651, flow scripts 894f144), gave
-**SIGNOFF PASS** with nothing pending, and every project check passed on
-its layout. Figures come from the runs in [runs/runs.rst](runs/runs.rst);
-the SRAMs have a typical view only, so every figure that rests on them
-(timing at their pins, power, IR drop) is an estimate.
+Release 1.0 is signed off. Its layout is run R6 (RTL 242e651, flow scripts
+894f144), rebuilt byte for byte at the release commit. The whole sign-off
+run of R6 gave **SIGNOFF PASS** with nothing pending, the release run
+(`signoff run signoff/detmold_tpu.toml --release`) gave **SIGNOFF PASS**
+under the release bars, and every project check passed on the layout.
+Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
+have a typical view only, so every figure that rests on them (timing at
+their pins, power, IR drop) is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,6 +63,23 @@ Open:
   and +0.026 ns at ff (own run, sign-off's extraction). Constraints that
   time it so (run R7) failed sign-off's constraint check and were not kept.
 
+## Release 1.0
+
+- Layout: R6, 36,565 standard cells and eight SRAMs on a 2778.4 x 1995.0 um
+  die, CORE_CLK at 79 MHz with +0.423 ns of setup slack at ss and +0.073 ns
+  of hold slack at ff.
+- Hand-off views: `make eco`, then `make views`, which writes build/views
+  and checks every file: the GDS with the SRAMs merged, the LEF abstract
+  (met1 to met4 obstructed, VDD and VSS as met5 strap pins), Liberty
+  models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 for func, the
+  netlist with and without supply pins, SPEF at max and min RC, and
+  stand-alone SDCs for func and shift. [doc/integration.rst](doc/integration.rst)
+  gives what the views do not say, and their limits.
+- Hold: 0.31% of cell area in hold cells, see
+  [runs/release_1_0.rst](runs/release_1_0.rst).
+- Open at release: the two items under Open above, neither a sign-off
+  check.
+
 RTL freeze: the RTL is frozen at commit 242e651 with 319,000 um2 of
 synthesized standard cells (28,570 cells) and 362,000 um2 after scan
 insertion, which at 45% starting utilization and 1.4:1 gives the
@@ -87,7 +108,8 @@ step.
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
 final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
-minutes, and a whole sign-off run about 45.
+minutes, and a whole sign-off run about 45. `make ci` on a clean clone
+took 6 min 42 s (`.ci/run`, 8 threads).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 sources, bench, mutants and coverage; synthesis; the flow through placement
