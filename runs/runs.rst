@@ -122,3 +122,13 @@ so every figure that rests on them is an estimate.
      - not run
      - 436,895
      - `R6: shorter clock trees and an ECO on sign-off's parasitics <r6_closure.rst>`_
+   * - Release 1.0
+     - 242e651, scripts 894f144, bench 6e9a9bc
+     - R6's layout rebuilt, release run: SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift
+     - not recorded
+     - 0
+     - 424,156
+     - `Release 1.0 <release_1_0.rst>`_

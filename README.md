@@ -42,7 +42,7 @@ their pins, power, IR drop) is an estimate.
 | Size | about 37,000 cells as placed | 36,565 placed (28,570 synthesized) | R6, own size report |
 | Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end | R6, own scan shift simulation |
 | Starting utilization, outline | 45%, 1.4:1, die at most 5.6 mm2 | 45.1%, 1.40:1, 2778.4 x 1995.0 um (5.54 mm2) | R6, own size report and sign-off goals |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% lines, 96.3% branches; 29 of 30 and 19 of 20 | R6, sign-off |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.5% lines, 96.3% branches; 30 of 30 and 19 of 20 | release run, sign-off |
 | Power, workload run | recorded | 117.1 mW, 96.4 mW of it the SRAMs at 8 mW each (estimate) | R6, sign-off power |
 
 Closed: the specification, reference model and testbench (eleven runs),
@@ -109,7 +109,7 @@ Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
 final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
 minutes, and a whole sign-off run about 45. `make ci` on a clean clone
-took 6 min 42 s (`.ci/run`, 8 threads).
+took 5 min 46 s (`.ci/run` at a056a94, 8 threads).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 sources, bench, mutants and coverage; synthesis; the flow through placement
