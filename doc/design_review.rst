@@ -65,14 +65,14 @@ from the runs of commit bf2d273; sign-off items name the run record.
        to the east.
      - floorplan script in CI, sign-off placement and routing, ss timing of
        the DE path to addr1
-     - floorplan check passes; routed with no DRC violation (R3)
+     - floorplan check passes; routed with no DRC violation (R3 and release 1.0)
    * - DR-6
      - Port 1 of six macros tied off left six clk1 pins unclocked, which fails
        the constrained check in both modes.
      - serious
      - Port 1 is the host read port, and every clk1 is on the CORE_CLK tree.
      - sign-off early run (constrained) on the first placed layout
-     - sign-off constrained passes (R3)
+     - sign-off constrained passes (R3 and release 1.0)
    * - DR-7
      - tb_rst_n alone at time 0xA00000 with a match armed at 0xC00000. The
        count restarted at 0 and the match fired about 105 ms early, and the
@@ -145,7 +145,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
        prescaler boundary.
      - sign-off crossings, timebase run changing the prescaler at random
        TBCLK phases
-     - timebase run and sign-off crossings pass (R3)
+     - timebase run and sign-off crossings pass (R3 and release 1.0)
    * - DR-15
      - htrans[0] and hsize[2] drove nothing after synthesis, and scan_out
        toggled unconstrained in func.
@@ -153,7 +153,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - hsize[2] rejects wide transfers. htrans[0] is listed as an unread
        input with its reason. scan_out is gated by scan_mode.
      - sign-off structure and constrained
-     - sign-off structure and constrained pass (R3)
+     - sign-off structure and constrained pass (R3 and release 1.0)
    * - DR-16
      - Chains kept strictly within one domain left about 6,300 CORE_CLK places
        for up to 6,200 flops.
@@ -161,7 +161,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - A chain may cross domains once, through a lockup latch.
      - own scan shift simulation through every chain, chain lengths in the CI
        floorplan check
-     - all 16 chains shift end to end on the final netlist (R3)
+     - all 16 chains shift end to end on the final netlist (R3 and release 1.0)
    * - R2-1
      - A host write to a channel whose thread polls alone never completes.
        The thread is granted again every sixth cycle and is never outside SEL
@@ -191,7 +191,7 @@ from the runs of commit bf2d273; sign-off items name the run record.
        removal)
      - bench run passes, but a zero-delay simulation clears all bits
        together and cannot show the tear; sign-off recovery and removal
-       pass (R3)
+       pass (R3 and release 1.0)
    * - R2-4
      - After tb_rst_n alone the time base may stay disabled, depending on
        whether the number of TBCTRL loads was odd or even.
