@@ -47,6 +47,14 @@ last, and gave SIGNOFF PASS. Its figures lie within the record of R6
    * - DRC, router violations
      - 0, 0
 
+``make signoff`` in a clean checkout of a056a94, with the same design,
+scripts and bench, built the layout again from synthesis (the same final
+DEF) and gave SIGNOFF PASS with 29 checks passed (its lock check read N/A,
+with no lock folder beside the clone), then passed the project's clock
+report (CORE_CLK 3.69 ns, SCAN_CLK 3.77 ns and 0.35 ns of skew at ss),
+hold report (0.31%), X check, scan shift through all 16 chains and size
+report, in 50 minutes on 8 threads.
+
 The one surviving mutant holds the slave's write-mask register open outside
 IDLE and ERROR2. It cannot show at the ports: the slave starts a transfer
 outside those states only while hreadyout is low, when AHB-Lite keeps every

@@ -24,6 +24,11 @@ Release 1.0 is signed off. Its layout is run R6 (RTL 242e651, flow scripts
 run of R6 gave **SIGNOFF PASS** with nothing pending, the release run
 (`signoff run signoff/detmold_tpu.toml --release`) gave **SIGNOFF PASS**
 under the release bars, and every project check passed on the layout.
+`make signoff` in a clean checkout of a056a94 (the design, scripts and
+bench of 1.0) rebuilt the same layout from synthesis, gave SIGNOFF PASS
+and passed every project check (clock report, hold report, X check, scan
+shift, size) in 50 minutes; its lock check had no lock folder beside the
+clone and read N/A.
 Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
 have a typical view only, so every figure that rests on them (timing at
 their pins, power, IR drop) is an estimate.
