@@ -206,12 +206,15 @@ CLOCK_REPORT_ENV = CELL_LIB_SS=$(SLOW_LIB) \
   RC_RULES_TT=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
   RC_RULES_FF=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
+CLOCK_DEF_FILE = $(FLOW_WORK)/final.def
+CLOCK_SDC_DIR = constraints
+CLOCK_OUT_DIR = $(FLOW_WORK)
 clock-report:
 	@failed=0; for mode in func shift; do \
-	  $(CLOCK_REPORT_ENV) CLOCK_MODE=$$mode CLOCK_DEF=$(FLOW_WORK)/final.def \
-	    CLOCK_SDC=constraints/$$mode.sdc CLOCK_REPORT=$(FLOW_WORK)/clock_$$mode.txt \
-	    openroad -exit -no_init scripts/clock_report.tcl > $(FLOW_WORK)/clock_$$mode.log 2>&1 || failed=1; \
-	  cat $(FLOW_WORK)/clock_$$mode.txt; \
+	  $(CLOCK_REPORT_ENV) CLOCK_MODE=$$mode CLOCK_DEF=$(CLOCK_DEF_FILE) \
+	    CLOCK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_REPORT=$(CLOCK_OUT_DIR)/clock_$$mode.txt \
+	    openroad -exit -no_init scripts/clock_report.tcl > $(CLOCK_OUT_DIR)/clock_$$mode.log 2>&1 || failed=1; \
+	  cat $(CLOCK_OUT_DIR)/clock_$$mode.txt; \
 	done; test $$failed -eq 0
 
 # BENCH
@@ -245,21 +248,18 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the sources and bench, synthesis, the flow through placement
-# with its checks, early sign-off of the placed layout, and equivalence of
-# the placed netlist with the RTL.
+# Sign-off of the release 1.1 sources and bench, then synthesis, the flow
+# through placement with its checks, early sign-off of the placed layout, and
+# equivalence of the placed netlist with the RTL, which are release 1.0's.
 ci: ci-signoff synth check-placed early check-floorplan equivalence
 
-ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS) eco-src
+	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# The whole sign-off run on the final layout, then the project's own checks
-# of what it does not measure. Each miss stands in signoff/pending.
-signoff: eco
-	tail -n +4 signoff/power_sources.toml | cmp -s - $(FLOW_RESULTS)/power_sources.toml \
-	  || (echo "signoff/power_sources.toml does not match the layout: run make power-sources and commit it"; exit 1)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) -k clock-report hold-report xcheck scan-shift size-report
+# The whole sign-off run of the current release on its final layout, then
+# the project's own checks of what it does not measure. Each miss stands in
+# signoff/pending.
+signoff: signoff-1.1
 
 clean:
 	rm -rf build/synth build/signoff
@@ -301,9 +301,11 @@ scan-shift: $(SCAN_NETLIST) $(CHAIN_FILE)
 	grep -E '^chain|^PASS' $(CHECK_DIR)/scan_shift.log
 	grep -q '^PASS scan shift' $(CHECK_DIR)/scan_shift.log
 
-size-report: build/synth/$(TOP).v $(MACRO_LEFS)
-	python3 scripts/size_report.py --def $(FINAL_DEF) --netlist build/synth/$(TOP).v \
+SIZE_NETLIST = build/synth/$(TOP).v
+size-report: $(SIZE_NETLIST) $(MACRO_LEFS)
+	python3 scripts/size_report.py --def $(FINAL_DEF) --netlist $(SIZE_NETLIST) \
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
 	  $(addprefix --lef ,$(MACRO_LEFS))
 
+include eco/eco.mk
 include scripts/views/views.mk

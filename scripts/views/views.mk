@@ -1,5 +1,8 @@
 # HAND-OFF VIEWS
-# Views of the ECO'd routed block for chip integration.
+# Views of the current release's routed block for chip integration.
+VIEWS_ODB = $(ECO11_RESULTS)/6_final.odb
+VIEWS_GDS = $(ECO11_RESULTS)/6_final.gds
+VIEWS_SDC_DIR = $(ECO_SRC)/constraints
 VIEWS_DIR = build/views
 VIEWS_WORK = build/views_work
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -24,17 +27,17 @@ views: $(VIEW_FILES)
 	python3 scripts/views/check_views.py --top $(TOP) $(VIEW_FILES)
 
 # GDS
-# The stream of the ECO'd layout with the SRAMs merged, the one sign-off reads.
-$(VIEWS_DIR)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
+# The stream of the layout with the SRAMs merged, the one sign-off reads.
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # NETLISTS, ABSTRACT AND PARASITICS
 VIEWS_EXPORT = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pwr.v $(VIEWS_WORK)/abstract.lef
 
-$(VIEWS_EXPORT) &: $(FINAL_ODB) scripts/views/export.tcl
+$(VIEWS_EXPORT) &: $(VIEWS_ODB) scripts/views/export.tcl
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEWS_ODB=$(FINAL_ODB) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_POWER_NETLIST=$(VIEWS_DIR)/$(TOP).pwr.v \
+	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_POWER_NETLIST=$(VIEWS_DIR)/$(TOP).pwr.v \
 	  VIEWS_ABSTRACT=$(VIEWS_WORK)/abstract.lef \
 	  $(PNR_SCRIPT_RUN) scripts/views/export.tcl > $(VIEWS_WORK)/export.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/export.log; exit 1)
@@ -42,7 +45,7 @@ $(VIEWS_EXPORT) &: $(FINAL_ODB) scripts/views/export.tcl
 # The parasitics are extracted from the final DEF as sign-off and the ECO
 # extract them. The router's own extraction read 2.8% more capacitance in
 # all, and on some long nets in the ECO none at all.
-$(VIEWS_WORK)/final.def: $(FINAL_ODB)
+$(VIEWS_WORK)/final.def: $(VIEWS_ODB)
 	mkdir -p $(@D)
 	DEF_SOURCE_ODB=$< DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(VIEWS_WORK)/final_def.log 2>&1
 
@@ -64,7 +67,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract.lef scripts/views/abstract_lef.p
 # loaded the fast model takes the slow clock-to-output and hides hold. The
 # driving cell is left out of the constraints, or its delay would stand in
 # every arc.
-$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+$(VIEWS_WORK)/func_model.sdc: $(VIEWS_SDC_DIR)/func.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
@@ -74,10 +77,10 @@ $(VIEWS_WORK)/model_check.v: $(VIEWS_DIR)/$(TOP).v scripts/views/model_check.py
 
 define corner_views
 $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_WORK)/$(1)/block_figures.txt $(VIEWS_WORK)/$(1)/arrivals_model.txt &: \
-    $(FINAL_ODB) $(call view_spef,$(rc_$(1))) $(VIEWS_WORK)/func_model.sdc scripts/views/corner_timing.tcl \
+    $(VIEWS_ODB) $(call view_spef,$(rc_$(1))) $(VIEWS_WORK)/func_model.sdc scripts/views/corner_timing.tcl \
     scripts/views/timing_model.tcl
 	mkdir -p $(VIEWS_WORK)/$(1)
-	VIEWS_LIBS="$(call view_libs,$(1))" VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(call view_spef,$(rc_$(1))) \
+	VIEWS_LIBS="$(call view_libs,$(1))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call view_spef,$(rc_$(1))) \
 	  VIEWS_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_ARRIVALS=$(VIEWS_WORK)/$(1)/arrivals_model.txt \
 	  VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib VIEWS_MODEL_NAME=$(TOP)_$(1) \
 	  VIEWS_FIGURES=$(VIEWS_WORK)/$(1)/block_figures.txt \
@@ -100,10 +103,10 @@ $(VIEWS_WORK)/$(1)/model_figures.txt: $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/
 	  VIEWS_MODEL_FIGURES=$$@ $(PNR_SCRIPT_RUN) scripts/views/model_check.tcl > $(VIEWS_WORK)/$(1)/model_check.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/$(1)/model_check.log; exit 1)
 
-$(VIEWS_WORK)/$(1)/arrivals_%.txt: constraints/%.sdc $(FINAL_ODB) $(call view_spef,$(rc_$(1))) \
+$(VIEWS_WORK)/$(1)/arrivals_%.txt: $(VIEWS_SDC_DIR)/%.sdc $(VIEWS_ODB) $(call view_spef,$(rc_$(1))) \
     scripts/views/corner_timing.tcl
 	mkdir -p $$(@D)
-	VIEWS_LIBS="$(call view_libs,$(1))" VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(call view_spef,$(rc_$(1))) \
+	VIEWS_LIBS="$(call view_libs,$(1))" VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(call view_spef,$(rc_$(1))) \
 	  VIEWS_SDC=$$< VIEWS_ARRIVALS=$$@ \
 	  $(PNR_SCRIPT_RUN) scripts/views/corner_timing.tcl > $(VIEWS_WORK)/$(1)/arrivals_$$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/$(1)/arrivals_$$*.log; exit 1)
@@ -114,7 +117,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 # STAND-ALONE CONSTRAINTS
 # The reference register that the sign-off helper picks for each clock is
 # written out per corner, so that nothing from the installed tools is sourced.
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(corner)/arrivals_%.txt) \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_SDC_DIR)/%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/$(corner)/arrivals_%.txt) \
     scripts/views/standalone_sdc.py
 	python3 scripts/views/standalone_sdc.py $< \
 	  $(foreach corner,$(VIEW_CORNERS),--arrivals $(corner)=$(VIEWS_WORK)/$(corner)/arrivals_$*.txt) --output $@
