@@ -14,8 +14,10 @@ PNR_SCRIPT_RUN = $(PNR_EXE) -exit -no_init
 EQ_DIR = $(realpath build)/signoff/equivalence
 EQ_WALL_S = 3600
 EQ_CLOCKS = core_clk, hclk, tb_clk, scan_clk
+EQ_SOURCES_STAMP = build/synth/inputs.sha
+EQ_STAGES = build/synth/stages
 
-$(EQ_DIR)/in/ref.v: build/synth/inputs.sha
+$(EQ_DIR)/in/ref.v: $(EQ_SOURCES_STAMP)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIB) $(MACRO_LIBS)) --findings $(EQ_DIR)/in/ref.found \
@@ -23,7 +25,7 @@ $(EQ_DIR)/in/ref.v: build/synth/inputs.sha
 
 equivalence: $(EQ_DIR)/in/ref.v $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)/in/stages $(EQ_DIR)/report.json
-	cp -r build/synth/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
