@@ -17,7 +17,7 @@ ECO_FINAL_DEF = $(ECO_DIR)/final.def
 SIGNOFF_CONFIG_1_0 = signoff/detmold_tpu.toml
 SIGNOFF_CONFIG_1_1 = signoff/detmold_tpu_1_1.toml
 
-.PHONY: eco-src eco-synth eco-layout eco-bench signoff-1.0 signoff-1.1 eco-checks
+.PHONY: eco-src eco-synth eco-layout eco-bench eco-equivalence signoff-1.0 signoff-1.1 eco-checks
 
 # PATCHED SOURCES
 # The copies hold every RTL, bench and constraint file, and design.json
@@ -56,6 +56,12 @@ eco-bench: $(ECO_DESIGN)
 	$(MAKE) bench BENCH_DIR=$(ECO_DIR)/bench RTL_FILES="$(call eco_list,d["files"])" \
 	  BENCH_FILES="$(call eco_list,d["bench"]["files"])" \
 	  BENCH_RUNS="$(call eco_list,[p[1:] for p in d["bench"]["plusargs"]])"
+
+# EQUIVALENCE OF THE ECO LAYOUT WITH THE PATCHED RTL
+eco-equivalence: $(ECO_SYNTH)
+	$(MAKE) equivalence EQ_DIR=$(realpath build)/signoff/equivalence_1_1 \
+	  EQ_NETLIST=$(ECO_DIR)/checks/final.v EQ_STAGES=$(ECO_DIR)/synth/stages \
+	  EQ_SOURCES_STAMP=$(ECO_DIR)/src.sha RTL_FILES="$(ECO_RTL_FILES)"
 
 # ECO ON THE ROUTED DATABASE
 # Release 1.0's final layout is extracted as sign-off extracts it, the
