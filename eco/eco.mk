@@ -61,7 +61,8 @@ eco-bench: $(ECO_DESIGN)
 eco-equivalence: $(ECO_SYNTH)
 	$(MAKE) equivalence EQ_DIR=$(realpath build)/signoff/equivalence_1_1 \
 	  EQ_NETLIST=$(ECO_DIR)/checks/final.v EQ_STAGES=$(ECO_DIR)/synth/stages \
-	  EQ_SOURCES_STAMP=$(ECO_DIR)/src.sha RTL_FILES="$(ECO_RTL_FILES)"
+	  EQ_SOURCES_STAMP=$(ECO_DIR)/src.sha RTL_FILES="$(ECO_RTL_FILES)" \
+	  CHECK_DIR=$(ECO_DIR)/checks FINAL_ODB=$(ECO11_RESULTS)/6_final.odb
 
 # ECO ON THE ROUTED DATABASE
 # Release 1.0's final layout is extracted as sign-off extracts it, the
@@ -108,7 +109,7 @@ signoff-1.1: eco-layout
 	$(MAKE) -k eco-checks
 
 eco-checks:
-	$(MAKE) -k clock-report hold-report xcheck scan-shift size-report \
+	$(MAKE) -k clock-report hold-report xcheck scan-shift size-report eco-equivalence \
 	  CLOCK_DEF_FILE=$(ECO_FINAL_DEF) CLOCK_SDC_DIR=$(ECO_SRC)/constraints CLOCK_OUT_DIR=$(ECO_DIR) \
 	  FINAL_ODB=$(ECO11_RESULTS)/6_final.odb FINAL_SDC=$(ECO11_RESULTS)/6_final.sdc FINAL_DEF=$(ECO_FINAL_DEF) \
 	  CHECK_DIR=$(ECO_DIR)/checks SIZE_NETLIST=$(ECO_SYNTH)
