@@ -6,7 +6,8 @@ Each row below is a case, worked through step by step, in which the plan as
 it then stood failed. The fix is now in the plan and, where it changes what is
 seen at the ports, in the interface note. A second review of the fixed plan
 found six more cases (R2 rows), most of them around resets of one domain
-alone.
+alone. The constraints review of release 1.0 added one more (C-1), fixed in
+release 1.1.
 
 The last two columns name the testbench run, sign-off check or own script
 that must show the fix, and whether it has been run. Bench figures come
@@ -216,6 +217,22 @@ from the runs of commit bf2d273; sign-off items name the run record.
        valid has come back low to TBCLK through a synchronizer.
      - reset_tb run with the core clock slower than TBCLK, short reset pulses
      - bench run passes
+   * - C-1
+     - hresetn is released on an HCLK edge, but the constraints took it as
+       asynchronous. The removal at u_host.held_valid, which it clears
+       directly, and its path to hreadyout went unchecked, and timed as a bus
+       input its path into the bridge's CORE_CLK synchronizer missed by 1.35
+       ns at ss.
+     - serious
+     - hresetn takes the AHB-Lite input budget. The bridge's synchronizer
+       takes the slave's synchronized reset instead of the port, and a delay
+       cell gives held_valid's clear pin removal margin (ECO on R6).
+     - sign-off slack (removal, recovery, hreadyout and the bridge path at
+       ss, tt and ff), reset_host and reset_host_release runs
+     - sign-off slack passes at ss, tt and ff (R8: removal +0.151 ns at ff,
+       bridge path +8.110 ns at ss) and both bench runs pass on the 1.1
+       RTL; the bench cannot tell the 1.1 RTL from 1.0's, see the release
+       1.1 record
 
 The review also recomputed and found sound the outline arithmetic, six-cycle
 reissue without forwarding, the SRAM half-cycle reads in DE, OP and ME, the

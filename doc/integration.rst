@@ -2,8 +2,8 @@ Detmold-TPU integration
 =======================
 
 Detmold-TPU is delivered as a hard block, ``detmold_tpu``, of 2778.4 x 1994.96
-um in sky130hd with eight SRAMs and 36,565 placed standard cells (run R6). It
-has four clock inputs, three asynchronous resets, an AHB-Lite slave, 32
+um in sky130hd with eight SRAMs and 36,566 placed standard cells (release 1.1,
+an ECO on run R6). It has four clock inputs, three resets, an AHB-Lite slave, 32
 interrupt and 32 DMA request lines, 96 channel pins and 16 scan chains. Signals
 are routed on met1 to met4, and met5 carries only the supply straps. The views
 describe the cell, its pins and its timing, but not how the top must drive it.
@@ -60,7 +60,8 @@ flops on core_clk and hclk must be balanced against these insertion delays.
      - 1.29 ns
 
 The figures are sign-off's mean clock arrival over the registers in run R6,
-the layout of release 1.0. Inside the block CORE_CLK spreads by 0.35 ns at
+the layout of release 1.0, and R8 (release 1.1, whose trees are R6's) reads
+the same. Inside the block CORE_CLK spreads by 0.35 ns at
 ss (latest register 3.69 ns), and SCAN_CLK in shift by 0.35 ns over all
 three trees (own clock report, R6).
 
@@ -90,9 +91,12 @@ while its reset is applied. Each reset can be applied without the others:
 * hresetn clears the slave and the request lines. The core keeps running and
   the bridge drops the access in progress. AHB-Lite releases HRESETn on an
   HCLK edge, and the block relies on that, because the held address-phase
-  flag (u_host.held_valid) and hreadyout take hresetn directly. The slave
-  leaves reset three HCLK edges after release and holds a transfer started
-  in that time with wait states.
+  flag (u_host.held_valid) and hreadyout take hresetn directly. From release
+  1.1 the release is timed as a bus input (11.4 ns after the HCLK edge at
+  most, 0 ns at least), and the bridge follows the slave's synchronous copy
+  instead of the port. The slave leaves reset three HCLK edges after release
+  and holds a transfer started in that time with wait states until the
+  bridge has seen the release, two core cycles later.
 * tb_rst_n drops time-valid at once and clears the counter one TBCLK edge
   later. The core then disarms every match register and sets each channel's
   TBRST flag. A TBCTRL write waits for as long as tb_rst_n is held low.
@@ -105,22 +109,23 @@ in the scan chains.
 Asynchronous inputs
 -------------------
 
-ch_in[31:0] enter one two-flop synchronizer per channel, and the three resets
-enter their own synchronizers (and the crossing synchronizers of the bridge and
-the slave). The block bounds each of these paths with a maximum delay of 12.6
-ns and checks no hold on them. The worst ch_in path takes 3.1 ns at ss (R6,
-sign-off extraction).
+ch_in[31:0] enter one two-flop synchronizer per channel, and core_rst_n and
+tb_rst_n enter their own synchronizers (core_rst_n also the slave's). The
+block bounds each of these paths with a maximum delay of 12.6 ns and checks no
+hold on them. The worst ch_in path takes 3.1 ns at ss (R6, sign-off
+extraction). In the Liberty models the bounds come out as setup arcs (ch_in
+against core_clk, core_rst_n against core_clk and hclk, tb_rst_n against
+tb_clk), and the top leaves these inputs unclocked, so the arcs time nothing
+there.
 
-In the Liberty models the bounds come out as setup arcs (ch_in against
-core_clk, core_rst_n and hresetn against core_clk and hclk, tb_rst_n against
-tb_clk). The top leaves ch_in, core_rst_n and tb_rst_n unclocked, so these
-arcs do not time anything there. hresetn is the exception. It is asserted
-asynchronously and released on an HCLK edge, as AHB-Lite requires, and the
-slave's held address-phase flag (u_host.held_valid) and hreadyout take it
-without a synchronizer. The block's constraints treat it as asynchronous, so
-sign-off does not check the removal at that flag (see finding 1 below). The
-top must release hresetn on an HCLK edge and time its driver as an HCLK
-path into the block.
+hresetn is asserted asynchronously and released on an HCLK edge, as AHB-Lite
+requires. In release 1.1 the block times the release as an HCLK bus input
+with the AHB-Lite budget, at u_host.held_valid (recovery and removal) and
+through to hreadyout, and the 1.1 Liberty models carry setup and hold arcs
+from hresetn against hclk. The top must drive hresetn from an HCLK register
+(or a reset synchronizer on HCLK) and time it into these arcs like hsel.
+Only the two stages of the HCLK reset synchronizer keep an exception (no
+removal check), see finding 1.
 
 Scan
 ----
@@ -224,8 +229,8 @@ The views have these limits:
 * The models hold the tree latency in their arcs, so the top must time them
   with propagated clocks. An ideal clock would take the latency off the
   capture edge.
-* The asynchronous inputs come out as setup arcs and must be left unclocked
-  (hresetn aside, see above).
+* ch_in, core_rst_n and tb_rst_n come out as setup arcs and must be left
+  unclocked. hresetn is an HCLK input (see above).
 * There is no model of the shift mode. Shift is timed on the netlist with
   detmold_tpu_shift.sdc.
 * The models are written without the driving cell, so the top's own driver
@@ -280,7 +285,8 @@ AHB-Lite outputs (hrdata, hreadyout, hresp)       func, HCLK       10.1 ns, 0.0 
 irq, dma_req                                      func, HCLK       12.7 ns, 0.0 ns
 ch_out, ch_oe                                     func, CORE_CLK   6.3 ns, 0.0 ns
 scan_in and the bus inputs, every output          shift, SCAN_CLK  10.0 ns, 0.0 ns
-ch_in, core_rst_n, hresetn, tb_rst_n              both             exception below
+hresetn (release 1.1)                             func, HCLK       11.4 ns, 0.0 ns
+ch_in, core_rst_n, tb_rst_n (hresetn in shift)    both             exception below
 scan_mode, scan_en                                both             case analysis
 scan_in                                           func             case analysis at 0
 scan_out                                          func             constant 0
@@ -304,12 +310,19 @@ Exceptions
      - Covers (timer)
      - Reason
      - Width
-   * - both modes, max delay 12.6 ns and no hold from ch_in and the resets
+   * - both modes, max delay 12.6 ns and no hold from ch_in, core_rst_n and
+       tb_rst_n (shift also hresetn)
      - ch_in to the 32 first stages, core_rst_n to its synchronizer and the
-       slave's, tb_rst_n to its synchronizer, and hresetn to its
-       synchronizer, the bridge's, u_host.held_valid and hreadyout
+       slave's, tb_rst_n to its synchronizer
      - asynchronous ports into two-flop synchronizers
-     - exact except for hresetn, see finding 1
+     - exact (release 1.1; see finding 1 for hresetn)
+   * - func, no hold (removal) from hresetn to the two stages of the HCLK
+       reset synchronizer
+     - the RESET_B pins of u_clocks.u_host_rst.stage1 and stage2
+     - the first stage may go metastable on the release and the second still
+       holds the first stage's low output at that edge, so a release in the
+       removal window moves the synchronized release by one HCLK edge
+     - exact, recovery stays timed
    * - func, TBCLK to CORE_CLK, 12.6 ns and no hold
      - 26 first stages, launched only by gray[23:0], valid and cfg_ack
      - Gray code sampled within one step
@@ -332,20 +345,59 @@ Exceptions
      - those pins capture nothing in shift
      - exact for shift, see finding 2
 
-Finding 1. hresetn is treated as asynchronous at u_host.held_valid, whose
-clear it drives, and at hreadyout, which it forces high through logic.
-Neither is a synchronizer, and both rely on hresetn being released on an
-HCLK edge, so the removal check at held_valid and hold on the hreadyout path
-are not made. We timed hresetn as an HCLK bus input (11.4 ns and 0.0 ns)
-with the asynchronous bound kept at its two synchronizers, in run R7.
-Sign-off's constraint check failed that, because the specification gives
-hresetn no port budget and the bound into the synchronizers then has to
-count the 11.4 ns budget (24 ns against the 12.6 ns limit), and the changed
-netlist gave a CORE_CLK tree of 3.90 ns. The constraints are therefore R6's.
-Timed as a bus input on R6's layout with sign-off's extraction, the removal
-at held_valid reads +0.034 ns at ss and +0.026 ns at ff, and hreadyout keeps
-+0.98 ns of setup at ss. This is an own check, not a sign-off figure, and it
-stays open.
+Finding 1. Up to release 1.0 hresetn was treated as asynchronous at
+u_host.held_valid, whose clear it drives, and at hreadyout, which it forces
+high through logic. Neither is a synchronizer, and both rely on hresetn being
+released on an HCLK edge, so the removal check at held_valid and the
+hreadyout path were not checked by sign-off. Release 1.1 times the release as
+an HCLK bus input with the AHB-Lite budget (11.4 ns, 0.0 ns), as the
+specification's budget for the bus inputs covers a signal that AHB-Lite
+releases on an HCLK edge.
+
+That left the bridge's CORE_CLK synchronizer, whose first stage took the port.
+Sign-off's slack check on R6's layout with these constraints shows why a
+timing exception could not serve there:
+
+* Timed as the synchronous HCLK to CORE_CLK path that it is, it misses by
+  1.346 ns at ss and 0.279 ns at tt. The port arrival alone (11.4 ns after
+  HCLK's mean arrival of 3.62 ns) lies past the required time of 14.86 ns,
+  which the 0.64 ns setup time of the scan flop and the 0.4 ns uncertainty
+  take from the next core edge, so no placement could meet it.
+* A 12.6 ns bound counted from the port counts the input delay with its
+  reference register's latency, so the 11.4 ns budget leaves nothing inside
+  the block (-4.25 ns at ss, own timing run on R6 with sign-off's
+  extraction, before any change).
+
+Release 1.1 therefore gives the bridge synchronizer the HCLK domain's
+synchronous copy (host_rst_sync_n) in place of the port. Its input is then an
+HCLK register, timed as an ordinary one-core-cycle path, and the bridge sees
+the host reset exactly as the slave does, two core cycles later. The change is
+one connection, made by ECO on R6's routed database (eco/), with one delay
+cell ahead of held_valid's clear pin for removal margin.
+
+Sign-off's slack rows (sta.tsv, func mode) before the ECO (R6's layout with the
+1.1 constraints) and after it (release 1.1):
+
+===================================  =====  =========  =========  ==========
+Endpoint, check                      Start  ss         tt         ff
+===================================  =====  =========  =========  ==========
+held_valid RESET_B, removal, before  port   +0.026     +0.033     +0.024
+held_valid RESET_B, removal, after   port   +0.408     +0.229     +0.151
+held_valid RESET_B, recovery, before port   +12.023    +12.495    +12.689
+held_valid RESET_B, recovery, after  port   +11.611    +12.282    +12.550
+bridge stage1 D, setup, before       port   -1.346     -0.279     +0.114
+bridge stage1 D, setup, after        stage3 +8.110     +10.130    +10.881
+bridge stage1 D, hold, before        port   +0.879     +0.434     +0.280
+bridge stage1 D, hold, after         stage3 +2.617     +1.326     +0.837
+hreadyout, output setup, before      port   +0.982     +1.901     +2.279
+hreadyout, output setup, after       port   +0.987     +1.904     +2.282
+===================================  =====  =========  =========  ==========
+
+"port" is hresetn and "stage3" is u_clocks.u_host_rst.stage3. Hold at
+hreadyout is set by u_host.state (+0.52 ns at ff) and not by hresetn. The
+"after" figures are from R8, the whole sign-off run of release 1.1, and the
+"before" figures from sign-off's slack check on R6's layout with the same
+constraints.
 
 Finding 2. The shift exception is as wide as its reason, but no mode times
 capture (scan_mode 1, scan_en 0). The timer in shift still checks the

@@ -170,8 +170,11 @@ finds the phase itself from a toggle flop on HCLK and needs no phase input.
 Resets
 ------
 
-Each reset is asynchronous at its port and active low. Inside, each domain has
-a reset synchronizer with two outputs:
+Each reset is asserted asynchronously at its port and active low. core_rst_n
+and tb_rst_n may also be released at any time. hresetn must be released on an
+HCLK rising edge, as AHB-Lite requires, and its release is timed like the other
+bus inputs (at most 11.4 ns and at least 0 ns after the HCLK edge). Inside,
+each domain has a reset synchronizer with two outputs:
 
 * an *asynchronous copy*: asserted at once, released two clock edges after the
   port rises. It clears only ch_out, ch_oe and the time-valid flag.
@@ -202,14 +205,15 @@ What each reset does alone:
        HCLK cycles after it releases. IRQ and DMA registers keep their state.
    * - hresetn
      - The AHB slave, IRQ and DMA registers clear; set requests from the core
-       arriving while hresetn is low are dropped (from two to three core
-       cycles after hresetn falls until as long after it rises). The core
-       keeps running. The
-       bridge sees hresetn through a synchronizer on CORE_CLK, abandons a host
-       access in progress (a write that has already been given a slot may have
-       been done) and discards its completion. Until the bridge has seen
-       hresetn released, the slave holds a new core-range transfer with wait
-       states, so the first transfer after release gets its own data.
+       are dropped from two core cycles after the slave's synchronous copy
+       asserts until two core cycles after it releases. The core keeps
+       running. The bridge sees the slave's synchronous copy through a
+       synchronizer on CORE_CLK, so it never sees the host out of reset before
+       the slave is. It abandons a host access in progress (a write that has
+       already been given a slot may have been done) and discards its
+       completion. Until the bridge has seen the release, the slave holds a
+       new core-range transfer with wait states, so the first transfer after
+       release gets its own data.
    * - tb_rst_n
      - The time-valid flag falls at once. The prescaler, the counter and the
        Gray register clear one TBCLK edge later. The held configuration words
@@ -266,7 +270,8 @@ The slave answers in the data phase.
   also waits while a previous load is being taken, and so for as long as
   tb_rst_n is held low.
 * The slave handles one transfer at a time, in order. While hresetn is low
-  hreadyout is 1 and hresp is 0. The slave's logic stays in reset for three
+  hreadyout is 1. hresp is 0 from the first HCLK edge after hresetn falls,
+  which ends an ERROR response in progress. The slave's logic stays in reset for three
   HCLK edges after hresetn rises. A transfer started in that time is taken
   and held with wait states until the slave is out of reset, then served.
 

@@ -166,8 +166,8 @@ edge, so each value is held for two core cycles:
 
 * ack_toggle: made equal to req_toggle when a request completes
 * ack_rdata[31:0]
-* bridge_ready: the bridge is out of core reset, has seen hresetn released,
-  and has resynchronized its toggles
+* bridge_ready: the bridge is out of core reset, has seen the host reset
+  released, and has resynchronized its toggles
 * irq_set[N-1:0], dma_set[N-1:0]: set requests collected since the last
   aligned edge, each held for exactly one HCLK cycle
 
@@ -180,7 +180,7 @@ Sequence bits and resets:
 
 * The slave flips req_toggle when it opens a request and completes the
   transfer when ack_toggle equals req_toggle.
-* After core reset, and while its hresetn synchronizer shows reset, the bridge
+* After core reset, and while its host reset synchronizer shows reset, the bridge
   copies req_toggle into its last-seen bit and into ack_toggle every cycle,
   takes no request, and keeps bridge_ready low. It raises bridge_ready one
   aligned edge after both have ended. A completion of a request taken before
@@ -424,8 +424,10 @@ set_false_path -hold. The bound is just under one core cycle and far below the
 50 ns TBCLK period. A sampled Gray word is then always the old count or the
 new one, and the crossing adds no more than the 4 to 5 core cycles that the
 interface note states. We use no clock groups, since they would remove the
-bound. The asynchronous inputs (ch_in and the three
-reset ports) reach only synchronizer first stages and get the same bound.
+bound. The asynchronous inputs (ch_in, core_rst_n and tb_rst_n) reach only
+synchronizer first stages and get the same bound. hresetn is released on an
+HCLK edge, as AHB-Lite requires, so from release 1.1 it carries the bus
+inputs' budget instead (see Budgets). Its assertion stays asynchronous.
 
 Each reset port has a tpu_reset_sync in its own domain. Its second flop is
 the asynchronous copy (asserted at once, released two edges after the port).
@@ -456,8 +458,11 @@ clears on the same edge.
      - every other TBCLK flop
 
 Two more tpu_sync2 cells carry resets across. The slave sees core_rst_n on
-HCLK and the bridge sees hresetn on CORE_CLK (see tpu_ahb_slave and
-tpu_host_bridge above).
+HCLK, and the bridge sees the HCLK domain's synchronous copy on CORE_CLK (see
+tpu_ahb_slave and tpu_host_bridge above). Up to release 1.0 the bridge's
+synchronizer took the hresetn port. It takes the synchronous copy from
+release 1.1, so its input is an HCLK register, and the bridge never sees the
+host out of reset before the slave is.
 
 While scan_mode is 1 both copies are forced high in every domain, so shift
 clears no flop through them. The first two flops of each synchronizer and
@@ -878,6 +883,12 @@ Budgets
    * - hold
      - met at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, both modes,
        50 ps uncertainty
+     - sign-off
+   * - hresetn release
+     - the AHB-Lite input budget, 11.4 ns after the HCLK edge at most and 0 ns
+       at least, since AHB-Lite releases HRESETn on an HCLK edge. Recovery
+       and removal at u_host.held_valid and the path to hreadyout are timed
+       against it (release 1.1)
      - sign-off
    * - hold-fix cells
      - at most 8% of the standard-cell area, reported for cross-domain, macro

@@ -132,3 +132,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,156
      - `Release 1.0 <release_1_0.rst>`_
+   * - R8
+     - 242e651 with eco/ of 386f9c8
+     - ECO on R6 (release 1.1), whole sign-off: SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift
+     - not recorded
+     - 0
+     - 424,164
+     - `Release 1.1: the AHB reset's release timed at the slave <release_1_1.rst>`_
