@@ -147,6 +147,33 @@ patched RTL (``make eco-equivalence``). Given release 1.0's netlist, the
 same equivalence check fails and names the bridge synchronizer's first
 stage.
 
+Release run
+-----------
+
+``signoff run signoff/detmold_tpu_1_1.toml --release`` at commit 4c81dbe, on
+R8's layout, ran in about 42 minutes on 8 threads and gave SIGNOFF PASS under
+the release bars, its figures within R8's record::
+
+  PASS  slack        45 of 45 items passed, 344 s
+  PASS  frozen       6 of 6 items passed, 523 s
+          note: logic: frozen.except allows 1 changes
+  PASS  mutants      2 of 2 items passed, 1268 s
+  PASS  lvs          11 of 11 items passed, 1575 s
+  PASS  drc          3 of 3 items passed, 2421 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS detmold_tpu_1_1: 31 passed; not applicable: rebuilt, levels, faults
+
+``make signoff`` in a clean checkout of 4c81dbe, with build/ empty, built
+R6's layout again from synthesis (the same final DEF as R6, byte for byte),
+made the ECO on it (the same DEF as R8), and ran the whole sign-off of the
+1.1 configuration: SIGNOFF PASS with 30 checks passed (its lock check read
+N/A, with no lock folder beside the clone). The project checks that follow
+passed on the ECO database: the clock report (12 rows, every clock at ss, tt
+and ff in both modes), the hold report (0.31%), the X check, the scan shift
+through all 16 chains, the size report and the equivalence with the patched
+RTL. The whole target took 52 minutes on 8 threads.
+
 Not checked
 -----------
 

@@ -142,3 +142,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,164
      - `Release 1.1: the AHB reset's release timed at the slave <release_1_1.rst>`_
+   * - Release 1.1
+     - 242e651 with eco/ of 386f9c8, at 4c81dbe
+     - R8's layout, release run: SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift
+     - not recorded
+     - 0
+     - 424,164
+     - `Release 1.1: the AHB reset's release timed at the slave <release_1_1.rst>`_

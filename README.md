@@ -23,8 +23,15 @@ Release 1.1 is signed off. It is release 1.0's layout (run R6: RTL 242e651,
 flow scripts 894f144) with one ECO that times the release of hresetn as an
 AHB-Lite bus input (see Release 1.1 below). The whole sign-off run of the
 1.1 configuration (R8, `signoff run signoff/detmold_tpu_1_1.toml --record`
-at commit 386f9c8) gave **SIGNOFF PASS** with nothing pending. RELEASE_RUN_TEXT
-CLEAN_RUN_TEXT
+at commit 386f9c8) gave **SIGNOFF PASS** with nothing pending. The release run
+(`signoff run signoff/detmold_tpu_1_1.toml --release`, commit 4c81dbe) gave
+**SIGNOFF PASS** under the release bars, 31 checks passed. `make signoff`
+in a clean checkout of 4c81dbe, with build/ empty, rebuilt R6's layout from
+synthesis (the same final DEF, byte for byte), made the ECO on it (the same
+DEF as R8), gave SIGNOFF PASS with 30 checks passed (its lock check had no
+lock folder beside the clone and read N/A), and passed every project check
+on the ECO database (clock report, hold report, X check, scan shift, size,
+equivalence with the patched RTL) in 52 minutes on 8 threads.
 Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
 have a typical view only, so every figure that rests on them (timing at
 their pins, power, IR drop) is an estimate.
@@ -83,7 +90,8 @@ Open:
   signoff/detmold_tpu_1_1.toml holds a [frozen] table on R6 (pins, outline,
   clock tree, logic and placement kept, the rewired flop excepted) and the
   ECO's goals.
-- Commit: COMMIT11 (release 1.1). Release 1.0 is commit 6975e1b.
+- Commit: 4c81dbe, where the release run was made; later commits change
+  documents only. Release 1.0 is commit 6975e1b.
 - Record: [runs/release_1_1.rst](runs/release_1_1.rst), with sign-off's slack
   rows before and after the ECO.
 - Views: `make eco-layout`, then `make views`, write the 1.1 views; their
@@ -132,7 +140,8 @@ step.
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
 final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
-minutes, and a whole sign-off run about 45. `make ci` on a clean clone
+minutes, the release 1.1 ECO on it about 2 more, and a whole sign-off run
+about 45. `make ci` on a clean clone
 took 5 min 46 s (`.ci/run` at a056a94, 8 threads).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
