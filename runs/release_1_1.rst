@@ -174,6 +174,10 @@ and ff in both modes), the hold report (0.31%), the X check, the scan shift
 through all 16 chains, the size report and the equivalence with the patched
 RTL. The whole target took 52 minutes on 8 threads.
 
+Release 1.0 stays as it was. ``make signoff-1.0`` at 2782760 rebuilt R6's
+layout, ran the whole sign-off of signoff/detmold_tpu.toml (SIGNOFF PASS, 30
+checks passed) and passed the project checks on it, in 48 minutes.
+
 Not checked
 -----------
 

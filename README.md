@@ -71,6 +71,10 @@ Open:
 - One control mutant (the slave's write-mask register) survives. It is
   argued equivalent at the ports from a bounded 40-cycle comparison, not a
   full proof (see the release 1.0 record).
+- The bench's new reset_host_release run passes on the RTL of both
+  releases, since in a zero-delay simulation the bridge becomes ready on the
+  same edge in both. The 1.1 change is shown by sign-off's slack rows and
+  by equivalence, not by the bench.
 
 ## Release 1.1
 
@@ -80,9 +84,10 @@ Open:
   asynchronous, so neither the removal at that flag nor the hreadyout path
   was checked. Release 1.1 gives hresetn the AHB-Lite input budget, feeds
   the bridge's CORE_CLK synchronizer from the slave's synchronized reset
-  instead of the port (timed as the port it missed by 1.35 ns at ss, with
-  no placement that could meet it), and adds one delay cell ahead of the
-  flag's clear pin (removal from +0.024 to +0.151 ns at ff).
+  instead of the port, and adds one delay cell ahead of the flag's clear
+  pin (removal from +0.024 to +0.151 ns at ff). Fed from the port and timed
+  as a bus input, the synchronizer's path missed by 1.35 ns at ss, and no
+  placement of the flop could have met it.
 - How: patches in eco/ (RTL, func constraints, bench, design.json) applied
   by make to copies in build/eco/src, and eco/reset_release.tcl on R6's
   routed database, which rewires one pin, adds the cell and reroutes three
@@ -103,7 +108,9 @@ Open:
   2778.4 x 1995.0 um die, CORE_CLK at 79 MHz with +0.423 ns of setup slack
   at ss and +0.073 ns of hold slack at ff. The release run
   (`signoff run signoff/detmold_tpu.toml --release`, commit 6e9a9bc) gave
-  SIGNOFF PASS, and `make signoff-1.0` runs that configuration again.
+  SIGNOFF PASS. `make signoff-1.0` runs that configuration again: at
+  2782760 it rebuilt R6's layout, gave SIGNOFF PASS with 30 checks passed
+  and passed every project check, in 48 minutes.
 - Hold: 0.31% of cell area in hold cells, see
   [runs/release_1_0.rst](runs/release_1_0.rst).
 - Open at release: capture timing, and hresetn's release, which release
@@ -141,8 +148,8 @@ Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
 final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
 minutes, the release 1.1 ECO on it about 2 more, and a whole sign-off run
-about 45. `make ci` on a clean clone
-took 5 min 46 s (`.ci/run` at a056a94, 8 threads).
+about 45. `make ci` on a clean clone took 6 min 38 s (`.ci/run` at 2782760, 8 threads,
+empty HOME).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 release 1.1 sources, bench, mutants and coverage; synthesis; the flow through placement
