@@ -209,8 +209,9 @@ CLOCK_REPORT_ENV = CELL_LIB_SS=$(SLOW_LIB) \
 CLOCK_DEF_FILE = $(FLOW_WORK)/final.def
 CLOCK_SDC_DIR = constraints
 CLOCK_OUT_DIR = $(FLOW_WORK)
+CLOCK_MODES = func shift
 clock-report:
-	@failed=0; for mode in func shift; do \
+	@failed=0; for mode in $(CLOCK_MODES); do \
 	  $(CLOCK_REPORT_ENV) CLOCK_MODE=$$mode CLOCK_DEF=$(CLOCK_DEF_FILE) \
 	    CLOCK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_REPORT=$(CLOCK_OUT_DIR)/clock_$$mode.txt \
 	    openroad -exit -no_init scripts/clock_report.tcl > $(CLOCK_OUT_DIR)/clock_$$mode.log 2>&1 || failed=1; \
@@ -248,18 +249,19 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the release 1.1 sources and bench, then synthesis, the flow
-# through placement with its checks, early sign-off of the placed layout, and
-# equivalence of the placed netlist with the RTL, which are release 1.0's.
+# Sign-off of the release 1.2 configuration on the 1.1 sources and bench,
+# then synthesis, the flow through placement with its checks, early sign-off
+# of the placed layout, and equivalence of the placed netlist with the RTL,
+# which are release 1.0's.
 ci: ci-signoff synth check-placed early check-floorplan equivalence
 
-ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS) eco-src
-	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS) eco-src eco12-src
+	signoff run $(SIGNOFF_CONFIG_1_2) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # The whole sign-off run of the current release on its final layout, then
 # the project's own checks of what it does not measure. Each miss stands in
 # signoff/pending.
-signoff: signoff-1.1
+signoff: signoff-1.2
 
 clean:
 	rm -rf build/synth build/signoff
@@ -276,9 +278,10 @@ PLATFORM_LEF = $(FLOW_HOME)/platforms/sky130hd/lef
 
 .PHONY: hold-report xcheck scan-shift size-report
 
+HOLD_CAPTURE_PATTERN = ^$$
 hold-report: $(MACRO_LIBS)
 	mkdir -p $(CHECK_DIR)
-	HOLD_ODB=$(FINAL_ODB) HOLD_SDC=$(FINAL_SDC) HOLD_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
+	HOLD_ODB=$(FINAL_ODB) HOLD_SDC=$(FINAL_SDC) HOLD_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" HOLD_CAPTURE_PATTERN='$(HOLD_CAPTURE_PATTERN)' \
 	  $(PNR_SCRIPT_RUN) scripts/hold_fix_report.tcl > $(CHECK_DIR)/hold_fix.log 2>&1; \
 	  status=$$?; sed -n '/^class/,$$p;/^FAIL/p' $(CHECK_DIR)/hold_fix.log; exit $$status
 
@@ -308,4 +311,5 @@ size-report: $(SIZE_NETLIST) $(MACRO_LEFS)
 	  $(addprefix --lef ,$(MACRO_LEFS))
 
 include eco/eco.mk
+include eco/eco12.mk
 include scripts/views/views.mk

@@ -67,7 +67,7 @@ proc clock_latency {clock corner} {
 }
 
 set out [open $::env(CLOCK_REPORT) w]
-set header [format "%-6s %-9s %-6s %9s %9s %9s %9s %s" mode clock corner earliest insertion limit skew result]
+set header [format "%-7s %-9s %-6s %9s %9s %9s %9s %s" mode clock corner earliest insertion limit skew result]
 puts $header
 puts $out $header
 set misses 0
@@ -75,7 +75,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   foreach corner $corners {
     set latency [clock_latency $clock $corner]
     if {![llength $latency]} {
-      set line [format "%-6s %-9s %-6s %s" $mode $clock $corner "no arrivals found: FAIL"]
+      set line [format "%-7s %-9s %-6s %s" $mode $clock $corner "no arrivals found: FAIL"]
       incr misses
     } else {
       lassign $latency earliest latest
@@ -85,7 +85,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       if {$result ne "pass"} {
         incr misses
       }
-      set line [format "%-6s %-9s %-6s %9.3f %9.3f %9.1f %9.3f %s" \
+      set line [format "%-7s %-9s %-6s %9.3f %9.3f %9.1f %9.3f %s" \
         $mode $clock $corner $earliest $latest $limit $skew $result]
     }
     puts $line

@@ -13,6 +13,8 @@ foreach name {HOLD_ODB HOLD_SDC HOLD_LIBS} {
 set limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : 8.0}]
 set verbose [info exists ::env(HOLD_VERBOSE)]
 set sync_pattern [expr {[info exists ::env(HOLD_SYNC_PATTERN)] ? $::env(HOLD_SYNC_PATTERN) : {\.stage1}}]
+# Flops whose D pins only the capture mode checks for hold.
+set capture_pattern [expr {[info exists ::env(HOLD_CAPTURE_PATTERN)] ? $::env(HOLD_CAPTURE_PATTERN) : {^$}}]
 
 # LOAD
 foreach path [concat $::env(HOLD_LIBS) [list $::env(HOLD_ODB) $::env(HOLD_SDC)]] {
@@ -141,7 +143,7 @@ proc path_clocks {inst} {
 # Scan shift comes first, since a lockup latch joins chains of two domains
 # on purpose. A synchronizer first stage is cross-domain even where both
 # ends of its path are timed on one clock.
-proc classify {endpoint clocks sync_pattern untimed_name} {
+proc classify {endpoint clocks sync_pattern capture_pattern untimed_name} {
   upvar $untimed_name untimed
   lassign $endpoint kind object
   if {$kind eq "port"} {
@@ -161,6 +163,9 @@ proc classify {endpoint clocks sync_pattern untimed_name} {
       || ($kind eq "pin" && [string match scan_lockup_* [[$object getInst] getName]])} {
     return scan_shift
   }
+  if {$kind eq "pin" && $pin_kind eq "D" && [regexp -- $capture_pattern [[$object getInst] getName]]} {
+    return scan_capture
+  }
   if {$kind eq "pin" && [regexp -- $sync_pattern [[$object getInst] getName]]} {
     return cross_domain
   }
@@ -177,7 +182,7 @@ proc classify {endpoint clocks sync_pattern untimed_name} {
 }
 
 # AREAS
-set classes {cross_domain macro_pin scan_shift other unattributed}
+set classes {cross_domain macro_pin scan_shift scan_capture other unattributed}
 set area [dict create]
 set count [dict create]
 foreach class $classes {
@@ -232,7 +237,7 @@ foreach inst [$block getInsts] {
   set clocks [path_clocks $inst]
   set share [expr {1.0 / [llength $endpoints]}]
   foreach endpoint $endpoints {
-    set class [classify $endpoint $clocks $sync_pattern untimed]
+    set class [classify $endpoint $clocks $sync_pattern $capture_pattern untimed]
     if {$verbose} {
       lassign $endpoint kind object
       puts "  [$inst getName] [[$inst getMaster] getName] -> [expr {$kind eq "port" ? $object : [pin_name $object]}] $class"

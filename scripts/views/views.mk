@@ -1,12 +1,12 @@
 # HAND-OFF VIEWS
 # Views of the current release's routed block for chip integration.
-VIEWS_ODB = $(ECO11_RESULTS)/6_final.odb
-VIEWS_GDS = $(ECO11_RESULTS)/6_final.gds
-VIEWS_SDC_DIR = $(ECO_SRC)/constraints
+VIEWS_ODB = $(ECO12_RESULTS)/6_final.odb
+VIEWS_GDS = $(ECO12_RESULTS)/6_final.gds
+VIEWS_SDC_DIR = $(ECO12_SDC_DIR)
 VIEWS_DIR = build/views
 VIEWS_WORK = build/views_work
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_MODES = func shift
+VIEW_MODES = func shift capture
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # Extraction corner of each library corner: max RC at ss, nominal at tt, min at ff.
