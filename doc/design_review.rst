@@ -6,8 +6,8 @@ Each row below is a case, worked through step by step, in which the plan as
 it then stood failed. The fix is now in the plan and, where it changes what is
 seen at the ports, in the interface note. A second review of the fixed plan
 found six more cases (R2 rows), most of them around resets of one domain
-alone. The constraints review of release 1.0 added one more (C-1), fixed in
-release 1.1.
+alone. The constraints review of release 1.0 added two more: C-1, fixed in
+release 1.1, and C-2, closed in release 1.2.
 
 The last two columns name the testbench run, sign-off check or own script
 that must show the fix, and whether it has been run. Bench figures come
@@ -233,6 +233,21 @@ from the runs of commit bf2d273; sign-off items name the run record.
        bridge path +8.110 ns at ss) and both bench runs pass on the 1.1
        RTL; the bench cannot tell the 1.1 RTL from 1.0's, see the release
        1.1 record
+   * - C-2
+     - No mode timed scan capture. Shift holds scan_en at 1, so the clock
+       gates' enable checks went unchecked, and the shift exception left the
+       37 functional D pins of the TBCLK crossings' first stages without a
+       hold check. On R3's layout 24 of them missed hold at ff.
+     - serious
+     - A capture mode (scan_mode 1, scan_en 0) on SCAN_CLK at 20 MHz, with
+       ch_in timed as a tester input, the resets held high and no exception
+       on the first stages. The ECO repairs every first stage that misses
+       hold in capture.
+     - sign-off slack in capture at ss, tt and ff, the capture test through
+       all 16 chains, the hold report's scan capture class
+     - sign-off slack passes in capture on release 1.1's layout (R9: worst
+       first stage +0.057 ns at ff), so the ECO adds no cell; capture test
+       passes on the 1.2 netlist and fails on a planted swap
 
 The review also recomputed and found sound the outline arithmetic, six-cycle
 reissue without forwarding, the SRAM half-cycle reads in DE, OP and ME, the

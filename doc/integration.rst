@@ -135,22 +135,28 @@ and 430 or 431 flops (at most 431 against the limit of 450). The flow writes
 the exact list as scan_chains.txt in build/flow/results/sky130hd/detmold_tpu/base
 (copied to build/flow by ``make place``), with each flop and its clock.
 
-=====  =========  =======  ===========================
-Mode   scan_mode  scan_en  Clock on the trees
-=====  =========  =======  ===========================
-func   0          0        CORE_CLK, HCLK, TBCLK
-shift  1          1        SCAN_CLK on all three trees
-=====  =========  =======  ===========================
+=======  =========  =======  ===========================
+Mode     scan_mode  scan_en  Clock on the trees
+=======  =========  =======  ===========================
+func     0          0        CORE_CLK, HCLK, TBCLK
+shift    1          1        SCAN_CLK on all three trees
+capture  1          0        SCAN_CLK on all three trees
+=======  =========  =======  ===========================
 
-Both pins are static in each mode. scan_en also opens the clock gates. Shift
-runs at 20 MHz (SCAN_CLK 50 ns), and the tester has 10 ns outside the block on
-every scan and bus input and every output, counted from SCAN_CLK's mean
-arrival. scan_out is 0 while scan_mode is 0.
+Both pins are static in func and shift. scan_en also opens the clock gates.
+Shift runs at 20 MHz (SCAN_CLK 50 ns), and the tester has 10 ns outside the
+block on every scan and bus input and every output, counted from SCAN_CLK's
+mean arrival. scan_out is 0 while scan_mode is 0.
 
-Capture (scan_mode 1, scan_en 0) is timed in no mode. In capture the 37
-first stages of the TBCLK crossings are clocked by SCAN_CLK like their
-sources and can miss hold at ff (see the constraints review), so the test
-program must treat them as unknown in capture.
+Capture is timed at the same 20 MHz from release 1.2, in a mode of its own.
+The tester lowers scan_en before the capture edge and raises it after. Every
+flop then takes its functional input, and every clock gate follows its
+functional enable. The tester drives ch_in on scan_clk with the same 10 ns
+budget as the bus inputs, so the channel synchronizers' first stages capture
+its values. The three resets must stay high through capture, as in shift.
+Every flop, the 37 first stages of the TBCLK crossings included, meets setup
+and hold in capture at every corner, so no flop needs to be masked. At-speed
+capture on the functional clocks is not timed and not covered.
 
 Power
 -----
@@ -202,8 +208,8 @@ arcs of the models do not rest on that view.
 Views
 -----
 
-``make eco`` builds the routed and ECO'd database, and ``make views`` then
-writes build/views and checks that every file is there and of its kind.
+``make eco12-layout`` builds release 1.2's database (R6, then the 1.1 and
+1.2 ECOs), and ``make views`` then writes build/views and checks that every file is there and of its kind.
 
 ============================  =================================================================
 File                          Contents
@@ -219,6 +225,7 @@ detmold_tpu_max.spef          parasitics at max RC, for ss
 detmold_tpu_min.spef          parasitics at min RC, for ff
 detmold_tpu_func.sdc          the func constraints, standing alone
 detmold_tpu_shift.sdc         the shift constraints, standing alone
+detmold_tpu_capture.sdc       the capture constraints, standing alone
 compare.txt                   slack of the block against its model at each corner
 ============================  =================================================================
 
@@ -231,8 +238,8 @@ The views have these limits:
   capture edge.
 * ch_in, core_rst_n and tb_rst_n come out as setup arcs and must be left
   unclocked. hresetn is an HCLK input (see above).
-* There is no model of the shift mode. Shift is timed on the netlist with
-  detmold_tpu_shift.sdc.
+* There is no model of the shift and capture modes. They are timed on the
+  netlist with detmold_tpu_shift.sdc and detmold_tpu_capture.sdc.
 * The models are written without the driving cell, so the top's own driver
   delay applies at each input.
 * Register-to-output figures of the models are pessimistic by the block's
@@ -254,8 +261,8 @@ The views have these limits:
 Constraints review
 ------------------
 
-We read constraints/func.sdc and constraints/shift.sdc against the RTL that
-they name (tpu_clock_reset, tpu_reset_sync, tpu_sync2, tpu_ahb_slave,
+We read constraints/func.sdc and constraints/shift.sdc (and from release 1.2
+the capture constraints) against the RTL that they name (tpu_clock_reset, tpu_reset_sync, tpu_sync2, tpu_ahb_slave,
 tpu_host_bridge, tpu_time_base, tpu_time_sync). We then ran the router's timer
 read-only on R3's ECO database with the views' parasitics, at 4 threads, to
 see what each exception matches. Figures in this section are from R3's
@@ -269,10 +276,11 @@ Clock                  Mode   Setup uncertainty  Hold uncertainty
 =====================  =====  =================  ================
 CORE_CLK, HCLK, TBCLK  func   0.4, 0.8, 1.5 ns   0.05 ns
 SCAN_CLK               shift  1.5 ns             0.05 ns
+SCAN_CLK               capt.  1.5 ns             0.05 ns
 =====================  =====  =================  ================
 
-Every clock has both. Both modes apply 0.95 and 1.05 derates, with 0.90 and
-1.10 on the SRAM cells.
+Every clock has both. Every mode applies 0.95 and 1.05 derates, with 0.90
+and 1.10 on the SRAM cells.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -285,13 +293,15 @@ AHB-Lite outputs (hrdata, hreadyout, hresp)       func, HCLK       10.1 ns, 0.0 
 irq, dma_req                                      func, HCLK       12.7 ns, 0.0 ns
 ch_out, ch_oe                                     func, CORE_CLK   6.3 ns, 0.0 ns
 scan_in and the bus inputs, every output          shift, SCAN_CLK  10.0 ns, 0.0 ns
+scan_in, ch_in and the bus inputs, every output   capture          10.0 ns, 0.0 ns
+core_rst_n, hresetn, tb_rst_n                     capture          case analysis at 1
 hresetn (release 1.1)                             func, HCLK       11.4 ns, 0.0 ns
-ch_in, core_rst_n, tb_rst_n (hresetn in shift)    both             exception below
-scan_mode, scan_en                                both             case analysis
+ch_in, core_rst_n, tb_rst_n (hresetn in shift)    func, shift      exception below
+scan_mode, scan_en                                every mode       case analysis
 scan_in                                           func             case analysis at 0
 scan_out                                          func             constant 0
 scan_clk                                          func             deselected
-core_clk, hclk, tb_clk                            shift            deselected
+core_clk, hclk, tb_clk                            shift, capture   deselected
 ================================================  ===============  ==================
 
 The timer's check of missing input delays lists exactly the unbudgeted inputs
@@ -310,7 +320,7 @@ Exceptions
      - Covers (timer)
      - Reason
      - Width
-   * - both modes, max delay 12.6 ns and no hold from ch_in, core_rst_n and
+   * - func and shift, max delay 12.6 ns and no hold from ch_in, core_rst_n and
        tb_rst_n (shift also hresetn)
      - ch_in to the 32 first stages, core_rst_n to its synchronizer and the
        slave's, tb_rst_n to its synchronizer
@@ -342,8 +352,18 @@ Exceptions
      - exact
    * - shift, no hold to the 37 crossing pins
      - the same 37 D pins, every start point
-     - those pins capture nothing in shift
+     - those pins capture nothing in shift, and capture times them
      - exact for shift, see finding 2
+   * - capture, scan_mode at 1 and scan_en at 0
+     - the functional clock inputs, the scan data pins' selection and the
+       clock gates' test enable
+     - scan capture
+     - exact
+   * - capture, core_rst_n, hresetn and tb_rst_n at 1
+     - the reset synchronizers' first two stages, u_host.held_valid and
+       hreadyout, which scan_mode leaves on the ports
+     - the tester holds the resets high through scan test
+     - exact
 
 Finding 1. Up to release 1.0 hresetn was treated as asynchronous at
 u_host.held_valid, whose clear it drives, and at hreadyout, which it forces
@@ -378,20 +398,20 @@ cell ahead of held_valid's clear pin for removal margin.
 Sign-off's slack rows (sta.tsv, func mode) before the ECO (R6's layout with the
 1.1 constraints) and after it (release 1.1):
 
-===================================  =====  =========  =========  ==========
-Endpoint, check                      Start  ss         tt         ff
-===================================  =====  =========  =========  ==========
-held_valid RESET_B, removal, before  port   +0.026     +0.033     +0.024
-held_valid RESET_B, removal, after   port   +0.408     +0.229     +0.151
-held_valid RESET_B, recovery, before port   +12.023    +12.495    +12.689
-held_valid RESET_B, recovery, after  port   +11.611    +12.282    +12.550
-bridge stage1 D, setup, before       port   -1.346     -0.279     +0.114
-bridge stage1 D, setup, after        stage3 +8.110     +10.130    +10.881
-bridge stage1 D, hold, before        port   +0.879     +0.434     +0.280
-bridge stage1 D, hold, after         stage3 +2.617     +1.326     +0.837
-hreadyout, output setup, before      port   +0.982     +1.901     +2.279
-hreadyout, output setup, after       port   +0.987     +1.904     +2.282
-===================================  =====  =========  =========  ==========
+====================================  ======  =========  =========  ==========
+Endpoint, check                       Start   ss         tt         ff
+====================================  ======  =========  =========  ==========
+held_valid RESET_B, removal, before   port    +0.026     +0.033     +0.024
+held_valid RESET_B, removal, after    port    +0.408     +0.229     +0.151
+held_valid RESET_B, recovery, before  port    +12.023    +12.495    +12.689
+held_valid RESET_B, recovery, after   port    +11.611    +12.282    +12.550
+bridge stage1 D, setup, before        port    -1.346     -0.279     +0.114
+bridge stage1 D, setup, after         stage3  +8.110     +10.130    +10.881
+bridge stage1 D, hold, before         port    +0.879     +0.434     +0.280
+bridge stage1 D, hold, after          stage3  +2.617     +1.326     +0.837
+hreadyout, output setup, before       port    +0.982     +1.901     +2.279
+hreadyout, output setup, after        port    +0.987     +1.904     +2.282
+====================================  ======  =========  =========  ==========
 
 "port" is hresetn and "stage3" is u_clocks.u_host_rst.stage3. Hold at
 hreadyout is set by u_host.state (+0.52 ns at ff) and not by hresetn. The
@@ -399,14 +419,20 @@ hreadyout is set by u_host.state (+0.52 ns at ff) and not by hresetn. The
 "before" figures from sign-off's slack check on R6's layout with the same
 constraints.
 
-Finding 2. The shift exception is as wide as its reason, but no mode times
-capture (scan_mode 1, scan_en 0). The timer in shift still checks the
-functional D paths (the worst hold in shift at ff is +0.15 ns on
-u_sched.stage_tid), so these 37 pins are the capture paths left out. Without
-the exception, 24 of them fail hold at ff (worst -0.078 ns) and 3 at tt
-(-0.059 ns), and none at ss (+0.036 ns). The test program must therefore
-mask these first stages in capture (treat them as unknown), as is usual for
-synchronizer flops. No capture mode is timed.
+Finding 2. The shift exception is as wide as its reason, but up to release
+1.1 no mode timed capture (scan_mode 1, scan_en 0). The timer in shift still
+checks the functional D paths (the worst hold in shift at ff is +0.15 ns on
+u_sched.stage_tid), so these 37 pins were the capture paths left out. On
+R3's layout, without the exception, 24 of them failed hold at ff (worst
+-0.078 ns) and 3 at tt (-0.059 ns), and the notes told the test program to
+mask them. R3 was built before the scan side of the TBCLK and HCLK
+multiplexers was balanced against CORE_CLK's tree, and R6 (and so release
+1.1) has those buffers. Release 1.2 times capture in a mode of its own.
+Sign-off's slack check of release 1.1's layout in capture finds every one
+of the 37 pins met at every corner, the worst at ff being +0.057 ns
+(u_tbase.u_toggle_sync.stage1 from u_tsync.cfg_toggle, a Q-to-D path with
+no logic). Nothing is masked, and the repair that release 1.2 planned adds
+no cell (see the release 1.2 run record).
 
 The 12.6 ns bounds are no looser than their reasons. The Gray bound stays just
 under one core cycle, and the held configuration words need only settle

@@ -12,7 +12,7 @@ Ports
 -----
 
 Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output drives
-20 fF in both modes.
+20 fF in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output drives
      - in
      - 1
      - static
-     - scan shift enable
+     - scan shift enable, low for the capture edge
    * - scan_in
      - in
      - 16
@@ -159,10 +159,14 @@ ch_oe[k], irq[k] and dma_req[k].
 Clocks and modes
 ----------------
 
-The block has two modes. In the functional mode (``func``) scan_mode and
-scan_en are 0. In scan shift (``shift``) both are 1, every flop is clocked by
-scan_clk through the clock multiplexer at the root of its tree, and the
-synchronized resets are held inactive.
+The block has two operating modes. In the functional mode (``func``)
+scan_mode and scan_en are 0. In scan test scan_mode is 1, every flop is
+clocked by scan_clk through the clock multiplexer at the root of its tree,
+and the synchronized resets are held inactive. scan_en is 1 to shift
+(``shift``) and 0 for the capture edge (``capture``), when every flop takes
+its functional input. The three reset ports must stay high in both. From
+release 1.2 capture is timed at 20 MHz like shift, with ch_in driven by the
+tester on scan_clk.
 
 hclk must be core_clk divided by two with rising edges aligned. The block
 finds the phase itself from a toggle flop on HCLK and needs no phase input.

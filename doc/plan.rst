@@ -356,7 +356,7 @@ Clocks, resets and modes
 ------------------------
 
 The block has three functional clocks on their own ports and a scan clock
-that replaces all three in scan shift.
+that replaces all three in scan shift and capture.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +386,11 @@ that replaces all three in scan shift.
      - scan_clk
      - 50 ns
      - 1.5 ns
-     - every flop, in shift only
+     - every flop, in shift and capture
 
-Hold uncertainty is 50 ps on every clock. The block is constrained in two
-modes, each with scan_mode and scan_en set by case analysis.
+Hold uncertainty is 50 ps on every clock. The block is constrained in three
+modes, each with scan_mode and scan_en set by case analysis. Capture has its
+own constraints from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +407,11 @@ modes, each with scan_mode and scan_en set by case analysis.
      - 1
      - 1
      - SCAN_CLK on all three trees, through the clock multiplexers
+   * - capture
+     - 1
+     - 0
+     - SCAN_CLK on all three trees, through the clock multiplexers, with
+       every clock gate on its functional enable
 
 CORE_CLK and HCLK are declared on their own ports with rising edges at time
 0, as the interface note requires of the clock source. We time every path
@@ -468,7 +474,54 @@ While scan_mode is 1 both copies are forced high in every domain, so shift
 clears no flop through them. The first two flops of each synchronizer and
 the slave's held address-phase flag (u_host.held_valid) are still cleared by
 the reset ports themselves, and they sit in the chains, so the three resets
-must be held high while the chains shift.
+must be held high while the chains shift and through the capture edge.
+
+Scan test
+---------
+
+The tester runs the whole scan test on scan_clk with scan_mode at 1. It
+shifts with scan_en at 1, lowers scan_en, gives one capture edge and raises
+scan_en again. In capture every flop takes its functional D input and every
+clock gate follows its functional enable, so the clock gates' enable checks
+and the functional paths between the three trees are timed on SCAN_CLK.
+Capture is timed at scan_clk's 20 MHz only. At-speed capture on the
+functional clocks is not part of the test and is not timed.
+
+The tester drives the bus inputs, scan_in and ch_in, and strobes every
+output, on scan_clk with the timing it uses in shift. ch_in then reaches its
+synchronizer first stages as an ordinary timed input, and those stages
+capture the tester's values. The three resets are held high through capture
+as in shift, and the capture constraints hold them at 1 by case analysis.
+
+Capture has no entry of its own in the specification's limits. It runs on
+the same tester clock as shift, so we take the shift entry's figures for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Capture
+     - Derived from
+   * - SCAN_CLK period
+     - 50 ns
+     - the shift entry, the tester's 20 MHz
+   * - setup and hold uncertainty
+     - 1.5 ns and 0.05 ns
+     - the shift entry
+   * - input and output delay
+     - 10 ns at most and 0 ns at least, from SCAN_CLK's mean arrival
+     - a fifth of the period outside the block, as in shift
+   * - derates
+     - 5% early and late, 10% on the SRAMs
+     - the other modes
+
+The first stages of the TBCLK crossings are the capture paths that no other
+mode checks for hold. In shift scan_en selects the scan input, so their
+functional D pins capture nothing and keep the shift exception. In func the
+crossings are bounded by the 12.6 ns delay and have no hold check. In
+capture both sides are on SCAN_CLK, and their hold depends on how closely the
+scan side of the TBCLK multiplexer is balanced against CORE_CLK's tree (see
+Clock trees). Capture keeps no exception on them.
 
 Memories
 --------
@@ -781,7 +834,7 @@ without moving TBCLK in func.
      - at most 3.0 ns
      - 0.7 ns
      - local tree at the southwest corner, delayed at its root to 2.9 ns
-   * - SCAN_CLK (shift)
+   * - SCAN_CLK (shift and capture)
      - at most 3.8 ns
      - 0.7 ns
      - the three trees, with clock buffers on the scan input of the TBCLK
@@ -867,6 +920,8 @@ needs a 15th chain, the HCLK and TBCLK flops share one chain instead.
 * In shift, scan_en = 1 by case analysis disables the functional D paths,
   including those from TBCLK to CORE_CLK. Any path that the timer still
   reports there gets a shift-mode exception with its reason.
+* In capture, scan_en = 0 and every functional D path is timed on SCAN_CLK,
+  the crossings' first stages included (see Scan test).
 
 Budgets
 -------
@@ -878,10 +933,10 @@ Budgets
      - Target
      - Measured by
    * - setup
-     - met at ss_100C_1v60 with 5% OCV, both modes
+     - met at ss_100C_1v60 with 5% OCV, every mode
      - sign-off
    * - hold
-     - met at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, both modes,
+     - met at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, every mode,
        50 ps uncertainty
      - sign-off
    * - hresetn release
@@ -892,7 +947,7 @@ Budgets
      - sign-off
    * - hold-fix cells
      - at most 8% of the standard-cell area, reported for cross-domain, macro
-       pin and scan shift endpoints
+       pin, scan shift and scan capture endpoints
      - own script
    * - insertion delay
      - CORE_CLK and HCLK at most 3.8 ns, TBCLK at most 3.0 ns, every corner

@@ -15,7 +15,7 @@ SIGNOFF_CONFIG_1_2 = signoff/detmold_tpu_1_2.toml
 TYPICAL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CAPTURE_FIRST_STAGES = ^u_tsync\.u_(gray|valid|ack)_sync\.stage1|^u_tbase\.(u_toggle_sync\.stage1|u_return_sync\.stage1|pre_cur|en_cur)
 
-.PHONY: eco12-src eco12-layout eco12-checks eco12-equivalence capture-test signoff-1.2
+.PHONY: eco12-src eco12-layout eco12-checks eco12-equivalence eco12-unchanged capture-test signoff-1.2
 
 # CONSTRAINT COPIES
 $(ECO12_DIR)/src.sha: eco/capture.sdc eco/shift_sdc_1_2.patch $(ECO_DIR)/src.sha FORCE
@@ -86,6 +86,16 @@ capture-test: $(SCAN_NETLIST) $(CHAIN_FILE)
 	grep -q 'FAIL u_tsync.u_gray_sync.stage1\[3\]' $(CHECK_DIR)/scan_capture_planted.log
 	echo "planted fault: $$(grep -c 'FAIL u_' $(CHECK_DIR)/scan_capture_planted.log) mismatches, so the test fails on it as it must"
 
+# UNCHANGED LAYOUT
+# The capture hold stage found no failing endpoint, so release 1.2's layout
+# must be release 1.1's. Sign-off's frozen check refuses a start equal to the
+# final layout, and this comparison stands in for it.
+FROZEN_START = $(ECO_FINAL_DEF)
+eco12-unchanged:
+	cmp $(FROZEN_START) $(ECO12_FINAL_DEF)
+	grep -q 'FLW-0060\] 0 cells new or changed' $(FLOW_WORK)/eco_release_1_2.log
+	echo "$(ECO12_FINAL_DEF) equals $(FROZEN_START), and the capture hold stage changed no cell"
+
 # EQUIVALENCE OF THE ECO LAYOUT WITH THE 1.1 RTL
 eco12-equivalence: $(ECO_SYNTH)
 	$(MAKE) equivalence EQ_DIR=$(realpath build)/signoff/equivalence_1_2 \
@@ -101,7 +111,7 @@ signoff-1.2: eco12-layout
 	$(MAKE) -k eco12-checks
 
 eco12-checks:
-	$(MAKE) -k clock-report hold-report xcheck scan-shift capture-test size-report eco12-equivalence \
+	$(MAKE) -k eco12-unchanged clock-report hold-report xcheck scan-shift capture-test size-report eco12-equivalence \
 	  CLOCK_MODES="func shift capture" CLOCK_DEF_FILE=$(ECO12_FINAL_DEF) CLOCK_SDC_DIR=$(ECO12_SDC_DIR) \
 	  CLOCK_OUT_DIR=$(ECO12_DIR) HOLD_CAPTURE_PATTERN='$(CAPTURE_FIRST_STAGES)' \
 	  FINAL_ODB=$(ECO12_RESULTS)/6_final.odb FINAL_SDC=$(ECO12_RESULTS)/6_final.sdc FINAL_DEF=$(ECO12_FINAL_DEF) \

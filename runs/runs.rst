@@ -152,3 +152,23 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,164
      - `Release 1.1: the AHB reset's release timed at the slave <release_1_1.rst>`_
+   * - R9
+     - 242e651 with eco/ of 21d54ab
+     - R8's layout, sign-off timing and crossings with the 1.2 constraints
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift, +0.057 capture
+     - not recorded
+     - not run
+     - 424,164
+     - `Release 1.2: scan capture timed <release_1_2.rst>`_
+   * - R10
+     - 242e651 with eco/ of 21d54ab, at 21d54ab
+     - capture hold stage on R8 (release 1.2, no cell added), whole sign-off: SIGNOFF FAIL, frozen and goals could not run (pending, tool)
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift, +0.057 capture
+     - not recorded
+     - 0
+     - 424,164
+     - `Release 1.2: scan capture timed <release_1_2.rst>`_

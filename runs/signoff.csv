@@ -31,3 +31,20 @@ detmold_tpu_1_1,setup_slack_ns,0.423398
 detmold_tpu_1_1,synth_cells,28573
 detmold_tpu_1_1,timed_endpoints,33909
 detmold_tpu_1_1,wire_length_um,4.35761e+06
+detmold_tpu_1_2,bench_issue_per_kcycle,1000
+detmold_tpu_1_2,bench_pin_latency_cycles,10
+detmold_tpu_1_2,bench_release_wait_states,9
+detmold_tpu_1_2,bench_release_wait_states_busy,10
+detmold_tpu_1_2,cell_area_um2,424164
+detmold_tpu_1_2,core_area_um2,5.43909e+06
+detmold_tpu_1_2,die_area_um2,5.5428e+06
+detmold_tpu_1_2,excepted_endpoints,329
+detmold_tpu_1_2,exceptions,18
+detmold_tpu_1_2,hold_slack_ns,0.057477
+detmold_tpu_1_2,max_delays_ns,12.6
+detmold_tpu_1_2,period_ns,12.658
+detmold_tpu_1_2,power_mw,117.106
+detmold_tpu_1_2,setup_slack_ns,0.423398
+detmold_tpu_1_2,synth_cells,28573
+detmold_tpu_1_2,timed_endpoints,47663
+detmold_tpu_1_2,wire_length_um,4.35761e+06

@@ -8,73 +8,110 @@ issues one instruction per core cycle; each channel has two match and two
 capture registers, an input filter and output actions next to its pins. A
 32-bit AHB-Lite slave loads code and parameters, and the block drives 32
 interrupt and 32 DMA request lines. It has four clocks (CORE_CLK, HCLK,
-TBCLK, SCAN_CLK), two modes (func, shift) and eight SRAMs.
+TBCLK, SCAN_CLK), two modes (func, shift), a third (capture) from release
+1.2, and eight SRAMs.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed layout of release 1.1 (run R8, an ECO on R6):
+The picture is the routed layout of releases 1.1 and 1.2 (run R8, an ECO on
+R6; release 1.2 keeps it unchanged):
 six SRAMs in two rows in the north half, the two register banks and the
 logic in the south band, the clock pins at the south-west corner and the
 channel pins on the east edge.
 
 ## Status
 
-Release 1.1 is signed off. It is release 1.0's layout (run R6: RTL 242e651,
-flow scripts 894f144) with one ECO that times the release of hresetn as an
-AHB-Lite bus input (see Release 1.1 below). The whole sign-off run of the
-1.1 configuration (R8, `signoff run signoff/detmold_tpu_1_1.toml --record`
-at commit 386f9c8) gave **SIGNOFF PASS** with nothing pending. The release run
-(`signoff run signoff/detmold_tpu_1_1.toml --release`, commit 4c81dbe) gave
-**SIGNOFF PASS** under the release bars, 31 checks passed. `make signoff`
-in a clean checkout of 4c81dbe, with build/ empty, rebuilt R6's layout from
-synthesis (the same final DEF, byte for byte), made the ECO on it (the same
-DEF as R8), gave SIGNOFF PASS with 30 checks passed (its lock check had no
-lock folder beside the clone and read N/A), and passed every project check
-on the ECO database (clock report, hold report, X check, scan shift, size,
-equivalence with the patched RTL) in 52 minutes on 8 threads.
+Release 1.2 is not signed off: two sign-off items stand open as faults of
+the sign-off command, and every other check passes. It times scan capture (scan_mode 1, scan_en 0) at
+SCAN_CLK's 20 MHz in a third mode, on release 1.1's layout (see Release 1.2
+below). Sign-off's timing checks of that layout in capture found no hold
+miss (R9, worst +0.057 ns at ff), so the capture hold stage adds no cell and
+release 1.2's layout is release 1.1's, byte for byte. The whole sign-off
+run of the 1.2 configuration (R10, `signoff run signoff/detmold_tpu_1_2.toml
+--record` at commit 21d54ab) passed 28 checks, and the frozen check and the
+goal that reads its count of added cells could not run, because the check
+refuses a start equal to the final layout. Both stand in
+[signoff/pending](signoff/pending) with the reason 'tool:', and `make
+eco12-unchanged` (the final DEF equals R8's, and the stage changed no cell)
+stands in for them. The project's own checks all pass on the 1.2 database.
 Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
 have a typical view only, so every figure that rests on them (timing at
 their pins, power, IR drop) is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, both modes | met | +0.423 ns func, +0.571 ns shift (sign-off slack, 45 of 45 items) | R8 |
-| Hold at ss, tt and ff, both modes | met | worst +0.073 ns (func, ff), +0.147 ns (shift, ff) | R8 |
+| Setup at ss_100C_1v60, 5% OCV, every mode | met | +0.423 ns func, +0.571 ns shift, +18.039 ns capture (sign-off slack, 63 of 63 items) | R10 |
+| Hold at ss, tt and ff, every mode | met | worst +0.073 ns (func, ff), +0.147 ns (shift, ff), +0.057 ns (capture, ff) | R10 |
+| Scan capture at 20 MHz (SCAN_CLK 50 ns, tester's shift budget) | met at ss, tt and ff | hold +0.342 / +0.153 / +0.057 ns at ss / tt / ff, the 37 TBCLK crossing first stages included, nothing masked | R10, sign-off slack |
 | hresetn release at the slave (AHB-Lite budget 11.4 ns, 0 ns) | met at ss, tt and ff | removal at u_host.held_valid +0.151 ns (ff), recovery +11.6 ns (ss), hreadyout setup +0.987 ns (ss) | R8, sign-off slack |
-| Insertion delay CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns | 3.69 / 3.46 / 2.79 ns | R8, own clock report |
-| Skew per domain | 0.7 ns | 0.35 / 0.05 / 0.02 ns in func; SCAN_CLK 0.35 ns at ss in shift | R8, own clock report |
-| Clock-pin slew at tt | 150 ps | 130 ps | R8, sign-off clocks |
-| Hold-fix cells | at most 8% of cell area | 0.31% (cross-domain 0.09, macro pin 0.00, scan shift 0.00, other 0.22) | R8, own hold report |
-| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.24%, 4.3 mV (estimate) | R8, sign-off ir |
+| Insertion delay CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns | 3.69 / 3.46 / 2.79 ns | R10, own clock report |
+| Skew per domain | 0.7 ns | 0.35 / 0.05 / 0.02 ns in func; SCAN_CLK 0.35 ns at ss in shift and capture | R10, own clock report |
+| Clock-pin slew at tt | 150 ps | 130 ps | R10, sign-off clocks |
+| Hold-fix cells | at most 8% of cell area | 0.31% (cross-domain 0.09, macro pin 0.00, scan shift 0.00, scan capture 0.00, other 0.22) | R10, own hold report |
+| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.24%, 4.3 mV (estimate) | R10, sign-off ir |
 | Throughput (FIGURE issue_per_kcycle) | 1000 | 1000 | bench, workload run |
 | Pin latency (FIGURE pin_latency_cycles) | at most 11 cycles | 10 | bench, latency run |
-| Size | about 37,000 cells as placed | 36,566 placed (28,573 synthesized) | R8, own size report |
-| Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end | R8, own scan shift simulation |
+| Size | about 37,000 cells as placed | 36,566 placed (28,573 synthesized) | R10, own size report |
+| Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end; one capture edge checked at 69 first stages | R10, own scan shift and capture simulations |
 | Starting utilization, outline | 45%, 1.4:1, die at most 5.6 mm2 | 45.1%, 1.40:1, 2778.4 x 1995.0 um (5.54 mm2) | R6, own size report and sign-off goals |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.8% lines, 96.9% branches; 30 of 30 and 19 of 20 | R8, sign-off |
-| Power, workload run | recorded | 117.1 mW, 96.4 mW of it the SRAMs at 8 mW each (estimate) | R8, sign-off power |
-| ECO (release 1.1) | cells added at most 1; R6's setup and hold held | 1 cell added, 0 moved or removed, 3 nets rerouted; +0.423 ns and +0.073 ns | R8, sign-off frozen and goals |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.8% lines, 96.9% branches; 30 of 30 and 19 of 20 | R10, sign-off |
+| Power, workload run | recorded | 117.1 mW, 96.4 mW of it the SRAMs at 8 mW each (estimate) | R10, sign-off power |
+| ECO (release 1.2) | cells added at most the repair count (0); R8's func and shift slack held at every corner | 0 cells added, moved or removed (own check; sign-off's frozen check could not run, pending); 12 of 12 slack goals met | R10, sign-off goals, make eco12-unchanged |
 
 Closed: the specification, reference model and testbench (twelve runs),
-the RTL (frozen at 1.0, patched for 1.1 in eco/), constraints for both
-modes, synthesis, floorplan, power grid, scan, clock trees, routing with no
-DRC violation, a two-round ECO on sign-off's extraction, the release 1.1
-ECO, equivalence, crossings, gate-level simulation, power and IR drop, the
-hand-off views and CI through placement.
+the RTL (frozen at 1.0, patched for 1.1 in eco/), constraints for all three
+modes, synthesis, floorplan, power grid, scan shift and capture, clock
+trees, routing with no DRC violation, a two-round ECO on sign-off's
+extraction, the release 1.1 and 1.2 ECOs, equivalence, crossings,
+gate-level simulation, power and IR drop, the hand-off views and CI through
+placement.
 
 Open:
 
-- Capture (scan_mode 1, scan_en 0) is timed in no mode. In capture the 37
-  first stages of the TBCLK crossings are clocked by SCAN_CLK like their
-  sources and would miss hold at ff, so the test program must mask them
-  (see the integration notes).
+- Sign-off's frozen check, and the cells_added goal that reads it, do not
+  run on release 1.2, since its layout equals its start (R8). The own
+  comparison stands in (see signoff/pending).
+- At-speed capture on the functional clocks is not timed. Capture is timed
+  at SCAN_CLK's 20 MHz only.
+- The capture test is a zero-delay simulation. It shows that the 37
+  crossing first stages and the 32 ch_in first stages capture the right
+  values, and sign-off's slack shows their timing.
+- The capture hold stage's repair branch (a delay cell at each failing
+  first stage) has not run on this layout, since no pin failed.
 - One control mutant (the slave's write-mask register) survives. It is
   argued equivalent at the ports from a bounded 40-cycle comparison, not a
   full proof (see the release 1.0 record).
-- The bench's new reset_host_release run passes on the RTL of both
-  releases, since in a zero-delay simulation the bridge becomes ready on the
+- The bench's reset_host_release run passes on the RTL of releases 1.0 and
+  1.1, since in a zero-delay simulation the bridge becomes ready on the
   same edge in both. The 1.1 change is shown by sign-off's slack rows and
   by equivalence, not by the bench.
+
+## Release 1.2
+
+- What changed: a capture mode (eco/capture.sdc). Up to 1.1 no mode timed
+  capture, so the clock gates' enable checks and the hold of the 37
+  functional D pins at the TBCLK crossings' first stages went unchecked,
+  and the integration notes asked the test program to mask those flops. In
+  capture the tester drives ch_in and the bus inputs on scan_clk with its
+  shift timing and holds the resets high. All 37 first stages are timed
+  with no exception, and every one meets hold at ss, tt and ff (worst
+  +0.057 ns at ff). The earlier misses were measured on R3, whose trees
+  lacked the clock buffers that balance scan_clk on the TBCLK side.
+- How: the capture constraints and a comment patch to shift's copy in eco/,
+  applied by make to copies in build/eco12/src, and eco/capture_hold.tcl
+  on R8's routed database, which repairs any first stage that misses hold
+  with a delay cell on its D net and otherwise writes the database
+  unchanged. signoff/detmold_tpu_1_2.toml adds the mode with SCAN_CLK and
+  port entries equal to the specification's shift entries, a [frozen] table
+  on R8 (pins, outline, clock tree, logic and placement kept) and goals:
+  cells_added at most 0 and R8's func and shift setup and hold slack at
+  ss, tt and ff.
+- Commit: 21d54ab holds the 1.2 sources and made R10. Release 1.1 is
+  commit 4c81dbe, release 1.0 commit 6975e1b.
+- Record: [runs/release_1_2.rst](runs/release_1_2.rst), with sign-off's slack
+  rows of the first stages and the Gray bound.
+- Views: `make views` writes the 1.2 views, with detmold_tpu_capture.sdc
+  beside the func and shift constraints.
 
 ## Release 1.1
 
@@ -95,12 +132,14 @@ Open:
   signoff/detmold_tpu_1_1.toml holds a [frozen] table on R6 (pins, outline,
   clock tree, logic and placement kept, the rewired flop excepted) and the
   ECO's goals.
-- Commit: 4c81dbe, where the release run was made; later commits change
-  documents only. Release 1.0 is commit 6975e1b.
+- Commit: 4c81dbe, where the release run was made, with R8's layout and
+  figures (setup +0.423 ns func and +0.571 ns shift at ss, hold +0.073 ns
+  and +0.147 ns at ff, SIGNOFF PASS). `make signoff-1.1` runs its
+  configuration again.
 - Record: [runs/release_1_1.rst](runs/release_1_1.rst), with sign-off's slack
   rows before and after the ECO.
-- Views: `make eco-layout`, then `make views`, write the 1.1 views; their
-  Liberty times hresetn with setup and hold arcs against hclk.
+- Views: the 1.2 views serve 1.1 as well, since the layout is the same.
+  Their Liberty times hresetn with setup and hold arcs against hclk.
 
 ## Release 1.0
 
@@ -113,8 +152,8 @@ Open:
   and passed every project check, in 48 minutes.
 - Hold: 0.31% of cell area in hold cells, see
   [runs/release_1_0.rst](runs/release_1_0.rst).
-- Open at release: capture timing, and hresetn's release, which release
-  1.1 closes.
+- Open at release: hresetn's release, which release 1.1 closes, and
+  capture timing, which release 1.2 closes.
 
 RTL freeze: the RTL is frozen at commit 242e651 with 319,000 um2 of
 synthesized standard cells (28,570 cells) and 362,000 um2 after scan
@@ -138,11 +177,12 @@ step.
 | `make final` | clock trees, routing, final DEF and GDS |
 | `make eco` | two ECO rounds on sign-off's extraction (hold in shift, slew, capacitance) and the GDS streamed from them: release 1.0's layout |
 | `make eco-layout` | release 1.0's layout, then the release 1.1 ECO on it, its GDS, and synthesis of the patched sources |
-| `make views` | hand-off views of release 1.1 in build/views: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, stand-alone SDCs |
-| `make bench`, `make eco-bench` | every testbench run on the RTL of release 1.0, and of release 1.1 |
+| `make eco12-layout` | the release 1.1 layout, then the release 1.2 capture hold stage on it and its GDS |
+| `make views` | hand-off views of release 1.2 in build/views: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, stand-alone func, shift and capture SDCs |
+| `make bench`, `make eco-bench` | every testbench run on the RTL of release 1.0, and of release 1.1 (also release 1.2's RTL) |
 | `make ci` | the CI checks (the test command) |
-| `make signoff` | release 1.1: the whole sign-off run, then the project's own checks (clock, hold, X, scan shift, size, equivalence) |
-| `make signoff-1.0` | the same for release 1.0 |
+| `make signoff` | release 1.2: the whole sign-off run, then the project's own checks (clock report in three modes, hold, X, scan shift, scan capture, size, equivalence with the 1.1 RTL) |
+| `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 and release 1.0 |
 
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
@@ -152,7 +192,7 @@ about 45. `make ci` on a clean clone took 6 min 38 s (`.ci/run` at 2782760, 8 th
 empty HOME).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
-release 1.1 sources, bench, mutants and coverage; synthesis; the flow through placement
+release 1.2 configuration's sources, bench, mutants and coverage; synthesis; the flow through placement
 with its legality, supply, floorplan and scan checks; early sign-off of the
 placed layout; and equivalence of the placed netlist with the RTL. build/ is
 the only output folder, and make rebuilds every result from the committed
