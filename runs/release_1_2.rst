@@ -99,6 +99,10 @@ dlygate4sd1, sd2 and sd3 that leaves 0.05 ns of margin on its D net, beside
 the flop, with every other cell locked. That branch has not been run on this
 layout.
 
+After the stage, R10's rows for the 37 first stages in capture at ss, tt
+and ff, and the Gray bound in func (+10.745 ns at ss on stage1[11]), equal
+R9's to the picosecond, since the layout is the same.
+
 Result
 ------
 
@@ -191,4 +195,26 @@ timing of capture in simulation, since the capture test is a zero-delay
 simulation that shows function. The ECO stage's repair branch has not run
 on this layout.
 
+Clean rebuild
+-------------
+
+``make signoff`` in a clean checkout of 0df7dca, with build/ empty and the
+lock folder beside the clone, took 64 minutes on 8 threads. It built R6's
+layout from synthesis (final DEF e740234f, byte for byte R6's), the 1.1 ECO
+on it (f48a8dd4, R8's) and the 1.2 stage (f48a8dd4 again, 0 endpoints
+missing hold in capture). The whole sign-off run then gave SIGNOFF OPEN,
+with the lock check run and passed, the record within R10's figures, and
+only the two pending items open::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  OPEN  frozen       0 of 1 items passed, 21 s
+  PASS  drc          3 of 3 items passed, 2474 s
+  OPEN  goals        15 of 16 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN detmold_tpu_1_2 (not signed off): 29 passed; open: frozen, goals
+
+Every project check passed on the rebuilt 1.2 database: the unchanged-layout
+comparison, the clock report in three modes, the hold report, the X check,
+the scan shift, the capture test and its planted fault, the size report and
+the equivalence with the 1.1 RTL.
 

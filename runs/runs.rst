@@ -172,3 +172,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,164
      - `Release 1.2: scan capture timed <release_1_2.rst>`_
+   * - Release 1.2 rebuild
+     - 242e651 with eco/ of 21d54ab, at 0df7dca
+     - make signoff from a clean checkout: R6, the 1.1 ECO and the 1.2 stage rebuilt, SIGNOFF OPEN (frozen and cells_added, pending, tool)
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift, +0.057 capture
+     - not recorded
+     - 0
+     - 424,164
+     - `Release 1.2: scan capture timed <release_1_2.rst>`_

@@ -33,7 +33,14 @@ goal that reads its count of added cells could not run, because the check
 refuses a start equal to the final layout. Both stand in
 [signoff/pending](signoff/pending) with the reason 'tool:', and `make
 eco12-unchanged` (the final DEF equals R8's, and the stage changed no cell)
-stands in for them. The project's own checks all pass on the 1.2 database.
+stands in for them. `make signoff` in a clean checkout of 0df7dca, with
+build/ empty and the lock folder beside the clone, rebuilt R6, the 1.1 ECO
+and the 1.2 stage (each final DEF byte for byte as before), gave **SIGNOFF
+OPEN** with 29 checks passed (the lock check among them) and only those two
+items open, and passed every project check on the 1.2 database (the
+unchanged-layout comparison, clock report in three modes, hold report, X
+check, scan shift, scan capture, size, equivalence with the 1.1 RTL) in 64
+minutes on 8 threads.
 Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
 have a typical view only, so every figure that rests on them (timing at
 their pins, power, IR drop) is an estimate.
@@ -181,19 +188,20 @@ step.
 | `make views` | hand-off views of release 1.2 in build/views: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, stand-alone func, shift and capture SDCs |
 | `make bench`, `make eco-bench` | every testbench run on the RTL of release 1.0, and of release 1.1 (also release 1.2's RTL) |
 | `make ci` | the CI checks (the test command) |
-| `make signoff` | release 1.2: the whole sign-off run, then the project's own checks (clock report in three modes, hold, X, scan shift, scan capture, size, equivalence with the 1.1 RTL) |
+| `make signoff` | release 1.2: the whole sign-off run, then the project's own checks (unchanged layout, clock report in three modes, hold, X, scan shift, scan capture, size, equivalence with the 1.1 RTL) |
 | `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 and release 1.0 |
 
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
 final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
-minutes, the release 1.1 ECO on it about 2 more, and a whole sign-off run
-about 45. `make ci` on a clean clone took 6 min 38 s (`.ci/run` at 2782760, 8 threads,
-empty HOME).
+minutes, the release 1.1 ECO on it about 2 more, the release 1.2 stage
+about 2 more, and a whole sign-off run about 40. `make signoff` from a clean
+checkout took 64 minutes. `make ci` on a clean clone took 6 min 7 s
+(`.ci/run` at 21d54ab, 8 threads, empty HOME).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
-release 1.2 configuration's sources, bench, mutants and coverage; synthesis; the flow through placement
-with its legality, supply, floorplan and scan checks; early sign-off of the
+release 1.2 configuration's sources, bench, mutants and coverage;
+synthesis; the flow through placement with its legality, supply, floorplan and scan checks; early sign-off of the
 placed layout; and equivalence of the placed netlist with the RTL. build/ is
 the only output folder, and make rebuilds every result from the committed
 files.
