@@ -218,3 +218,22 @@ comparison, the clock report in three modes, the hold report, the X check,
 the scan shift, the capture test and its planted fault, the size report and
 the equivalence with the 1.1 RTL.
 
+Release run
+-----------
+
+``signoff run signoff/detmold_tpu_1_2.toml --release`` at commit 6b5fc85, on
+the same layout, ran in about 40 minutes on 8 threads. Under the release
+bars nothing may stand open, so the two pending items fail it, while the
+other 29 checks passed, the record among them::
+
+  ERROR frozen       0 of 1 items passed, 24 s
+          error run: frozen.start is the final layout itself [open: tool: ...]
+  PASS  lvs          11 of 11 items passed, 1439 s
+  PASS  drc          3 of 3 items passed, 2336 s
+  ERROR goals        15 of 16 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL detmold_tpu_1_2 (not signed off): 29 passed; failed: frozen, goals
+
+Release 1.2 is therefore not signed off. Its layout is release 1.1's, which
+is, and what 1.2 adds is the capture mode's constraints and their sign-off.
+

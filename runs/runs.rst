@@ -182,3 +182,14 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,164
      - `Release 1.2: scan capture timed <release_1_2.rst>`_
+   * - Release 1.2
+     - 242e651 with eco/ of 21d54ab, at 6b5fc85
+     - R10's layout, release run: SIGNOFF FAIL, frozen and cells_added open (tool)
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift, +0.057 capture
+     - not recorded
+     - 0
+     - 424,164
+     - `Release 1.2: scan capture timed <release_1_2.rst>`_
+

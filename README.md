@@ -22,9 +22,10 @@ channel pins on the east edge.
 ## Status
 
 Release 1.2 is not signed off: two sign-off items stand open as faults of
-the sign-off command, and every other check passes. It times scan capture (scan_mode 1, scan_en 0) at
-SCAN_CLK's 20 MHz in a third mode, on release 1.1's layout (see Release 1.2
-below). Sign-off's timing checks of that layout in capture found no hold
+the sign-off command, and every other check passes. Release 1.1, on the
+same layout, stays signed off. Release 1.2 times scan capture (scan_mode 1,
+scan_en 0) at SCAN_CLK's 20 MHz in a third mode, on release 1.1's layout
+(see Release 1.2 below). Sign-off's timing checks of that layout in capture found no hold
 miss (R9, worst +0.057 ns at ff), so the capture hold stage adds no cell and
 release 1.2's layout is release 1.1's, byte for byte. The whole sign-off
 run of the 1.2 configuration (R10, `signoff run signoff/detmold_tpu_1_2.toml
@@ -33,7 +34,9 @@ goal that reads its count of added cells could not run, because the check
 refuses a start equal to the final layout. Both stand in
 [signoff/pending](signoff/pending) with the reason 'tool:', and `make
 eco12-unchanged` (the final DEF equals R8's, and the stage changed no cell)
-stands in for them. `make signoff` in a clean checkout of 0df7dca, with
+stands in for them. The release run (`--release`, commit 6b5fc85) passed
+the same 29 checks and failed on those two, since nothing may be open under
+the release bars. `make signoff` in a clean checkout of 0df7dca, with
 build/ empty and the lock folder beside the clone, rebuilt R6, the 1.1 ECO
 and the 1.2 stage (each final DEF byte for byte as before), gave **SIGNOFF
 OPEN** with 29 checks passed (the lock check among them) and only those two
@@ -113,8 +116,11 @@ Open:
   on R8 (pins, outline, clock tree, logic and placement kept) and goals:
   cells_added at most 0 and R8's func and shift setup and hold slack at
   ss, tt and ff.
-- Commit: 21d54ab holds the 1.2 sources and made R10. Release 1.1 is
-  commit 4c81dbe, release 1.0 commit 6975e1b.
+- Commit: 6b5fc85, where the release run was made (the 1.2 sources are
+  those of 21d54ab, which made R10). Under the release bars nothing may
+  stand open, so the run gave SIGNOFF FAIL on the two pending items, with
+  the other 29 checks passed. Release 1.1 is commit 4c81dbe, release 1.0
+  commit 6975e1b.
 - Record: [runs/release_1_2.rst](runs/release_1_2.rst), with sign-off's slack
   rows of the first stages and the Gray bound.
 - Views: `make views` writes the 1.2 views, with detmold_tpu_capture.sdc
