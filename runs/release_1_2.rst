@@ -237,3 +237,13 @@ other 29 checks passed, the record among them::
 Release 1.2 is therefore not signed off. Its layout is release 1.1's, which
 is, and what 1.2 adds is the capture mode's constraints and their sign-off.
 
+Earlier releases
+----------------
+
+The 1.2 sources leave release 1.1's patches, constraints and scripts as they
+were. In the clean checkout, at 6b5fc85, ``make signoff-1.1`` gave release
+1.1's configuration SIGNOFF PASS with 31 checks passed (lock, frozen, goals
+and record among them) and passed its project checks (clock report in func
+and shift, hold report, X check, scan shift, size, equivalence with the 1.1
+RTL), in 56 minutes.
+

@@ -120,7 +120,10 @@ Open:
   those of 21d54ab, which made R10). Under the release bars nothing may
   stand open, so the run gave SIGNOFF FAIL on the two pending items, with
   the other 29 checks passed. Release 1.1 is commit 4c81dbe, release 1.0
-  commit 6975e1b.
+  commit 6975e1b. In the same clean checkout (6b5fc85), `make signoff-1.1`
+  gave release 1.1's configuration SIGNOFF PASS with 31 checks passed (the
+  lock and record checks among them) and passed its project checks, in 56
+  minutes.
 - Record: [runs/release_1_2.rst](runs/release_1_2.rst), with sign-off's slack
   rows of the first stages and the Gray bound.
 - Views: `make views` writes the 1.2 views, with detmold_tpu_capture.sdc
@@ -148,7 +151,8 @@ Open:
 - Commit: 4c81dbe, where the release run was made, with R8's layout and
   figures (setup +0.423 ns func and +0.571 ns shift at ss, hold +0.073 ns
   and +0.147 ns at ff, SIGNOFF PASS). `make signoff-1.1` runs its
-  configuration again.
+  configuration again: at 6b5fc85, in a clean checkout, SIGNOFF PASS with
+  31 checks passed.
 - Record: [runs/release_1_1.rst](runs/release_1_1.rst), with sign-off's slack
   rows before and after the ECO.
 - Views: the 1.2 views serve 1.1 as well, since the layout is the same.
