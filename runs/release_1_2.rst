@@ -245,5 +245,8 @@ were. In the clean checkout, at 6b5fc85, ``make signoff-1.1`` gave release
 1.1's configuration SIGNOFF PASS with 31 checks passed (lock, frozen, goals
 and record among them) and passed its project checks (clock report in func
 and shift, hold report, X check, scan shift, size, equivalence with the 1.1
-RTL), in 56 minutes.
+RTL), in 56 minutes. In the same checkout ``make signoff-1.0`` then gave release 1.0's
+configuration SIGNOFF PASS with 30 checks passed and passed its project
+checks (clock report, hold report, X check, scan shift, size), in 49
+minutes. Both earlier releases keep their verdicts.
 

@@ -123,7 +123,8 @@ Open:
   commit 6975e1b. In the same clean checkout (6b5fc85), `make signoff-1.1`
   gave release 1.1's configuration SIGNOFF PASS with 31 checks passed (the
   lock and record checks among them) and passed its project checks, in 56
-  minutes.
+  minutes, and `make signoff-1.0` gave release 1.0's configuration SIGNOFF
+  PASS with 30 checks passed and passed its project checks, in 49 minutes.
 - Record: [runs/release_1_2.rst](runs/release_1_2.rst), with sign-off's slack
   rows of the first stages and the Gray bound.
 - Views: `make views` writes the 1.2 views, with detmold_tpu_capture.sdc
@@ -165,8 +166,8 @@ Open:
   at ss and +0.073 ns of hold slack at ff. The release run
   (`signoff run signoff/detmold_tpu.toml --release`, commit 6e9a9bc) gave
   SIGNOFF PASS. `make signoff-1.0` runs that configuration again: at
-  2782760 it rebuilt R6's layout, gave SIGNOFF PASS with 30 checks passed
-  and passed every project check, in 48 minutes.
+  6b5fc85, in a clean checkout, it gave SIGNOFF PASS with 30 checks passed
+  and passed every project check, in 49 minutes.
 - Hold: 0.31% of cell area in hold cells, see
   [runs/release_1_0.rst](runs/release_1_0.rst).
 - Open at release: hresetn's release, which release 1.1 closes, and
