@@ -25,9 +25,10 @@ Release 1.2 is not signed off: two sign-off items stand open as faults of
 the sign-off command, and every other check passes. Release 1.1, on the
 same layout, stays signed off. Release 1.2 times scan capture (scan_mode 1,
 scan_en 0) at SCAN_CLK's 20 MHz in a third mode, on release 1.1's layout
-(see Release 1.2 below). Sign-off's timing checks of that layout in capture found no hold
-miss (R9, worst +0.057 ns at ff), so the capture hold stage adds no cell and
-release 1.2's layout is release 1.1's, byte for byte. The whole sign-off
+(see Release 1.2 below). Sign-off's timing checks of that layout in
+capture found no hold miss (R9, worst +0.057 ns at ff), so the capture hold
+stage adds no cell and release 1.2's layout is release 1.1's, byte for
+byte. The whole sign-off
 run of the 1.2 configuration (R10, `signoff run signoff/detmold_tpu_1_2.toml
 --record` at commit 21d54ab) passed 28 checks, and the frozen check and the
 goal that reads its count of added cells could not run, because the check
@@ -35,7 +36,7 @@ refuses a start equal to the final layout. Both stand in
 [signoff/pending](signoff/pending) with the reason 'tool:', and `make
 eco12-unchanged` (the final DEF equals R8's, and the stage changed no cell)
 stands in for them. The release run (`--release`, commit 6b5fc85) passed
-the same 29 checks and failed on those two, since nothing may be open under
+29 checks (R10's 28 and the record) and failed on those two, since nothing may be open under
 the release bars. `make signoff` in a clean checkout of 0df7dca, with
 build/ empty and the lock folder beside the clone, rebuilt R6, the 1.1 ECO
 and the 1.2 stage (each final DEF byte for byte as before), gave **SIGNOFF
