@@ -88,8 +88,8 @@ capture-test: $(SCAN_NETLIST) $(CHAIN_FILE)
 
 # UNCHANGED LAYOUT
 # The capture hold stage found no failing endpoint, so release 1.2's layout
-# must be release 1.1's. Sign-off's frozen check refuses a start equal to the
-# final layout, and this comparison stands in for it.
+# must be release 1.1's. Sign-off's frozen check judges both ECOs against
+# release 1.0's layout, and this comparison checks the 1.2 stage alone.
 FROZEN_START = $(ECO_FINAL_DEF)
 eco12-unchanged:
 	cmp $(FROZEN_START) $(ECO12_FINAL_DEF)

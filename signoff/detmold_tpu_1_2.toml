@@ -15,10 +15,14 @@ def = "$layout"
 gds = "build/flow/results/sky130hd/detmold_tpu/release_1_2/6_final.gds"
 
 # START
-# Release 1.2 is an ECO on release 1.1's routed layout.
+# The frozen design is release 1.0's layout. Release 1.1's reset ECO and
+# release 1.2's capture hold stage are scripted stages on it, so both are
+# judged together against that start.
 [frozen]
-start = "build/eco/final.def"
+start = "build/flow/final.def"
 keep = ["pins", "outline", "clock_tree", "logic", "placement"]
+except = ["u_bridge.u_hresetn_sync.stage1*"]
+reason = "release 1.1: the bridge synchronizer's first stage takes the AHB slave's synchronized reset in place of the hresetn port"
 
 # MODES
 [[mode]]
@@ -152,13 +156,19 @@ names = ["htrans[0]"]
 reason = "SEQ against NONSEQ changes nothing in this slave, which reads only htrans[1]"
 
 # ECO TARGETS
-# Sign-off's slack check of release 1.1's layout in capture found no
-# endpoint under zero hold slack at any corner (worst +0.057 ns at ff), so
-# the repair adds no cell. Release 1.1's slack in func and shift (run R8) is
-# held to the picosecond at every corner.
+# Against release 1.0's layout, release 1.1 added one delay cell and rerouted
+# three nets (run R8). Sign-off's slack check of release 1.1's layout in
+# capture found no endpoint under zero hold slack at any corner (worst
+# +0.057 ns at ff), so release 1.2 adds no cell and reroutes no net.
+# Release 1.1's slack in func and shift (run R8) is held to the picosecond
+# at every corner.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
 
 [[goal]]
 figure = "setup_slack_func_ss_100C_1v60_ns"
