@@ -16,6 +16,8 @@ ECO11_OBJECTS = $(FLOW_WORK)/objects/sky130hd/$(TOP)/$(ECO_VARIANT)
 ECO_FINAL_DEF = $(ECO_DIR)/final.def
 SIGNOFF_CONFIG_1_0 = signoff/detmold_tpu.toml
 SIGNOFF_CONFIG_1_1 = signoff/detmold_tpu_1_1.toml
+# SIGNOFF_FLAGS=--release runs a release's sign-off under the release bars.
+SIGNOFF_FLAGS ?=
 
 .PHONY: eco-src eco-synth eco-layout eco-bench eco-equivalence signoff-1.0 signoff-1.1 eco-checks
 
@@ -105,7 +107,7 @@ eco-layout: eco
 signoff-1.1: eco-layout
 	tail -n +4 signoff/power_sources.toml | cmp -s - $(FLOW_RESULTS)/power_sources.toml \
 	  || (echo "signoff/power_sources.toml does not match the layout: run make power-sources and commit it"; exit 1)
-	signoff run $(SIGNOFF_CONFIG_1_1) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_1_1) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k eco-checks
 
 eco-checks:
@@ -117,5 +119,5 @@ eco-checks:
 signoff-1.0: eco
 	tail -n +4 signoff/power_sources.toml | cmp -s - $(FLOW_RESULTS)/power_sources.toml \
 	  || (echo "signoff/power_sources.toml does not match the layout: run make power-sources and commit it"; exit 1)
-	signoff run $(SIGNOFF_CONFIG_1_0) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_1_0) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k clock-report hold-report xcheck scan-shift size-report

@@ -107,7 +107,7 @@ eco12-equivalence: $(ECO_SYNTH)
 signoff-1.2: eco12-layout
 	tail -n +4 signoff/power_sources.toml | cmp -s - $(FLOW_RESULTS)/power_sources.toml \
 	  || (echo "signoff/power_sources.toml does not match the layout: run make power-sources and commit it"; exit 1)
-	signoff run $(SIGNOFF_CONFIG_1_2) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_1_2) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k eco12-checks
 
 eco12-checks:
