@@ -7,7 +7,8 @@ it then stood failed. The fix is now in the plan and, where it changes what is
 seen at the ports, in the interface note. A second review of the fixed plan
 found six more cases (R2 rows), most of them around resets of one domain
 alone. The constraints review of release 1.0 added two more: C-1, fixed in
-release 1.1, and C-2, closed in release 1.2.
+release 1.1, and C-2, closed in release 1.2. C-3 is a fault of release 1.2's
+sign-off configuration.
 
 The last two columns name the testbench run, sign-off check or own script
 that must show the fix, and whether it has been run. Bench figures come
@@ -248,9 +249,90 @@ from the runs of commit bf2d273; sign-off items name the run record.
      - sign-off slack passes in capture on release 1.1's layout (R9: worst
        first stage +0.057 ns at ff), so the ECO adds no cell; capture test
        passes on the 1.2 netlist and fails on a planted swap
+   * - C-3
+     - Release 1.2's sign-off configuration took release 1.1's layout as the
+       start of its frozen check. The capture stage changed no cell, so that
+       start was also the final layout, and the check refused to compare
+       them ("frozen.start is the final layout itself", R10 and the release
+       run at 6b5fc85). cells_added could not be read, and release 1.2 was
+       not signed off.
+     - medium
+     - The frozen check starts at release 1.0's layout (R6), the frozen
+       design that make rebuilds, with release 1.1's exception for the
+       bridge synchronizer. Its goals bound both ECOs together: one cell
+       added and three nets rerouted at most.
+     - sign-off frozen and goals on release 1.2's layout
+     - R11: frozen 6 of 6, cells_added 1, nets_rerouted 3, SIGNOFF PASS
 
 The review also recomputed and found sound the outline arithmetic, six-cycle
 reissue without forwarding, the SRAM half-cycle reads in DE, OP and ME, the
 9-cycle latency count, the 12.6 ns bound on the Gray bus, the reached compare
 across the 2^24 wrap and with a slow core clock, the I/O budgets, and the
 32-channel bound set by the 256-word banks.
+
+Speed grade review
+------------------
+
+The plan's 90 MHz grade was worked against its budgets by a reader who had
+no part in it. Each finding below is measured on the trial layout T1
+(release 1.1's RTL synthesized and laid out at 90 MHz through global
+routing), and its fix comes with the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - SG-1
+     - The plan moved out_level and oe_level to the east pins. The match
+       compare that loads out_level and the 6.3 ns port budget share
+       15.12 ns from time_copy to the pin wherever the register sits, so the
+       move puts the strip's wire into the compare cycle.
+     - serious
+     - The registers stay where both cycles keep margin, and the strip is a
+       designed route.
+     - T1: compare cycle and register-to-pin cycle with the strip's share;
+       the grade's sign-off slack on ch_out and ch_oe
+     - T1: compare +1.120 ns, ch_out +1.032 ns, ch_oe +1.076 ns, the strip
+       72% of the pin path; grade sign-off not run
+   * - SG-2
+     - dout is timed from the falling edge, so every SRAM read has half a
+       period, 5.16 ns at 90 MHz. Release 1.1's capture slack implied a
+       5.46 ns read.
+     - serious
+     - A budget row for SRAM reads; code store, multiplexer and banks placed
+       for the DE read, or the code store clock moved earlier once its FE
+       address path is checked.
+     - T1: every SRAM read by macro and stage; the grade's sign-off slack
+     - T1: DE read +1.355 ns at global route, about -0.01 ns with the
+       routed offset of the 79 MHz build (estimate); release 1.1's worst
+       path is this read; grade sign-off not run
+   * - SG-3
+     - SCAN_CLK reaches CORE_CLK's sinks 0.08 ns after CORE_CLK, so an east
+       branch at 3.75 ns passes CORE_CLK and puts SCAN_CLK at 3.83 ns.
+     - medium
+     - The east branch is budgeted at 3.72 ns at ss.
+     - own clock report in func, shift and capture at ss, tt and ff
+     - T1: CORE_CLK 3.922 ns and SCAN_CLK 3.984 ns at ss, both over 3.8 ns;
+       an east branch estimated at 3.4 ns, not built
+   * - SG-4
+     - hresetn to hreadyout is also bounded in shift: 11.1 - 10.0 - 2.03 =
+       -0.93 ns.
+     - medium
+     - hreadyout from an HCLK register set asynchronously by hresetn, which
+       removes the path in both modes.
+     - the grade's sign-off slack in shift; the locked bench's host reset
+       runs
+     - T1: -1.603 ns in func and -0.090 ns in shift; open until the
+       register is in the grade's RTL
+   * - SG-5
+     - The plan's CORE_CLK to HCLK row left out HCLK's 0.8 ns uncertainty.
+     - minor
+     - Rows of 10.31 ns (CORE_CLK to HCLK) and 10.71 ns (HCLK to CORE_CLK).
+     - T1: crossing paths in both directions
+     - T1: +4.831 ns and +4.701 ns

@@ -1,5 +1,5 @@
-Release 1.2: scan capture timed (R9, R10)
-=========================================
+Release 1.2: scan capture timed (R9, R10, R11)
+==============================================
 
 Up to release 1.1 the block was constrained in func and shift only, so
 capture (scan_mode 1, scan_en 0) was timed in no mode. Shift holds scan_en
@@ -250,3 +250,61 @@ configuration SIGNOFF PASS with 30 checks passed and passed its project
 checks (clock report, hold report, X check, scan shift, size), in 49
 minutes. Both earlier releases keep their verdicts.
 
+
+Frozen check against release 1.0's layout (R11)
+-----------------------------------------------
+
+R10 and the release run failed on the frozen check, because the
+configuration named release 1.1's layout (R8) as the start, and that layout
+is also release 1.2's final layout. The check exists to compare an ECO's
+result with the design it was frozen from, and with the two equal it
+refused::
+
+  ERROR frozen       0 of 1 items passed, 23 s
+          error run: frozen.start is the final layout itself
+  ERROR goals        15 of 16 items passed, 0 s
+          error cells_added: this run measured no figure cells_added
+
+The frozen design is release 1.0's layout (R6, RTL frozen at 242e651), and
+make rebuilds it byte for byte. Releases 1.1 and 1.2 are scripted stages on
+it, so release 1.2's configuration now starts its frozen check at R6's final
+DEF (build/flow/final.def), with pins, outline, clock tree, logic and
+placement kept and release 1.1's exception for the bridge synchronizer's
+first stage. Its goals bound both ECOs together: cells_added at most 1
+(release 1.1's delay cell, none from 1.2) and nets_rerouted at most 3
+(release 1.1's three nets). The two 'tool:' rows left signoff/pending.
+``make eco12-unchanged`` stays as the project's own check that the 1.2
+stage wrote release 1.1's layout unchanged, but it no longer stands in for
+sign-off.
+
+A run of the two checks alone (``--only frozen,goals``) passed frozen, and
+the whole run with ``--record`` (R11, at commit c644b5b, 8 threads, 44
+minutes) gave SIGNOFF PASS::
+
+  PASS  frozen       6 of 6 items passed, 492 s
+          note: logic: frozen.except allows 1 changes
+  PASS  drc          3 of 3 items passed, 2618 s
+  PASS  goals        17 of 17 items passed, 0 s
+  SIGNOFF PASS detmold_tpu_1_2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure against R6
+     - Release 1.1 (R8)
+     - Release 1.2 (R11)
+   * - cells added, removed, resized, moved
+     - 1, 0, 0, 0
+     - 1, 0, 0, 0
+   * - nets rerouted
+     - 3
+     - 3
+   * - frozen items (pins, outline, clock tree, logic, placement, except list)
+     - 6 of 6
+     - 6 of 6
+
+Every other figure equals R10's: setup +0.423, +0.571 and +18.039 ns at ss
+in func, shift and capture, hold +0.073, +0.147 and +0.057 ns at ff, 117.1
+mW (estimate), coverage and mutants as before, and the twelve slack goals
+held to R8's figures. The record rewrote runs/signoff.csv with the same
+values.

@@ -193,3 +193,13 @@ so every figure that rests on them is an estimate.
      - 424,164
      - `Release 1.2: scan capture timed <release_1_2.rst>`_
 
+   * - R11
+     - 242e651 with eco/ of 21d54ab, at c644b5b
+     - R10's layout, whole sign-off with the frozen check started at R6: SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift, +0.057 capture
+     - not recorded
+     - 0
+     - 424,164
+     - `Release 1.2: scan capture timed <release_1_2.rst>`_
