@@ -313,3 +313,4 @@ size-report: $(SIZE_NETLIST) $(MACRO_LEFS)
 include eco/eco.mk
 include eco/eco12.mk
 include scripts/views/views.mk
+include grade90/grade90.mk

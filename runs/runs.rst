@@ -203,3 +203,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,164
      - `Release 1.2: scan capture timed <release_1_2.rst>`_
+   * - T1
+     - 242e651 with eco/ of 386f9c8, 90 MHz constraints
+     - 90 MHz trial: synthesis, placement, clock tree, global route
+     - -1.603 (hresetn to hreadyout, global route)
+     - -1.60
+     - +0.36 at ss only
+     - 92
+     - not run
+     - 368,674 (scan-inserted netlist)
+     - `T1: first trial of the 90 MHz grade <t1_trial_90.rst>`_
