@@ -26,7 +26,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output drives
      - in
      - 1
      -
-     - core clock, 79 MHz (12.658 ns)
+     - core clock, 79 MHz (12.658 ns), or 90 MHz (11.111 ns) in the 90 MHz grade
    * - hclk
      - in
      - 1

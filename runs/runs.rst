@@ -213,3 +213,13 @@ so every figure that rests on them is an estimate.
      - not run
      - 368,674 (scan-inserted netlist)
      - `T1: first trial of the 90 MHz grade <t1_trial_90.rst>`_
+   * - B1
+     - 242e651 with eco/ of 386f9c8
+     - testbench at both grades' clocks (10.0 to 13.0 ns), no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `B1: the testbench at the clocks of both grades <b1_bench_grade_clocks.rst>`_

@@ -6,6 +6,7 @@ module tpu_tb;
   import tpu_model_pkg::*;
 
   // CLOCKS
+  localparam real TB_PERIOD = 50.0;   // tb_clk and scan_clk, ns
   real core_period = 12.658;
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
@@ -78,6 +79,7 @@ module tpu_tb;
   // hclk toggles on every rising core edge, so its rising edges line up
   // with every second core edge.
   bit clocks_held = 0;             // core_clk, hclk and tb_clk stop low
+  real tb_clk_slip = 0.0;          // one-off delay of the next tb_clk edge, ns
 
   initial begin
     #3.0;
@@ -94,12 +96,19 @@ module tpu_tb;
 
   initial begin
     #7.3;
-    forever #25.0 tb_clk = clocks_held ? 1'b0 : !tb_clk;
+    forever begin
+      #(TB_PERIOD / 2.0);
+      if (tb_clk_slip > 0.0) begin
+        #(tb_clk_slip);
+        tb_clk_slip = 0.0;
+      end
+      tb_clk = clocks_held ? 1'b0 : !tb_clk;
+    end
   end
 
   initial begin
     #11.9;
-    forever #25.0 scan_clk = !scan_clk;
+    forever #(TB_PERIOD / 2.0) scan_clk = !scan_clk;
   end
 
   longint core_cycle = 0;
@@ -426,6 +435,11 @@ module tpu_tb;
   task automatic core_cycles(int n);
     repeat (n) @(negedge core_clk);
   endtask
+
+  // Core cycles that cover n TBCLK periods at the present core period.
+  function automatic int tb_cycles(int n);
+    return int'($ceil(n * TB_PERIOD / core_period));
+  endfunction
 
   // The resets start inactive for a few cycles, so that every synchronizer
   // fills with ones and the assertion reaches each flop as a falling edge.
@@ -1697,7 +1711,7 @@ module tpu_tb;
   endtask
 
   // Every channel captures the same pin edges. PRE 7 makes a time step
-  // last about 32 core cycles, so the two TIME reads around an edge
+  // last 400 ns, over 30 core cycles, so the two TIME reads around an edge
   // differ by at most one and every bit of a capture is checked.
   task automatic capture_rounds();
     logic [31:0] t0;
@@ -1943,19 +1957,30 @@ module tpu_tb;
   // Both matches and an OUTCTL clear of one channel in one cycle. The two
   // toggle actions cancel, so the output ends low in any order. The probe
   // channel toggles one time step earlier and again with the channel, which
-  // marks the cycle of the fire. A step lasts 79 core cycles with PRE 19, so
-  // one of the next two steps lets the write start on an HCLK edge.
+  // marks the cycle of the fire. A step lasts 20 TBCLK cycles with PRE 19,
+  // 79 core cycles at 12.658 ns and 90 at 11.111 ns. With an odd step one of
+  // the next two steps lets the write start on an HCLK edge. With an even
+  // step both end on the same HCLK phase, so the next tb_clk edge is delayed
+  // by one core period instead, which moves every later fire by one cycle.
   task automatic both_match_outctl_sweep();
     longint issue;
     longint step_cycles;
     longint host_latency;
+    real step_expected;
+    longint lead [3];              // core cycles from a fire to the fire n steps later
+    int wait_limit;
     int grid;
     int met;
+    int trials;
+    int slips;
     int id;
     logic [31:0] t0;
     logic [31:0] data;
 
     set_timebase(1, 19);
+    step_expected = 20 * TB_PERIOD / core_period;
+    foreach (lead[n]) lead[n] = longint'($floor(n * step_expected + 0.5));
+    wait_limit = int'($ceil(5.0 * step_expected)) + 4;
     for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 3, 3));
     clear_all_status();
     log_on = 1;
@@ -1973,14 +1998,17 @@ module tpu_tb;
     host_read(glob_addr(GL_TIME), t0);
     host_write(chan_addr(0, CH_MATCHA), {8'd0, t0[23:0] + 24'd2});
     host_write(chan_addr(0, CH_MATCHB), {8'd0, t0[23:0] + 24'd3});
-    wait_change(0, 2, 400);
+    wait_change(0, 2, wait_limit);
     step_cycles = logged_change(0, 2) - logged_change(0, 1);
     $display("OUTCTL write lands %0d cycles after its transfer starts, time step %0d cycles", host_latency, step_cycles);
-    if (host_latency < 2 || host_latency > 20 || step_cycles < 70 || step_cycles > 90)
-      fail($sformatf("both matches with OUTCTL: latency %0d and step %0d cycles", host_latency, step_cycles));
+    if (host_latency < 2 || host_latency > 20 || step_cycles < $floor(step_expected) || step_cycles > $ceil(step_expected))
+      fail($sformatf("both matches with OUTCTL: latency %0d and step %0d cycles, expected %0.2f", host_latency,
+                     step_cycles, step_expected));
     clear_all_status();
 
     met = 0;
+    trials = 0;
+    slips = 0;
     for (int k = 0; k < 32; k++) begin
       int probe;
       bit hit;
@@ -1992,6 +2020,7 @@ module tpu_tb;
         longint fall;
         logic [23:0] step;
         int ahead;
+        bit slip;
         int ids[$];
 
         host_write(chan_addr(k, CH_OUTCTL), 32'd1);
@@ -2000,13 +2029,20 @@ module tpu_tb;
         host_read(glob_addr(GL_TIME), t0);
         step = t0[23:0] + 24'd2;
         host_write(chan_addr(probe, CH_MATCHA), {8'd0, step});
-        wait_change(probe, 0, 400);
+        wait_change(probe, 0, wait_limit);
         first = logged_change(probe, 0);
 
         // Pick the step whose fire the write can meet
-        ahead = 1;
-        while (ahead < 2 && (first + ahead * step_cycles - host_latency) % 2 != grid) ahead++;
-        issue = first + ahead * step_cycles - host_latency;
+        ahead = 0;
+        for (int n = 2; n >= 1; n--) if ((first + lead[n] - host_latency) % 2 == grid) ahead = n;
+        slip = ahead == 0;
+        if (slip) begin
+          ahead = 1;
+          tb_clk_slip = core_period;
+        end
+        issue = first + lead[ahead] + slip - host_latency;
+        trials++;
+        slips += slip;
         ids.push_back(ahb_issue(chan_addr(k, CH_MATCHA), 1, 3'd2, {8'd0, step + 24'(ahead)}));
         ids.push_back(ahb_issue(chan_addr(k, CH_MATCHB), 1, 3'd2, {8'd0, step + 24'(ahead)}));
         ids.push_back(ahb_issue(chan_addr(probe, CH_MATCHA), 1, 3'd2, {8'd0, step + 24'(ahead)}));
@@ -2014,7 +2050,7 @@ module tpu_tb;
         while (core_cycle < issue) @(negedge core_clk iff !hclk);
         id = ahb_issue(chan_addr(k, CH_OUTCTL), 1, 3'd2, 32'd2);
         ahb_collect(id, data);
-        wait_change(probe, 1, 400);
+        wait_change(probe, 1, wait_limit);
         core_cycles(6);
 
         fire = logged_change(probe, 1);
@@ -2032,7 +2068,8 @@ module tpu_tb;
       if (!hit) fail($sformatf("both matches with OUTCTL: no trial placed the write of channel %0d in the cycle of the fire", k));
       met += hit;
     end
-    $display("OUTCTL write met both matches in their cycle on %0d of 32 channels", met);
+    $display("OUTCTL write met both matches in their cycle on %0d of 32 channels in %0d trials, %0d with tb_clk delayed",
+             met, trials, slips);
     log_on = 0;
     for (int k = 0; k < 32; k++) m.chan[k][CH_STATUS][11] = ch_out[k];
     for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, 32'd0);
@@ -2113,7 +2150,7 @@ module tpu_tb;
     core_cycles(cycles);
     host_read(glob_addr(GL_TIME), t1);
     s1 = $realtime;
-    expected = (s1 - s0) / (50.0 * (pre + 1));
+    expected = (s1 - s0) / (TB_PERIOD * (pre + 1));
     if (real'(t1[23:0] - t0[23:0]) > expected + 2.0 || real'(t1[23:0] - t0[23:0]) < expected - 2.0)
       fail($sformatf("%s: time advanced %0d in %0.0f ns, expected %0.1f for PRE %0d",
                      what, t1[23:0] - t0[23:0], s1 - s0, expected, pre));
@@ -2523,7 +2560,7 @@ module tpu_tb;
     clear_all_status();
     host_read(glob_addr(GL_TIME), now);
     ch_write(1, CH_MATCHA, now[23:0] + 24'h20);
-    core_cycles(200 * (pre + 1));
+    core_cycles(tb_cycles(51 * (pre + 1)));
     if (toggles[1] != previous[1] + 1) fail($sformatf("%s: re-armed match of channel 1 did not act once", what));
     for (int k = 8; k < 12; k++) load_pram(32 * k + 8, '{32'd0});
   endtask
