@@ -252,8 +252,8 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 # Sign-off of the release 1.2 configuration on the 1.1 sources and bench,
 # then synthesis, the flow through placement with its checks, early sign-off
 # of the placed layout, and equivalence of the placed netlist with the RTL,
-# which are release 1.0's.
-ci: ci-signoff synth check-placed early check-floorplan equivalence
+# which are release 1.0's. Then the 90 MHz grade's bench and early sign-off.
+ci: ci-signoff synth check-placed early check-floorplan equivalence grade90-ci
 
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS) eco-src eco12-src
 	signoff run $(SIGNOFF_CONFIG_1_2) --only lock,design,bench,mutants,coverage --out build/signoff/ci
