@@ -308,3 +308,29 @@ in func, shift and capture, hold +0.073, +0.147 and +0.057 ns at ff, 117.1
 mW (estimate), coverage and mutants as before, and the twelve slack goals
 held to R8's figures. The record rewrote runs/signoff.csv with the same
 values.
+
+Release run in a clean checkout
+-------------------------------
+
+With the bench change for the 90 MHz grade landed (record B1), we cloned
+commit 60ded8f into an empty folder beside the lock and ran ``make signoff
+SIGNOFF_FLAGS=--release`` (8 threads, 67 minutes). It built R6's layout from
+synthesis (final DEF e740234f, as before), the 1.1 ECO on it (f48a8dd4) and
+the 1.2 stage (f48a8dd4, unchanged), then ran the whole sign-off of the 1.2
+configuration under the release bars, which gave SIGNOFF PASS::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  bench        18 of 18 items passed, 115 s
+  PASS  frozen       6 of 6 items passed, 465 s
+  PASS  slack        63 of 63 items passed, 522 s
+  PASS  drc          3 of 3 items passed, 2511 s
+  PASS  goals        17 of 17 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS detmold_tpu_1_2: 31 passed; not applicable: rebuilt, levels, faults
+
+Every project check then passed: the unchanged-layout comparison, the
+clock report in func, shift and capture at ss, tt and ff (15 rows), the hold
+report (330 cells, 0.31%, of which cross-domain 0.09%), the X check, the
+scan shift through all 16 chains, the capture test (69 first stages, 966
+checks) and its planted fault (16 mismatches), the size report (45.1%
+starting utilization) and the equivalence of the netlist with the 1.1 RTL.

@@ -223,3 +223,13 @@ so every figure that rests on them is an estimate.
      - not run
      - not run
      - `B1: the testbench at the clocks of both grades <b1_bench_grade_clocks.rst>`_
+   * - Release 1.2
+     - 242e651 with eco/ of 21d54ab, at 60ded8f
+     - make signoff under the release bars from a clean checkout: R6, the 1.1 ECO and the 1.2 stage rebuilt byte for byte, SIGNOFF PASS, every project check passed
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift, +0.057 capture
+     - not recorded
+     - 0
+     - 424,164
+     - `Release 1.2: scan capture timed <release_1_2.rst>`_

@@ -29,11 +29,14 @@ capture (worst +0.057 ns at ff). Its sign-off configuration now starts the
 frozen check at release 1.0's layout (R6), the frozen design, and bounds
 both ECOs together: one cell added and three nets rerouted, as release 1.1
 left them. The whole sign-off run with `--record` (R11, commit c644b5b)
-gave **SIGNOFF PASS** with 30 checks passed. The release run under the
-release bars, in a clean checkout of 60ded8f with the bench as it now
-stands, has not finished yet. Releases 1.1 and 1.0 were signed off at
-4c81dbe and 6975e1b, and were last run again at 6b5fc85, before the bench
-change.
+gave **SIGNOFF PASS** with 30 checks passed. `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of 60ded8f, with build/ empty,
+the lock folder beside the clone and the bench as it now stands, rebuilt
+R6, the 1.1 ECO and the 1.2 stage byte for byte, gave **SIGNOFF PASS** under
+the release bars with 31 checks passed (lock and record among them), and
+passed every project check, in 67 minutes. Releases 1.1 and 1.0 were
+signed off at 4c81dbe and 6975e1b; their runs in the same checkout with the
+new bench have not finished yet.
 
 The 90 MHz grade is in preparation. The bench now holds at both grades'
 clocks (record B1), and CI runs it at 11.111 ns through sign-off. The trial
@@ -123,7 +126,9 @@ Open:
   kept, release 1.1's rewired flop excepted), and goals: cells_added at
   most 1 and nets_rerouted at most 3 for both ECOs together, and R8's func
   and shift setup and hold slack at ss, tt and ff.
-- Commit: c644b5b made R11 (SIGNOFF PASS). Release 1.1 is commit 4c81dbe,
+- Commit: 60ded8f, where the release run was made in a clean checkout
+  (SIGNOFF PASS under the release bars, with every project check), and
+  c644b5b made R11 (SIGNOFF PASS, recorded). Release 1.1 is commit 4c81dbe,
   release 1.0 commit 6975e1b.
   The first configuration started the frozen check at R8, which equals
   release 1.2's final layout, so the check refused to run and the release
@@ -252,8 +257,8 @@ Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
 final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
 minutes, the release 1.1 ECO on it about 2 more, the release 1.2 stage
-about 2 more, and a whole sign-off run about 40. `make signoff` from a clean
-checkout took 64 minutes. `make ci` on a clean clone took 10 min 8 s
+about 2 more, and a whole sign-off run about 45. `make signoff` from a clean
+checkout took 67 minutes. `make ci` on a clean clone took 10 min 8 s
 (`.ci/run` at 60ded8f, 8 threads, empty HOME, beside a sign-off run).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
