@@ -99,7 +99,8 @@ Open:
 - The 90 MHz grade is not implemented. Its trial T1 stops at global
   routing, with hresetn to hreadyout failing in func and shift, CORE_CLK
   and SCAN_CLK over 3.8 ns of insertion at ss, and the DE read near zero
-  (estimate). The grade's plan and RTL change come next.
+  (estimate); the first two stand in signoff/pending. The grade's plan and
+  RTL change come next.
 - The bench is run at 10.0 to 13.0 ns core periods. A match test with a
   loopback channel is estimated to hold only below about 16 ns, and no
   longer period was tried, apart from the slow core clocks that the bench
