@@ -334,3 +334,12 @@ report (330 cells, 0.31%, of which cross-domain 0.09%), the X check, the
 scan shift through all 16 chains, the capture test (69 first stages, 966
 checks) and its planted fault (16 mismatches), the size report (45.1%
 starting utilization) and the equivalence of the netlist with the 1.1 RTL.
+
+In the same checkout, with the new bench, ``make signoff-1.1`` gave release
+1.1's configuration SIGNOFF PASS with 31 checks passed and passed its
+project checks (clock report in func and shift, hold report, X check, scan
+shift, size, equivalence with the 1.1 RTL) in 60 minutes, and ``make
+signoff-1.0`` gave release 1.0's configuration SIGNOFF PASS with 30 checks
+passed and passed its project checks (clock report, hold report, X check,
+scan shift, size) in 54 minutes. Both earlier releases keep their verdicts
+with the bench as it now stands.

@@ -233,3 +233,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,164
      - `Release 1.2: scan capture timed <release_1_2.rst>`_
+   * - Releases 1.1 and 1.0
+     - 242e651 with eco/ of 386f9c8, and 242e651, at 60ded8f
+     - make signoff-1.1 and make signoff-1.0 in the same clean checkout, with the new bench: SIGNOFF PASS each, every project check passed
+     - +0.423
+     - 0
+     - +0.073 func, +0.147 shift
+     - not recorded
+     - 0
+     - 424,164 and 424,156
+     - `Release 1.2: scan capture timed <release_1_2.rst>`_

@@ -34,9 +34,10 @@ SIGNOFF_FLAGS=--release` in a clean checkout of 60ded8f, with build/ empty,
 the lock folder beside the clone and the bench as it now stands, rebuilt
 R6, the 1.1 ECO and the 1.2 stage byte for byte, gave **SIGNOFF PASS** under
 the release bars with 31 checks passed (lock and record among them), and
-passed every project check, in 67 minutes. Releases 1.1 and 1.0 were
-signed off at 4c81dbe and 6975e1b; their runs in the same checkout with the
-new bench have not finished yet.
+passed every project check, in 67 minutes. In the same checkout, `make
+signoff-1.1` and `make signoff-1.0` gave releases 1.1 and 1.0 SIGNOFF PASS
+(31 and 30 checks) and passed their project checks, so both keep their
+verdicts with the bench as it now stands.
 
 The 90 MHz grade is in preparation. The bench now holds at both grades'
 clocks (record B1), and CI runs it at 11.111 ns through sign-off. The trial
@@ -161,8 +162,8 @@ Open:
 - Commit: 4c81dbe, where the release run was made, with R8's layout and
   figures (setup +0.423 ns func and +0.571 ns shift at ss, hold +0.073 ns
   and +0.147 ns at ff, SIGNOFF PASS). `make signoff-1.1` runs its
-  configuration again: at 6b5fc85, in a clean checkout, SIGNOFF PASS with
-  31 checks passed.
+  configuration again: at 60ded8f, in a clean checkout with the new bench,
+  SIGNOFF PASS with 31 checks passed, in 60 minutes.
 - Record: [runs/release_1_1.rst](runs/release_1_1.rst), with sign-off's slack
   rows before and after the ECO.
 - Views: the 1.2 views serve 1.1 as well, since the layout is the same.
@@ -175,8 +176,8 @@ Open:
   at ss and +0.073 ns of hold slack at ff. The release run
   (`signoff run signoff/detmold_tpu.toml --release`, commit 6e9a9bc) gave
   SIGNOFF PASS. `make signoff-1.0` runs that configuration again: at
-  6b5fc85, in a clean checkout, it gave SIGNOFF PASS with 30 checks passed
-  and passed every project check, in 49 minutes.
+  60ded8f, in a clean checkout with the new bench, it gave SIGNOFF PASS
+  with 30 checks passed and passed every project check, in 54 minutes.
 - Hold: 0.31% of cell area in hold cells, see
   [runs/release_1_0.rst](runs/release_1_0.rst).
 - Open at release: hresetn's release, which release 1.1 closes, and
@@ -260,7 +261,8 @@ final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
 minutes, the release 1.1 ECO on it about 2 more, the release 1.2 stage
 about 2 more, and a whole sign-off run about 45. `make signoff` from a clean
 checkout took 67 minutes. `make ci` on a clean clone took 10 min 8 s
-(`.ci/run` at 60ded8f, 8 threads, empty HOME, beside a sign-off run).
+(`.ci/run` at 60ded8f, 8 threads, empty HOME, beside a sign-off run), and
+12 min 3 s at 9dac576.
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 release 1.2 configuration's sources, bench, mutants and coverage;
