@@ -223,6 +223,7 @@ clock-report:
 # models, then every run that design.json lists.
 CELL_MODELS = $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 BENCH_DIR = build/bench
+BENCH_PERIOD = 12.658
 BENCH_RUNS := $(call design_list,[p[1:] for p in d["bench"]["plusargs"]])
 bench: $(BENCH_FILES) $(RTL_FILES)
 	mkdir -p $(BENCH_DIR)
@@ -231,7 +232,7 @@ bench: $(BENCH_FILES) $(RTL_FILES)
 	  $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(CELL_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/obj/V$(BENCH_TOP) +$$run +period_ns=12.658 > $(BENCH_DIR)/$${run#test=}.log 2>&1; \
+	  $(BENCH_DIR)/obj/V$(BENCH_TOP) +$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$${run#test=}.log 2>&1; \
 	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$${run#test=}.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$${run#test=}.log; \
 	  then echo "PASS $$run"; else echo "FAIL $$run"; failed=$$((failed + 1)); fi; \
 	  grep '^FIGURE' $(BENCH_DIR)/$${run#test=}.log || true; \

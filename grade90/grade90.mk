@@ -1,50 +1,46 @@
 # 90 MHZ GRADE
-# Release 1.1's RTL with release 1.2's constraints at CORE_CLK 11.111 ns and
-# HCLK 22.222 ns, synthesized anew and laid out in the 79 MHz outline.
+# The same block at CORE_CLK 11.111 ns and HCLK 22.222 ns, in the 79 MHz
+# grade's outline and pin positions. Its RTL is release 1.1's with the three
+# modules of grade90/rtl in place of theirs, its constraints are
+# grade90/constraints, and its bench is the locked bench with release 1.1's
+# patch. It is a new implementation from synthesis; the 79 MHz sources and
+# builds are not touched.
 GRADE90_DIR = build/grade90
-GRADE90_SRC = $(GRADE90_DIR)/src
-GRADE90_SDC_DIR = $(GRADE90_SRC)/constraints
+GRADE90_DESIGN = grade90/design.json
+GRADE90_SDC_DIR = grade90/constraints
 GRADE90_SDC = $(GRADE90_SDC_DIR)/func.sdc
-GRADE90_DESIGN = $(GRADE90_DIR)/design.json
-GRADE90_PATCHES = $(ECO_PATCHES) eco/shift_sdc_1_2.patch
-GRADE90_SED = grade90/clocks.sed
-GRADE90_RTL_FILES = $(addprefix $(GRADE90_SRC)/,$(RTL_FILES))
-GRADE90_SYNTH = $(GRADE90_DIR)/synth/$(TOP).v
 GRADE90_THREADS = 4
 SIGNOFF_CONFIG_90 = signoff/detmold_tpu_90.toml
+grade90_list = $(shell python3 -c 'import json; d = json.load(open("$(GRADE90_DESIGN)")); print(" ".join($(1)))')
+GRADE90_RTL_FILES := $(call grade90_list,d["files"])
+GRADE90_BENCH = $(GRADE90_DIR)/tb/tpu_tb.sv
+GRADE90_SYNTH = $(GRADE90_DIR)/synth/$(TOP).v
 
-.PHONY: grade90-src grade90-synth grade90-grt grade90-timing grade90-clock-report grade90-early-synth grade90-early grade90-ci
+.PHONY: grade90-src grade90-synth grade90-place grade90-cts grade90-grt grade90-route grade90-final \
+  grade90-eco grade90-timing grade90-clock-report grade90-bench signoff-90 grade90-checks grade90-early-synth grade90-early grade90-ci
 
-# SOURCES
-# The copies hold every RTL, bench and constraint file with the release 1.1
-# patches and release 1.2's capture mode applied, as in build/eco12/src.
-$(GRADE90_DIR)/src.sha: $(GRADE90_PATCHES) eco/capture.sdc $(RTL_FILES) $(BENCH_FILES) constraints/func.sdc \
-  constraints/shift.sdc design.json $(GRADE90_SED) grade90/design_json.py FORCE
-	$(stamp)
+# BENCH
+# The locked bench with release 1.1's patch, as release 1.2 runs it.
+$(GRADE90_BENCH): tb/tpu_tb.sv eco/tb.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/tpu_tb.sv $@
+	patch -s $@ < eco/tb.patch
 
-# Every period and crossing bound must change, and nothing of 79 MHz may be
-# left in the copies.
-$(GRADE90_DESIGN) $(GRADE90_SDC) $(GRADE90_SDC_DIR)/shift.sdc $(GRADE90_SDC_DIR)/capture.sdc &: $(GRADE90_DIR)/src.sha
-	rm -rf $(GRADE90_SRC)
-	mkdir -p $(GRADE90_SRC)
-	cp -r rtl tb constraints design.json $(GRADE90_SRC)/
-	for patch in $(GRADE90_PATCHES); do patch -s -p1 -d $(GRADE90_SRC) < $$patch || exit 1; done
-	cp eco/capture.sdc $(GRADE90_SDC_DIR)/capture.sdc
-	sed -i -f $(GRADE90_SED) $(GRADE90_SDC_DIR)/func.sdc $(GRADE90_SDC_DIR)/shift.sdc $(GRADE90_SDC_DIR)/capture.sdc
-	test $$(grep -c -e '-period 11\.111 ' -e '-period 22\.222 ' $(GRADE90_SDC)) -eq 2
-	test $$(grep -c 'set_max_delay 11\.1 ' $(GRADE90_SDC)) -eq 3
-	test $$(grep -c 'set_max_delay 11\.1 ' $(GRADE90_SDC_DIR)/shift.sdc) -eq 1
-	! grep -n -e '12\.658' -e '25\.316' -e 'set_max_delay 12\.6' $(GRADE90_SDC_DIR)/*.sdc
-	python3 grade90/design_json.py $(GRADE90_SRC)/design.json $(GRADE90_SRC) $(GRADE90_DESIGN)
+grade90-src: $(GRADE90_BENCH)
 
-grade90-src: $(GRADE90_DESIGN)
+# Verilator build of the bench on the grade's RTL, every listed run at both
+# grades' core periods.
+grade90-bench: $(GRADE90_BENCH)
+	@failed=0; for period in 11.111 12.658; do \
+	  $(MAKE) --no-print-directory bench BENCH_DIR=$(GRADE90_DIR)/bench_$$period RTL_FILES="$(GRADE90_RTL_FILES)" \
+	    BENCH_FILES="$(call grade90_list,d["bench"]["files"])" BENCH_PERIOD=$$period \
+	    BENCH_RUNS="$(call grade90_list,[p[1:] for p in d["bench"]["plusargs"]])" || failed=1; \
+	done; test $$failed -eq 0
 
 # SYNTHESIS
-# The copies are rewritten whenever the bench changes, so synthesis follows
-# the content of the RTL and constraint copies alone.
-$(GRADE90_DIR)/synth.sha: $(GRADE90_DESIGN) tools/synth.tcl FORCE
-	@sha256sum $(GRADE90_RTL_FILES) $(GRADE90_SDC) tools/synth.tcl > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(GRADE90_DIR)/synth.sha: $(GRADE90_DESIGN) $(GRADE90_RTL_FILES) $(GRADE90_SDC) tools/synth.tcl FORCE
+	$(stamp)
 
 $(GRADE90_SYNTH): $(GRADE90_DIR)/synth.sha $(MACRO_LIBS) $(MACRO_LEFS)
 	rm -rf $(@D)
@@ -56,14 +52,15 @@ $(GRADE90_SYNTH): $(GRADE90_DIR)/synth.sha $(MACRO_LIBS) $(MACRO_LEFS)
 
 grade90-synth: $(GRADE90_SYNTH)
 
-# LAYOUT TRIAL
-# The stock flow with the project's hooks through global routing, in the
-# 79 MHz outline rather than one sized from the new netlist.
-GRADE90_VARIANT = trial
+# LAYOUT
+# The stock flow with the grade's configuration, which takes the project's
+# hooks and changes what the grade needs.
+GRADE90_VARIANT = base
+GRADE90_CONFIG = grade90/config.mk
 GRADE90_FLOW_WORK = $(CURDIR)/$(GRADE90_DIR)/flow
 GRADE90_RESULTS = $(GRADE90_FLOW_WORK)/results/sky130hd/$(TOP)/$(GRADE90_VARIANT)
 GRADE90_FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(GRADE90_CONFIG) \
   WORK_HOME=$(GRADE90_FLOW_WORK) \
   FLOW_VARIANT=$(GRADE90_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) \
@@ -72,33 +69,42 @@ GRADE90_FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(CURDIR)/$(GRADE90_DIR)/synth/$(TOP).sdc \
   SRAM_LIB_DIR=$(CURDIR)/$(MACRO_DIR) \
   ADDITIONAL_LEFS="$(addprefix $(CURDIR)/,$(MACRO_LEFS))" \
-  FLOOR_OUTLINE=$(CURDIR)/grade90/outline.mk \
   -o $(GRADE90_RESULTS)/1_2_yosys.v -o $(GRADE90_RESULTS)/1_2_yosys.sdc
 
-$(GRADE90_FLOW_WORK)/inputs.sha: flow/config.mk $(wildcard flow/*.tcl flow/*.py) grade90/outline.mk FORCE
+$(GRADE90_FLOW_WORK)/inputs.sha: $(wildcard flow/*.tcl flow/*.py) $(GRADE90_CONFIG) \
+  $(wildcard grade90/flow/*.tcl) FORCE
 	$(stamp)
 
 $(GRADE90_RESULTS)/1_2_yosys.v: $(GRADE90_SYNTH) $(GRADE90_FLOW_WORK)/inputs.sha
 	mkdir -p $(@D)
-	rm -rf $(GRADE90_RESULTS)/1_synth.* $(GRADE90_RESULTS)/[2-6]_*
+	rm -rf $(GRADE90_RESULTS)/1_synth.* $(GRADE90_RESULTS)/[2-6]_* $(GRADE90_FLOW_WORK)/results/sky130hd/$(TOP)/eco
 	cp $(GRADE90_SYNTH) $@
 	cp $(GRADE90_DIR)/synth/$(TOP).sdc $(GRADE90_RESULTS)/1_2_yosys.sdc
 
-$(GRADE90_DIR)/placed.def: $(GRADE90_RESULTS)/1_2_yosys.v
+grade90-place: $(GRADE90_RESULTS)/1_2_yosys.v
 	$(GRADE90_FLOW_MAKE) place
-	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/3_place.odb DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/3_place.odb DEF_OUTPUT=$(GRADE90_DIR)/placed.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
 
-$(GRADE90_DIR)/grt.def: $(GRADE90_DIR)/placed.def
+grade90-cts: grade90-place
+	$(GRADE90_FLOW_MAKE) cts
+	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/4_cts.odb DEF_OUTPUT=$(GRADE90_DIR)/cts.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
+
+grade90-grt: grade90-cts
 	$(GRADE90_FLOW_MAKE) grt
-	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/5_1_grt.odb DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/5_1_grt.odb DEF_OUTPUT=$(GRADE90_DIR)/grt.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
 
-grade90-grt: $(GRADE90_DIR)/grt.def
+grade90-route: grade90-grt
+	$(GRADE90_FLOW_MAKE) route
+
+grade90-final: grade90-route
+	$(GRADE90_FLOW_MAKE) finish
+	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/6_final.odb DEF_OUTPUT=$(GRADE90_DIR)/routed.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
 
 # TIMING AT GLOBAL ROUTE
 # Slow corner with the modes' derates and uncertainty, on the global
 # router's parasitics, by path class.
 GRADE90_MODES = func shift capture
-grade90-timing: $(GRADE90_DIR)/grt.def $(MACRO_LIBS)
+grade90-timing: $(MACRO_LIBS)
 	@failed=0; for mode in $(GRADE90_MODES); do \
 	  mkdir -p $(GRADE90_DIR)/timing/$$mode; \
 	  TIMING_MODE=$$mode TIMING_ODB=$(GRADE90_RESULTS)/5_1_grt.odb TIMING_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
@@ -109,21 +115,87 @@ grade90-timing: $(GRADE90_DIR)/grt.def $(MACRO_LIBS)
 	done; test $$failed -eq 0
 
 # Insertion and skew per tree at ss, tt and ff in the three modes, from the
-# placement estimate, since the DEF holds no wires yet.
-grade90-clock-report: $(GRADE90_DIR)/grt.def $(MACRO_LIBS)
+# final layout's wires, or from placement for a DEF without them.
+GRADE90_CLOCK_DEF = $(GRADE90_FINAL_DEF)
+grade90-clock-report: $(MACRO_LIBS)
 	mkdir -p $(GRADE90_DIR)/clocks
-	$(MAKE) clock-report CLOCK_MODES="$(GRADE90_MODES)" CLOCK_DEF_FILE=$(GRADE90_DIR)/grt.def \
+	$(MAKE) clock-report CLOCK_MODES="$(GRADE90_MODES)" CLOCK_DEF_FILE=$(GRADE90_CLOCK_DEF) \
 	  CLOCK_SDC_DIR=$(GRADE90_SDC_DIR) CLOCK_OUT_DIR=$(GRADE90_DIR)/clocks
 
 # EARLY SIGN-OFF
-grade90-early-synth: $(GRADE90_SYNTH) $(MACRO_LIBS) $(MACRO_LEFS)
+grade90-early-synth: $(GRADE90_SYNTH) $(GRADE90_BENCH) $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG_90) --early $(GRADE90_SYNTH) --out $(GRADE90_DIR)/signoff_early_synth -j $(GRADE90_THREADS)
 
-grade90-early: $(GRADE90_DIR)/grt.def $(MACRO_LIBS) $(MACRO_LEFS)
-	signoff run $(SIGNOFF_CONFIG_90) --early $(GRADE90_DIR)/grt.def --out $(GRADE90_DIR)/signoff_early -j $(GRADE90_THREADS)
+grade90-early: grade90-place $(GRADE90_BENCH) $(MACRO_LIBS) $(MACRO_LEFS)
+	signoff run $(SIGNOFF_CONFIG_90) --early $(GRADE90_DIR)/placed.def --out $(GRADE90_DIR)/signoff_early -j $(GRADE90_THREADS)
 
 # CONTINUOUS INTEGRATION
 # The bench at the grade's clocks, as sign-off runs it, and the grade's
 # constraints on its synthesized netlist.
-grade90-ci: $(GRADE90_DESIGN) grade90-early-synth
+grade90-ci: $(GRADE90_BENCH) grade90-early-synth
 	signoff run $(SIGNOFF_CONFIG_90) --only lock,design,bench --out $(GRADE90_DIR)/signoff_ci -j $(GRADE90_THREADS)
+
+include grade90/checks.mk
+
+# ECO STAGE
+# Scripted rounds on the routed database, each against parasitics extracted
+# as sign-off extracts them: hold in shift with its margin, the slew of the
+# router's antenna-load gates, and scan input buffers. Only changed nets are
+# routed again.
+GRADE90_ECO_VARIANT = eco
+GRADE90_ECO_RESULTS = $(GRADE90_FLOW_WORK)/results/sky130hd/$(TOP)/$(GRADE90_ECO_VARIANT)
+GRADE90_ECO_OBJECTS = $(GRADE90_FLOW_WORK)/objects/sky130hd/$(TOP)/$(GRADE90_ECO_VARIANT)
+GRADE90_FINAL_DEF = $(GRADE90_DIR)/final.def
+
+# $(1) is the input database, $(2) the output and $(3) the round's name.
+define grade90_eco_round
+	DEF_SOURCE_ODB=$(1) DEF_OUTPUT=$(GRADE90_ECO_OBJECTS)/$(3).def $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(GRADE90_ECO_OBJECTS)/$(3)_def.log 2>&1
+	for corner in slow fast; do \
+	  rules=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$( [ $$corner = slow ] && echo max || echo min ).calibre; \
+	  EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(GRADE90_ECO_OBJECTS)/$(3).def EXTRACT_RULES=$$rules \
+	    EXTRACT_SPEF=$(GRADE90_ECO_OBJECTS)/$(3)_$$corner.spef \
+	    openroad -exit -no_init flow/extract_parasitics.tcl > $(GRADE90_ECO_OBJECTS)/$(3)_$$corner.log 2>&1 & \
+	done; wait
+	test -s $(GRADE90_ECO_OBJECTS)/$(3)_slow.spef && test -s $(GRADE90_ECO_OBJECTS)/$(3)_fast.spef
+	ECO_INPUT_ODB=$(1) ECO_OUTPUT_ODB=$(2) ECO_WORK_DIR=$(GRADE90_ECO_OBJECTS) \
+	  ECO_SLOW_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(MACRO_LIBS)" \
+	  ECO_SPEF_SLOW=$(GRADE90_ECO_OBJECTS)/$(3)_slow.spef ECO_SPEF_FAST=$(GRADE90_ECO_OBJECTS)/$(3)_fast.spef \
+	  ECO_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_SDC=$(GRADE90_SDC_DIR)/shift.sdc ECO_HOLD_MARGIN=0.05 \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	  $(PNR_SCRIPT_RUN) flow/eco_shift_hold.tcl > $(GRADE90_FLOW_WORK)/eco_$(3).log 2>&1 \
+	  || (tail -20 $(GRADE90_FLOW_WORK)/eco_$(3).log; exit 1)
+	grep FLW-0062 $(GRADE90_FLOW_WORK)/eco_$(3).log
+endef
+
+GRADE90_PICTURE = $(GRADE90_DIR)/final.png
+grade90-eco: grade90-final
+	rm -rf $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
+	mkdir -p $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
+	$(call grade90_eco_round,$(GRADE90_RESULTS)/6_final.odb,$(GRADE90_ECO_OBJECTS)/round1.odb,round1)
+	$(call grade90_eco_round,$(GRADE90_ECO_OBJECTS)/round1.odb,$(GRADE90_ECO_RESULTS)/6_1_fill.odb,round2)
+	cp $(GRADE90_RESULTS)/6_final.sdc $(GRADE90_ECO_RESULTS)/6_1_fill.sdc
+	cp $(GRADE90_RESULTS)/6_final.sdc $(GRADE90_ECO_RESULTS)/6_final.sdc
+	$(GRADE90_FLOW_MAKE) FLOW_VARIANT=$(GRADE90_ECO_VARIANT) do-6_report do-gds
+	DEF_SOURCE_ODB=$(GRADE90_ECO_RESULTS)/6_final.odb DEF_OUTPUT=$(GRADE90_FINAL_DEF) $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	klayout -zz -rd gds=$(GRADE90_ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
+	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(GRADE90_FINAL_DEF) PICTURE_RESOLUTION=5 \
+	  PICTURE_FILE=$(GRADE90_PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
+
+# SIGN-OFF
+# The whole run on the final layout, then the project's own checks of what
+# sign-off does not measure.
+GRADE90_CHECK_DIR = $(GRADE90_DIR)/checks
+signoff-90: grade90-eco
+	tail -n +4 signoff/power_sources.toml | cmp -s - $(GRADE90_RESULTS)/power_sources.toml \
+	  || (echo "signoff/power_sources.toml does not match the grade's layout"; exit 1)
+	signoff run $(SIGNOFF_CONFIG_90) -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k grade90-checks
+
+grade90-checks:
+	$(MAKE) -k clock-report hold-report xcheck scan-shift capture-test size-report grade90-equivalence \
+	  CLOCK_MODES="$(GRADE90_MODES)" CLOCK_DEF_FILE=$(GRADE90_FINAL_DEF) CLOCK_SDC_DIR=$(GRADE90_SDC_DIR) \
+	  CLOCK_OUT_DIR=$(GRADE90_DIR) HOLD_CAPTURE_PATTERN='$(CAPTURE_FIRST_STAGES)' \
+	  FINAL_ODB=$(GRADE90_ECO_RESULTS)/6_final.odb FINAL_SDC=$(GRADE90_ECO_RESULTS)/6_final.sdc \
+	  FINAL_DEF=$(GRADE90_FINAL_DEF) CHAIN_FILE=$(GRADE90_RESULTS)/scan_chains.txt \
+	  CHECK_DIR=$(GRADE90_CHECK_DIR) SIZE_NETLIST=$(GRADE90_SYNTH) \
+	  EQ_NETLIST=$(GRADE90_CHECK_DIR)/final.v

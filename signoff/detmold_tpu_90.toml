@@ -1,13 +1,13 @@
 include = ["signoff/detmold_tpu_90.limits.toml", "signoff/power_sources.toml"]
 name = "detmold_tpu_90"
-design = "build/grade90/design.json"
+design = "grade90/design.json"
 # HCLK is core_clk divided by two outside the block with rising edges aligned.
 related_clocks = [["CORE_CLK", "HCLK"]]
 
-# The grade has no routed layout yet. The trial's globally routed DEF
-# stands in for it, and -D layout= names another.
+# The grade's final layout; -D layout= names another, such as the placed DEF
+# or the routed DEF before the ECO stage.
 [vars]
-layout = "build/grade90/grt.def"
+layout = "build/grade90/final.def"
 
 [files]
 synth = "build/grade90/synth/detmold_tpu.v"
@@ -16,15 +16,15 @@ def = "$layout"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["build/grade90/src/constraints/func.sdc"]
+sdc = ["grade90/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/grade90/src/constraints/shift.sdc"]
+sdc = ["grade90/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["build/grade90/src/constraints/capture.sdc"]
+sdc = ["grade90/constraints/capture.sdc"]
 
 # MACROS
 [[macro]]
@@ -75,8 +75,8 @@ reason = "the AHB slave sees the core reset as a level through a synchronizer on
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_host.held_valid*"]
-reason = "the held address-phase flag is cleared by hresetn directly, so that no address phase seen while the bus is in reset is taken; AHB-Lite releases HRESETn on an HCLK edge, and the SDC times that release at the flag as a bus input"
+to = ["u_host.held_valid*", "u_host.hreadyout*"]
+reason = "the held address-phase flag is cleared, and the hreadyout register set, by hresetn directly, so that no address phase seen while the bus is in reset is taken and hreadyout is high in reset; AHB-Lite releases HRESETn on an HCLK edge, and the SDC times that release at both as a bus input"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,280 @@
+// AHB-Lite slave and HCLK half of the host bridge.
+module tpu_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n_raw,
+  input  logic        hresetn_raw,
+  // AHB-LITE
+  input  logic        hsel,
+  input  logic [13:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  // TO THE CORE
+  output logic        hclk_phase,
+  output logic        req_toggle,
+  output logic [13:2] req_addr,
+  output logic        req_write,
+  output logic [31:0] req_wdata,
+  output logic [3:0]  req_wmask,
+  // FROM THE CORE
+  input  logic        ack_toggle,
+  input  logic [31:0] ack_rdata,
+  input  logic        bridge_ready,
+  // REQUEST-LINE REGISTERS
+  output logic        rl_sel,
+  output logic        rl_write,
+  output logic [1:0]  rl_idx,
+  output logic [31:0] rl_wdata,
+  input  logic [31:0] rl_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LINES,
+    CORE_WAIT,
+    CORE_OPEN,
+    ERROR1,
+    ERROR2
+  } state_t;
+
+  state_t state;
+
+  // PHASE TOGGLE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hclk_phase <= 1'b0;
+    end else begin
+      hclk_phase <= ~hclk_phase;
+    end
+  end
+
+  // CORE RESET VIEW
+  // The synchronizer and its history reset to "core running", so that a
+  // transfer right after hresetn waits for the bridge instead of failing.
+  logic       core_sync;
+  logic [1:0] core_history;
+  logic       core_ok;
+
+  tpu_sync2 #(
+    .RESET_VALUE(1'b1)
+  ) u_core_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(core_rst_n_raw),
+    .q(core_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_history <= 2'b11;
+    end else begin
+      core_history <= {core_history[0], core_sync};
+    end
+  end
+
+  assign core_ok = core_sync & core_history[0] & core_history[1];
+
+  // ADDRESS PHASE DECODE
+  logic       start;
+  logic       in_global;
+  logic       in_channel;
+  logic       in_lines;
+  logic       size_bad;
+  logic       misaligned;
+  logic       narrow_write;
+  logic       fault;
+  logic [3:0] lanes;
+
+  // ADDRESS PHASE HELD ACROSS RESET
+  // The slave leaves its synchronized reset three HCLK edges after hresetn
+  // rises, but a master may start a transfer in the first cycle. These flops
+  // follow every completed address phase, so such a transfer is held with
+  // wait states and served in the first cycle out of reset. The valid flag is
+  // cleared by hresetn itself, which AHB-Lite releases on an HCLK edge, so
+  // that no address phase seen while the bus is in reset is taken.
+  logic        held_valid;
+  logic [13:0] held_addr;
+  logic        held_write;
+  logic [2:0]  held_size;
+  logic        live;
+  logic        take_held;
+  logic [13:0] phase_addr;
+  logic        phase_write;
+  logic [2:0]  phase_size;
+
+  always_ff @(posedge clk or negedge hresetn_raw) begin
+    if (!hresetn_raw) begin
+      held_valid <= 1'b0;
+    end else if (hready) begin
+      held_valid <= hsel & htrans[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hready) begin
+      held_addr <= haddr;
+      held_write <= hwrite;
+      held_size <= hsize;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
+  assign take_held = ~live & held_valid;
+  assign phase_addr = take_held ? held_addr : haddr;
+  assign phase_write = take_held ? held_write : hwrite;
+  assign phase_size = take_held ? held_size : hsize;
+
+  assign start = take_held | (hsel & hready & htrans[1]);
+  assign in_global = phase_addr[13:11] == 3'b111;
+  assign in_channel = phase_addr[13:11] == 3'b110;
+  assign in_lines = in_global & (phase_addr[10:5] == 6'd0) & phase_addr[4];
+  assign size_bad = phase_size[2] | (phase_size[1] & phase_size[0]);
+  assign misaligned = (phase_size[1:0] == 2'd1 && phase_addr[0]) || (phase_size[1:0] == 2'd2 && phase_addr[1:0] != 2'd0);
+  assign narrow_write = phase_write & (in_global | in_channel) & (phase_size[1:0] != 2'd2);
+  assign fault = size_bad | misaligned | narrow_write | (~in_lines & ~core_ok);
+
+  always_comb begin
+    case (phase_size[1:0])
+      2'd0: lanes = 4'b0001 << phase_addr[1:0];
+      2'd1: lanes = phase_addr[1] ? 4'b1100 : 4'b0011;
+      default: lanes = 4'b1111;
+    endcase
+  end
+
+  // TRANSFER STATE
+  // The next state is computed apart from the registers, since the hreadyout
+  // register below takes its value from it.
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE, ERROR2: begin
+        state_next = IDLE;
+        if (start) begin
+          if (fault) begin
+            state_next = ERROR1;
+          end else if (in_lines) begin
+            state_next = LINES;
+          end else begin
+            state_next = CORE_WAIT;
+          end
+        end
+      end
+      LINES: begin
+        state_next = IDLE;
+      end
+      CORE_WAIT: begin
+        if (!core_ok) begin
+          state_next = ERROR1;
+        end else if (bridge_ready) begin
+          state_next = CORE_OPEN;
+        end
+      end
+      CORE_OPEN: begin
+        if (!core_sync) begin
+          state_next = ERROR1;
+        end else if (bridge_ready && ack_toggle == req_toggle) begin
+          state_next = IDLE;
+        end
+      end
+      ERROR1: begin
+        state_next = ERROR2;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      req_toggle <= 1'b0;
+      req_addr <= '0;
+      req_write <= 1'b0;
+      req_wdata <= '0;
+      req_wmask <= '0;
+      rl_write <= 1'b0;
+      rl_idx <= '0;
+      hrdata <= '0;
+    end else begin
+      state <= state_next;
+      case (state)
+        IDLE, ERROR2: begin
+          if (start && !fault) begin
+            if (in_lines) begin
+              rl_write <= phase_write;
+              rl_idx <= phase_addr[3:2];
+            end else begin
+              req_addr <= phase_addr[13:2];
+              req_write <= phase_write;
+              req_wmask <= lanes;
+            end
+          end
+        end
+        LINES: begin
+          hrdata <= rl_rdata;
+        end
+        CORE_WAIT: begin
+          req_wdata <= hwdata;
+          if (core_ok && bridge_ready) begin
+            req_toggle <= ~req_toggle;
+          end
+        end
+        CORE_OPEN: begin
+          if (core_sync && bridge_ready && ack_toggle == req_toggle) begin
+            hrdata <= ack_rdata;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // RESPONSE AND REQUEST-LINE PORT
+  // hreadyout is high while hresetn is low, as AHB-Lite requires, and low
+  // while a transfer held across reset waits for the slave to come out.
+  //
+  // The register takes at each edge the value that the combinational
+  //   !take_held && (state == IDLE || state == ERROR2)
+  // would have in the cycle after it, so no path runs from a bus input to a
+  // bus output and the port keeps its cycle behaviour.
+  // While the slave's synchronized reset is low at an edge, the next cycle
+  // has state IDLE and live low, so take_held is the next held_valid. Once it
+  // is high, live is high in the next cycle and take_held low, so only the
+  // next state counts. hresetn sets the register directly, as it clears
+  // held_valid, and AHB-Lite releases it on an HCLK edge.
+  logic       held_valid_next;
+  logic       ready_next;
+
+  assign held_valid_next = hready ? (hsel & htrans[1]) : held_valid;
+  assign ready_next = rst_n ? ((state_next == IDLE) || (state_next == ERROR2)) : !held_valid_next;
+
+  always_ff @(posedge clk or negedge hresetn_raw) begin
+    if (!hresetn_raw) begin
+      hreadyout <= 1'b1;
+    end else begin
+      hreadyout <= ready_next;
+    end
+  end
+
+  assign hresp = (state == ERROR1) || (state == ERROR2);
+  assign rl_sel = state == LINES;
+  assign rl_wdata = hwdata;
+
+endmodule
