@@ -96,9 +96,11 @@ grade90-grt: grade90-cts
 grade90-route: grade90-grt
 	$(GRADE90_FLOW_MAKE) route
 
-grade90-final: grade90-route
+$(GRADE90_RESULTS)/6_final.odb: $(GRADE90_RESULTS)/1_2_yosys.v
 	$(GRADE90_FLOW_MAKE) finish
-	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/6_final.odb DEF_OUTPUT=$(GRADE90_DIR)/routed.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	DEF_SOURCE_ODB=$@ DEF_OUTPUT=$(GRADE90_DIR)/routed.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
+
+grade90-final: $(GRADE90_RESULTS)/6_final.odb
 
 # TIMING AT GLOBAL ROUTE
 # Slow corner with the modes' derates and uncertainty, on the global
@@ -168,11 +170,14 @@ define grade90_eco_round
 endef
 
 GRADE90_PICTURE = $(GRADE90_DIR)/final.png
-grade90-eco: grade90-final
+$(GRADE90_ECO_RESULTS)/6_1_fill.odb: $(GRADE90_RESULTS)/6_final.odb flow/eco_shift_hold.tcl flow/extract_parasitics.tcl \
+  $(GRADE90_SDC_DIR)/shift.sdc
 	rm -rf $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
 	mkdir -p $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
 	$(call grade90_eco_round,$(GRADE90_RESULTS)/6_final.odb,$(GRADE90_ECO_OBJECTS)/round1.odb,round1)
-	$(call grade90_eco_round,$(GRADE90_ECO_OBJECTS)/round1.odb,$(GRADE90_ECO_RESULTS)/6_1_fill.odb,round2)
+	$(call grade90_eco_round,$(GRADE90_ECO_OBJECTS)/round1.odb,$@,round2)
+
+$(GRADE90_FINAL_DEF): $(GRADE90_ECO_RESULTS)/6_1_fill.odb
 	cp $(GRADE90_RESULTS)/6_final.sdc $(GRADE90_ECO_RESULTS)/6_1_fill.sdc
 	cp $(GRADE90_RESULTS)/6_final.sdc $(GRADE90_ECO_RESULTS)/6_final.sdc
 	$(GRADE90_FLOW_MAKE) FLOW_VARIANT=$(GRADE90_ECO_VARIANT) do-6_report do-gds
@@ -180,6 +185,8 @@ grade90-eco: grade90-final
 	klayout -zz -rd gds=$(GRADE90_ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
 	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(GRADE90_FINAL_DEF) PICTURE_RESOLUTION=5 \
 	  PICTURE_FILE=$(GRADE90_PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
+
+grade90-eco: $(GRADE90_FINAL_DEF)
 
 # SIGN-OFF
 # The whole run on the final layout, then the project's own checks of what

@@ -12,6 +12,7 @@ layout = "build/grade90/final.def"
 [files]
 synth = "build/grade90/synth/detmold_tpu.v"
 def = "$layout"
+gds = "build/grade90/flow/results/sky130hd/detmold_tpu/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -75,8 +76,8 @@ reason = "the AHB slave sees the core reset as a level through a synchronizer on
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["u_host.held_valid*", "u_host.hreadyout*"]
-reason = "the held address-phase flag is cleared, and the hreadyout register set, by hresetn directly, so that no address phase seen while the bus is in reset is taken and hreadyout is high in reset; AHB-Lite releases HRESETn on an HCLK edge, and the SDC times that release at both as a bus input"
+to = ["u_host.held_valid*", "u_host.ready_q*"]
+reason = "the held address-phase flag is cleared, and the hreadyout register ready_q set, by hresetn directly, so that no address phase seen while the bus is in reset is taken and hreadyout is high in reset; AHB-Lite releases HRESETn on an HCLK edge, and the SDC times that release at both as a bus input"
 
 [[crossing]]
 scheme = "reset"

@@ -46,9 +46,15 @@ set_output_delay {*}$hclk_outside -min 0.0 $request_outputs
 # AHB-Lite releases HRESETn on an HCLK edge, so its release takes the bus
 # inputs' budget. This times recovery and removal at the held address-phase
 # flag and at the hreadyout register, which hresetn clears and sets. The
-# assertion stays asynchronous. No path runs from hresetn to a bus output.
+# assertion stays asynchronous.
 set_input_delay {*}$hclk_outside -max 11.4 [get_ports hresetn]
 set_input_delay {*}$hclk_outside -min 0.0 [get_ports hresetn]
+
+# hresetn reaches hreadyout only through the OR that raises the port in the
+# instant of its assertion. The hreadyout register is set for as long as
+# hresetn is low, so its release never changes the port through that gate;
+# the port falls only from the register, on an HCLK edge.
+set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # CHANNEL OUTPUTS (CORE_CLK)
 set core_outside [at_mean_arrival CORE_CLK]

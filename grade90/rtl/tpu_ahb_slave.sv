@@ -250,29 +250,34 @@ module tpu_ahb_slave (
   // hreadyout is high while hresetn is low, as AHB-Lite requires, and low
   // while a transfer held across reset waits for the slave to come out.
   //
-  // The register takes at each edge the value that the combinational
+  // ready_q takes at each edge the value that release 1.1's combinational
   //   !take_held && (state == IDLE || state == ERROR2)
-  // would have in the cycle after it, so no path runs from a bus input to a
-  // bus output and the port keeps its cycle behaviour.
-  // While the slave's synchronized reset is low at an edge, the next cycle
-  // has state IDLE and live low, so take_held is the next held_valid. Once it
-  // is high, live is high in the next cycle and take_held low, so only the
-  // next state counts. hresetn sets the register directly, as it clears
-  // held_valid, and AHB-Lite releases it on an HCLK edge.
-  logic       held_valid_next;
-  logic       ready_next;
+  // would have in the cycle after it. While the slave's synchronized reset is
+  // low at an edge, the next cycle has state IDLE and live low, so take_held
+  // is the next held_valid. Once it is high, live is high in the next cycle
+  // and take_held low, so only the next state counts.
+  //
+  // hresetn sets ready_q, as it clears held_valid. Its assertion also reaches
+  // the port through the OR, so that hreadyout is high in the same instant as
+  // hresetn falls. Its release never changes hreadyout through the OR, since
+  // ready_q is high by then, so no timed path runs from a bus input to a bus
+  // output.
+  logic held_valid_next;
+  logic ready_next;
+  logic ready_q;
 
   assign held_valid_next = hready ? (hsel & htrans[1]) : held_valid;
   assign ready_next = rst_n ? ((state_next == IDLE) || (state_next == ERROR2)) : !held_valid_next;
 
   always_ff @(posedge clk or negedge hresetn_raw) begin
     if (!hresetn_raw) begin
-      hreadyout <= 1'b1;
+      ready_q <= 1'b1;
     end else begin
-      hreadyout <= ready_next;
+      ready_q <= ready_next;
     end
   end
 
+  assign hreadyout = ready_q | !hresetn_raw;
   assign hresp = (state == ERROR1) || (state == ERROR2);
   assign rl_sel = state == LINES;
   assign rl_wdata = hwdata;
