@@ -61,3 +61,9 @@ sim:
 # NETLIST SIMULATION
 # Netlist runs from X with the kit's cell models, without timing.
 NETLIST_SIM = poppy sim -nospecify -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads $(THREADS)
+
+# RTL SIMULATION
+# One testbench run on RTL: $(1) is the file list, $(2) the top and $(3)
+# the seed. Library cells that the RTL names run from the kit's models
+# without timing.
+RTL_SIM = poppy sim --threads 1 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -f $(1) --top $(2) --seed $(3)
