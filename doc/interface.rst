@@ -274,7 +274,10 @@ The slave answers in the data phase.
   also waits while a previous load is being taken, and so for as long as
   tb_rst_n is held low.
 * The slave handles one transfer at a time, in order. While hresetn is low
-  hreadyout is 1. hresp is 0 from the first HCLK edge after hresetn falls,
+  hreadyout is 1. In the 90 MHz grade hreadyout comes from an HCLK register
+  that hresetn sets, ORed with the assertion of hresetn, so no input reaches
+  it through logic on a clock edge; its behaviour cycle by cycle is the same
+  in both grades. hresp is 0 from the first HCLK edge after hresetn falls,
   which ends an ERROR response in progress. The slave's logic stays in reset for three
   HCLK edges after hresetn rises. A transfer started in that time is taken
   and held with wait states until the slave is out of reset, then served.

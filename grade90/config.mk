@@ -52,10 +52,16 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOOR_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOOR_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOOR_DIR)/place_padding.tcl
+# Changed: the core reset trees, the DE read into the bank addresses and the
+# channel output strip are buffered and placed by design ahead of the first
+# repair, and kept from every later one.
+export PRE_RESIZE_TCL = $(GRADE_DIR)/flow/designed_nets.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(FLOOR_DIR)/cts.tcl
-export POST_CTS_TCL = $(FLOOR_DIR)/post_cts.tcl
+# Changed: the grade's own tree hooks, with an inverter trunk and the
+# registers north of the logic band on the SRAM branches.
+export PRE_CTS_TCL = $(GRADE_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(GRADE_DIR)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC := $(SDC_FILE)
 export CTS_MAX_SKEW = 0.3

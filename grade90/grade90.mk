@@ -17,7 +17,7 @@ GRADE90_BENCH = $(GRADE90_DIR)/tb/tpu_tb.sv
 GRADE90_SYNTH = $(GRADE90_DIR)/synth/$(TOP).v
 
 .PHONY: grade90-src grade90-synth grade90-place grade90-cts grade90-grt grade90-route grade90-final \
-  grade90-eco grade90-timing grade90-clock-report grade90-bench signoff-90 grade90-checks grade90-early-synth grade90-early grade90-ci
+  grade90-eco grade90-timing grade90-clock-report grade90-bench signoff-90 grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci
 
 # BENCH
 # The locked bench with release 1.1's patch, as release 1.2 runs it.
@@ -71,8 +71,10 @@ GRADE90_FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   ADDITIONAL_LEFS="$(addprefix $(CURDIR)/,$(MACRO_LEFS))" \
   -o $(GRADE90_RESULTS)/1_2_yosys.v -o $(GRADE90_RESULTS)/1_2_yosys.sdc
 
+# The grade's own hooks count once the configuration names one of them.
+GRADE90_HOOKS := $(shell grep -c 'GRADE_DIR)/flow/' $(GRADE90_CONFIG))
 $(GRADE90_FLOW_WORK)/inputs.sha: $(wildcard flow/*.tcl flow/*.py) $(GRADE90_CONFIG) \
-  $(wildcard grade90/flow/*.tcl) FORCE
+  $(if $(filter-out 0,$(GRADE90_HOOKS)),$(wildcard grade90/flow/*.tcl)) FORCE
 	$(stamp)
 
 $(GRADE90_RESULTS)/1_2_yosys.v: $(GRADE90_SYNTH) $(GRADE90_FLOW_WORK)/inputs.sha
@@ -84,6 +86,7 @@ $(GRADE90_RESULTS)/1_2_yosys.v: $(GRADE90_SYNTH) $(GRADE90_FLOW_WORK)/inputs.sha
 grade90-place: $(GRADE90_RESULTS)/1_2_yosys.v
 	$(GRADE90_FLOW_MAKE) place
 	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/3_place.odb DEF_OUTPUT=$(GRADE90_DIR)/placed.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	DEF_SOURCE_ODB=$(GRADE90_RESULTS)/3_place.odb VERILOG_OUTPUT=$(GRADE90_DIR)/placed.v $(PNR_SCRIPT_RUN) scripts/export_verilog.tcl
 
 grade90-cts: grade90-place
 	$(GRADE90_FLOW_MAKE) cts
@@ -132,24 +135,27 @@ grade90-early: grade90-place $(GRADE90_BENCH) $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG_90) --early $(GRADE90_DIR)/placed.def --out $(GRADE90_DIR)/signoff_early -j $(GRADE90_THREADS)
 
 # CONTINUOUS INTEGRATION
-# The bench at the grade's clocks, as sign-off runs it, and the grade's
-# constraints on its synthesized netlist.
-grade90-ci: $(GRADE90_BENCH) grade90-early-synth
+# The bench at the grade's clocks as sign-off runs it, the lockstep
+# comparison of the AHB slaves, then the flow through placement, early
+# sign-off of the placed layout and equivalence of its netlist with the RTL.
+grade90-ci: $(GRADE90_BENCH) grade90-ready-compare grade90-ready-broken grade90-early
 	signoff run $(SIGNOFF_CONFIG_90) --only lock,design,bench --out $(GRADE90_DIR)/signoff_ci -j $(GRADE90_THREADS)
+	$(MAKE) grade90-equivalence EQ_NETLIST=$(GRADE90_DIR)/placed.v
 
 include grade90/checks.mk
 
 # ECO STAGE
 # Scripted rounds on the routed database, each against parasitics extracted
-# as sign-off extracts them: hold in shift with its margin, the slew of the
-# router's antenna-load gates, and scan input buffers. Only changed nets are
-# routed again.
+# as sign-off extracts them. The first repairs slew, setup and hold in the
+# functional mode, the second hold in shift, each with a margin of 0.05 ns.
+# Only changed nets are routed again, and antennas are repaired after it.
 GRADE90_ECO_VARIANT = eco
 GRADE90_ECO_RESULTS = $(GRADE90_FLOW_WORK)/results/sky130hd/$(TOP)/$(GRADE90_ECO_VARIANT)
 GRADE90_ECO_OBJECTS = $(GRADE90_FLOW_WORK)/objects/sky130hd/$(TOP)/$(GRADE90_ECO_VARIANT)
 GRADE90_FINAL_DEF = $(GRADE90_DIR)/final.def
 
-# $(1) is the input database, $(2) the output and $(3) the round's name.
+# $(1) is the input database, $(2) the output, $(3) the round's name, $(4)
+# its mode and $(5) its setup margin, empty for none.
 define grade90_eco_round
 	DEF_SOURCE_ODB=$(1) DEF_OUTPUT=$(GRADE90_ECO_OBJECTS)/$(3).def $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(GRADE90_ECO_OBJECTS)/$(3)_def.log 2>&1
 	for corner in slow fast; do \
@@ -162,20 +168,21 @@ define grade90_eco_round
 	ECO_INPUT_ODB=$(1) ECO_OUTPUT_ODB=$(2) ECO_WORK_DIR=$(GRADE90_ECO_OBJECTS) \
 	  ECO_SLOW_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(MACRO_LIBS)" \
 	  ECO_SPEF_SLOW=$(GRADE90_ECO_OBJECTS)/$(3)_slow.spef ECO_SPEF_FAST=$(GRADE90_ECO_OBJECTS)/$(3)_fast.spef \
-	  ECO_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_SDC=$(GRADE90_SDC_DIR)/shift.sdc ECO_HOLD_MARGIN=0.05 \
+	  ECO_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_SDC=$(GRADE90_SDC_DIR)/$(4).sdc \
+	  ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=$(5) \
 	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
-	  $(PNR_SCRIPT_RUN) flow/eco_shift_hold.tcl > $(GRADE90_FLOW_WORK)/eco_$(3).log 2>&1 \
+	  $(PNR_SCRIPT_RUN) grade90/eco_round.tcl > $(GRADE90_FLOW_WORK)/eco_$(3).log 2>&1 \
 	  || (tail -20 $(GRADE90_FLOW_WORK)/eco_$(3).log; exit 1)
 	grep FLW-0062 $(GRADE90_FLOW_WORK)/eco_$(3).log
 endef
 
 GRADE90_PICTURE = $(GRADE90_DIR)/final.png
-$(GRADE90_ECO_RESULTS)/6_1_fill.odb: $(GRADE90_RESULTS)/6_final.odb flow/eco_shift_hold.tcl flow/extract_parasitics.tcl \
-  $(GRADE90_SDC_DIR)/shift.sdc
+$(GRADE90_ECO_RESULTS)/6_1_fill.odb: $(GRADE90_RESULTS)/6_final.odb grade90/eco_round.tcl flow/extract_parasitics.tcl \
+  $(GRADE90_SDC_DIR)/func.sdc $(GRADE90_SDC_DIR)/shift.sdc
 	rm -rf $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
 	mkdir -p $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
-	$(call grade90_eco_round,$(GRADE90_RESULTS)/6_final.odb,$(GRADE90_ECO_OBJECTS)/round1.odb,round1)
-	$(call grade90_eco_round,$(GRADE90_ECO_OBJECTS)/round1.odb,$@,round2)
+	$(call grade90_eco_round,$(GRADE90_RESULTS)/6_final.odb,$(GRADE90_ECO_OBJECTS)/func.odb,func,func,0.05)
+	$(call grade90_eco_round,$(GRADE90_ECO_OBJECTS)/func.odb,$@,shift,shift,)
 
 $(GRADE90_FINAL_DEF): $(GRADE90_ECO_RESULTS)/6_1_fill.odb
 	cp $(GRADE90_RESULTS)/6_final.sdc $(GRADE90_ECO_RESULTS)/6_1_fill.sdc
@@ -206,3 +213,9 @@ grade90-checks:
 	  FINAL_DEF=$(GRADE90_FINAL_DEF) CHAIN_FILE=$(GRADE90_RESULTS)/scan_chains.txt \
 	  CHECK_DIR=$(GRADE90_CHECK_DIR) SIZE_NETLIST=$(GRADE90_SYNTH) \
 	  EQ_NETLIST=$(GRADE90_CHECK_DIR)/final.v
+
+# HAND-OFF VIEWS
+# The views of the grade's final layout, made as the 79 MHz grade's are.
+grade90-views: $(GRADE90_FINAL_DEF)
+	$(MAKE) views VIEWS_ODB=$(GRADE90_ECO_RESULTS)/6_final.odb VIEWS_GDS=$(GRADE90_ECO_RESULTS)/6_final.gds \
+	  VIEWS_SDC_DIR=$(GRADE90_SDC_DIR) VIEWS_DIR=$(GRADE90_DIR)/views VIEWS_WORK=$(GRADE90_DIR)/views_work

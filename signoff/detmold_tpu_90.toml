@@ -4,15 +4,16 @@ design = "grade90/design.json"
 # HCLK is core_clk divided by two outside the block with rising edges aligned.
 related_clocks = [["CORE_CLK", "HCLK"]]
 
-# The grade's final layout; -D layout= names another, such as the placed DEF
-# or the routed DEF before the ECO stage.
+# The grade's final layout and its stream; -D layout= and -D gds= name
+# others, such as the routed DEF before the ECO stage.
 [vars]
 layout = "build/grade90/final.def"
+gds = "build/grade90/flow/results/sky130hd/detmold_tpu/eco/6_final.gds"
 
 [files]
 synth = "build/grade90/synth/detmold_tpu.v"
 def = "$layout"
-gds = "build/grade90/flow/results/sky130hd/detmold_tpu/eco/6_final.gds"
+gds = "$gds"
 
 # MODES
 [[mode]]

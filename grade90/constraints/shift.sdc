@@ -41,6 +41,11 @@ set async_inputs [get_ports {ch_in[*] core_rst_n hresetn tb_rst_n}]
 set_max_delay 11.1 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
+# hresetn reaches hreadyout only through the OR that raises the port in the
+# instant of its assertion. The hreadyout register is set for as long as
+# hresetn is low, so its release never changes the port through that gate.
+set_false_path -from [get_ports hresetn] -to [get_ports hreadyout]
+
 # FUNCTIONAL CROSSINGS
 # In shift scan_en selects the scan input of every flop, so the functional D
 # pins at the TBCLK crossings capture nothing, and their hold is not checked
