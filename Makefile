@@ -259,10 +259,12 @@ ci: ci-signoff synth check-placed early check-floorplan equivalence grade90-ci
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS) eco-src eco12-src
 	signoff run $(SIGNOFF_CONFIG_1_2) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# The whole sign-off run of the current release on its final layout, then
-# the project's own checks of what it does not measure. Each miss stands in
-# signoff/pending.
-signoff: signoff-1.2
+# The whole sign-off run of each level's current release on its final
+# layout, the 79 MHz grade's release 1.2 and the 90 MHz grade, each followed
+# by the project's own checks of what it does not measure. Each miss stands
+# in signoff/pending.
+signoff:
+	@status=0; $(MAKE) signoff-1.2 || status=1; $(MAKE) signoff-90 || status=1; exit $$status
 
 clean:
 	rm -rf build/synth build/signoff

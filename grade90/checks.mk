@@ -1,5 +1,5 @@
 # 90 MHZ GRADE CHECKS
-GRADE90_VERIFY_DIR = build/g90_ver
+GRADE90_VERIFY_DIR = $(GRADE90_DIR)/verify
 
 .PHONY: grade90-ready-compare grade90-ready-broken grade90-equivalence
 

@@ -123,7 +123,7 @@ proc reach_load {net x y node prefix} {
     set repeater [place_cell buf_16 ${prefix}_$step [expr {$x + $share * ($load_x - $x)}] \
       [expr {$y + $share * ($load_y - $y)}]]
     [$repeater findITerm A] connect $net
-    set net [odb::dbNet_create [ord::get_db_block] ${prefix}_$step]
+    set net [odb::dbNet_create [ord::get_db_block] ${prefix}_${step}_out]
     [$repeater findITerm X] connect $net
     lappend cells $repeater
     lappend nets $net
@@ -204,7 +204,7 @@ proc rebuild_reset {flop_pattern prefix} {
   }
   if {[llength $others]} {
     set isolation [place_cell buf_2 ${prefix}_scan $x $y]
-    set scan_net [odb::dbNet_create $block ${prefix}_scan]
+    set scan_net [odb::dbNet_create $block ${prefix}_scan_out]
     foreach iterm $others {
       $iterm disconnect
       $iterm connect $scan_net
