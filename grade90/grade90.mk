@@ -71,10 +71,8 @@ GRADE90_FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   ADDITIONAL_LEFS="$(addprefix $(CURDIR)/,$(MACRO_LEFS))" \
   -o $(GRADE90_RESULTS)/1_2_yosys.v -o $(GRADE90_RESULTS)/1_2_yosys.sdc
 
-# The grade's own hooks count once the configuration names one of them.
-GRADE90_HOOKS := $(shell grep -c 'GRADE_DIR)/flow/' $(GRADE90_CONFIG))
-$(GRADE90_FLOW_WORK)/inputs.sha: $(wildcard flow/*.tcl flow/*.py) $(GRADE90_CONFIG) \
-  $(if $(filter-out 0,$(GRADE90_HOOKS)),$(wildcard grade90/flow/*.tcl)) FORCE
+# The flow's hooks and the grade's own, which its configuration names.
+$(GRADE90_FLOW_WORK)/inputs.sha: $(wildcard flow/*.tcl flow/*.py) $(GRADE90_CONFIG) $(wildcard grade90/flow/*.tcl) FORCE
 	$(stamp)
 
 $(GRADE90_RESULTS)/1_2_yosys.v: $(GRADE90_SYNTH) $(GRADE90_FLOW_WORK)/inputs.sha
@@ -147,8 +145,9 @@ include grade90/checks.mk
 # ECO STAGE
 # Scripted rounds on the routed database, each against parasitics extracted
 # as sign-off extracts them. The first repairs slew, setup and hold in the
-# functional mode, the second hold in shift, each with a margin of 0.05 ns.
-# Only changed nets are routed again, and antennas are repaired after it.
+# functional mode, the second hold in shift, each with a margin of 0.05 ns,
+# and the last what the final layout's readings still find. Only changed
+# nets are routed again, and antennas are repaired after it.
 GRADE90_ECO_VARIANT = eco
 GRADE90_ECO_RESULTS = $(GRADE90_FLOW_WORK)/results/sky130hd/$(TOP)/$(GRADE90_ECO_VARIANT)
 GRADE90_ECO_OBJECTS = $(GRADE90_FLOW_WORK)/objects/sky130hd/$(TOP)/$(GRADE90_ECO_VARIANT)
@@ -176,19 +175,51 @@ define grade90_eco_round
 	grep FLW-0062 $(GRADE90_FLOW_WORK)/eco_$(3).log
 endef
 
+# The last round reads the layout as sign-off does: OpenROAD's antenna
+# checker on the exported DEF and the slow corner's extraction. It buffers
+# SRAM pins that the checker reads over the ratio and long branches over
+# 1.5 ns of slew at ss (grade90/eco_last.tcl).
+GRADE90_ANTENNA_LEFS = $(EXTRACT_LEFS)
+define grade90_antenna_check
+	ANTENNA_LEFS="$(GRADE90_ANTENNA_LEFS)" ANTENNA_DEF=$(1) ANTENNA_REPORT=$(2) \
+	  openroad -exit -no_init grade90/antenna_check.tcl > $(2:.rpt=.log) 2>&1
+	grep -E 'ANT-000[12]' $(2:.rpt=.log)
+endef
+
+define grade90_eco_last
+	DEF_SOURCE_ODB=$(1) DEF_OUTPUT=$(GRADE90_ECO_OBJECTS)/last.def $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(GRADE90_ECO_OBJECTS)/last_def.log 2>&1
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(GRADE90_ECO_OBJECTS)/last.def \
+	  EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre EXTRACT_SPEF=$(GRADE90_ECO_OBJECTS)/last_slow.spef \
+	  openroad -exit -no_init flow/extract_parasitics.tcl > $(GRADE90_ECO_OBJECTS)/last_slow.log 2>&1
+	test -s $(GRADE90_ECO_OBJECTS)/last_slow.spef
+	$(call grade90_antenna_check,$(GRADE90_ECO_OBJECTS)/last.def,$(GRADE90_ECO_OBJECTS)/last_antenna.rpt)
+	ECO_INPUT_ODB=$(1) ECO_OUTPUT_ODB=$(2) ECO_WORK_DIR=$(GRADE90_ECO_OBJECTS) \
+	  ECO_SLOW_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" ECO_SPEF_SLOW=$(GRADE90_ECO_OBJECTS)/last_slow.spef \
+	  ECO_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_SDC=$(GRADE90_SDC_DIR)/func.sdc \
+	  ECO_ANTENNA_REPORT=$(GRADE90_ECO_OBJECTS)/last_antenna.rpt ECO_SLEW_LIMIT=1.5 \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	  $(PNR_SCRIPT_RUN) grade90/eco_last.tcl > $(GRADE90_FLOW_WORK)/eco_last.log 2>&1 \
+	  || (tail -20 $(GRADE90_FLOW_WORK)/eco_last.log; exit 1)
+	grep -E 'FLW-00(6[025]|7[01])' $(GRADE90_FLOW_WORK)/eco_last.log
+endef
+
 GRADE90_PICTURE = $(GRADE90_DIR)/final.png
-$(GRADE90_ECO_RESULTS)/6_1_fill.odb: $(GRADE90_RESULTS)/6_final.odb grade90/eco_round.tcl flow/extract_parasitics.tcl \
-  $(GRADE90_SDC_DIR)/func.sdc $(GRADE90_SDC_DIR)/shift.sdc
+$(GRADE90_ECO_RESULTS)/6_1_fill.odb: $(GRADE90_RESULTS)/6_final.odb grade90/eco_round.tcl grade90/eco_last.tcl \
+  grade90/antenna_check.tcl flow/extract_parasitics.tcl $(GRADE90_SDC_DIR)/func.sdc $(GRADE90_SDC_DIR)/shift.sdc
 	rm -rf $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
 	mkdir -p $(GRADE90_ECO_RESULTS) $(GRADE90_ECO_OBJECTS)
 	$(call grade90_eco_round,$(GRADE90_RESULTS)/6_final.odb,$(GRADE90_ECO_OBJECTS)/func.odb,func,func,0.05)
-	$(call grade90_eco_round,$(GRADE90_ECO_OBJECTS)/func.odb,$@,shift,shift,)
+	$(call grade90_eco_round,$(GRADE90_ECO_OBJECTS)/func.odb,$(GRADE90_ECO_OBJECTS)/shift.odb,shift,shift,)
+	$(call grade90_eco_last,$(GRADE90_ECO_OBJECTS)/shift.odb,$@)
 
 $(GRADE90_FINAL_DEF): $(GRADE90_ECO_RESULTS)/6_1_fill.odb
 	cp $(GRADE90_RESULTS)/6_final.sdc $(GRADE90_ECO_RESULTS)/6_1_fill.sdc
 	cp $(GRADE90_RESULTS)/6_final.sdc $(GRADE90_ECO_RESULTS)/6_final.sdc
 	$(GRADE90_FLOW_MAKE) FLOW_VARIANT=$(GRADE90_ECO_VARIANT) do-6_report do-gds
 	DEF_SOURCE_ODB=$(GRADE90_ECO_RESULTS)/6_final.odb DEF_OUTPUT=$(GRADE90_FINAL_DEF) $(PNR_SCRIPT_RUN) flow/export_def.tcl
+	$(call grade90_antenna_check,$(GRADE90_FINAL_DEF),$(GRADE90_DIR)/final_antenna.rpt)
+	grep -q 'ANT-0002\] Found 0 net violations' $(GRADE90_DIR)/final_antenna.log \
+	  || (echo "the final layout breaks an antenna rule in OpenROAD's reading"; exit 1)
 	klayout -zz -rd gds=$(GRADE90_ECO_RESULTS)/6_final.gds -r flow/gds_pins.py
 	PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$(GRADE90_FINAL_DEF) PICTURE_RESOLUTION=5 \
 	  PICTURE_FILE=$(GRADE90_PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit flow/layout_picture.tcl
@@ -199,7 +230,7 @@ grade90-eco: $(GRADE90_FINAL_DEF)
 # The whole run on the final layout, then the project's own checks of what
 # sign-off does not measure.
 GRADE90_CHECK_DIR = $(GRADE90_DIR)/checks
-signoff-90: grade90-eco
+signoff-90: grade90-eco $(GRADE90_BENCH)
 	tail -n +4 signoff/power_sources.toml | cmp -s - $(GRADE90_RESULTS)/power_sources.toml \
 	  || (echo "signoff/power_sources.toml does not match the grade's layout"; exit 1)
 	signoff run $(SIGNOFF_CONFIG_90) -j $(THREADS) $(SIGNOFF_FLAGS)
