@@ -13,11 +13,14 @@
 # - Slew over 1.5 ns at ss on long branches that repair could not buffer,
 #   since all signal layers are closed over the SRAMs (EST-0332). The loads
 #   at the far end get a buffer on the branch's routed wire, about as far
-#   from the driver as from them. A far end that holds only
-#   the router's antenna-load gates (cells whose output is open) needs no
-#   buffer: the gates move to that point, where they keep the net's gate
-#   area at a lower slew. Beside the driver, they crowded a spot that global
-#   routing already read at 130%, and detailed routing did not converge.
+#   from the driver as from them. A far end that holds only the router's
+#   antenna-load cells (diodes, and gates whose output is open) is not
+#   buffered: those cells are removed and the net keeps its wires. The
+#   antenna checks after the round, the router's and OpenROAD's on the
+#   final DEF, judge the net without them. Moved beside the driver or to
+#   half the branch instead, they crowded a spot that global routing read at
+#   130% (detailed routing did not converge), or the rerouted net took a new
+#   diode at its far end, over the slew limit again (ANTENNA_104, 1.70 ns).
 #
 # Only new, resized or moved cells move, only their nets are routed again,
 # and antennas are repaired with diodes alone, since the router's repeaters
@@ -202,7 +205,7 @@ foreach name [slew_violators] {
 set_case_analysis 0 [get_ports {scan_mode scan_en scan_in[*]}]
 set handled {}
 set slew_buffers 0
-set moved_gates 0
+set removed_gates 0
 foreach name $slew_pins {
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
@@ -267,11 +270,9 @@ foreach name $slew_pins {
   if {$load_gates_only} {
     foreach other $far {
       set gate [$other getInst]
-      $gate setLocation [lindex $point 0] [lindex $point 1]
-      $gate setPlacementStatus PLACED
-      incr moved_gates
-      utl::info FLW 68 [format "antenna-load gate %s of %s moved to (%.1f, %.1f) um, half its branch" [$gate getName] \
-        [$net getName] [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+      utl::info FLW 68 "antenna-load cell [$gate getName] of [$net getName] removed, its input over the slew limit"
+      odb::dbInst_destroy $gate
+      incr removed_gates
     }
     continue
   }
@@ -344,7 +345,7 @@ foreach pin $antenna_pins {
   utl::info FLW 65 "buffer beside $pin for its antenna reading"
 }
 
-utl::info FLW 71 "[llength $antenna_pins] antenna readings at pins, $pin_buffers pin buffers; [llength $slew_pins] slew misses, $slew_buffers branch buffers, $moved_gates load gates moved"
+utl::info FLW 71 "[llength $antenna_pins] antenna readings at pins, $pin_buffers pin buffers; [llength $slew_pins] slew misses, $slew_buffers branch buffers, $removed_gates antenna-load cells removed"
 
 # PLACEMENT
 remove_fillers
