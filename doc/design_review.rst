@@ -298,8 +298,11 @@ routing), and its fix comes with the grade.
        designed route.
      - T1: compare cycle and register-to-pin cycle with the strip's share;
        the grade's sign-off slack on ch_out and ch_oe
-     - T1: compare +1.120 ns, ch_out +1.032 ns, ch_oe +1.076 ns, the strip
-       72% of the pin path; grade sign-off not run
+     - Closed. T1: compare +1.120 ns, ch_out +1.032 ns, ch_oe +1.076 ns.
+       S5 (whole sign-off run on the grade's routed layout, ss, 5% OCV):
+       compare (time_copy to out_level) +1.107 ns, ch_out +1.115 ns,
+       ch_oe +0.839 ns, with out_level and oe_level in their channels and
+       the strip driven as a designed route (grade90/flow/channel_strip.tcl)
    * - SG-2
      - dout is timed from the falling edge, so every SRAM read has half a
        period, 5.16 ns at 90 MHz. Release 1.1's capture slack implied a
@@ -309,17 +312,22 @@ routing), and its fix comes with the grade.
        for the DE read, or the code store clock moved earlier once its FE
        address path is checked.
      - T1: every SRAM read by macro and stage; the grade's sign-off slack
-     - T1: DE read +1.355 ns at global route, about -0.01 ns with the
-       routed offset of the 79 MHz build (estimate); release 1.1's worst
-       path is this read; grade sign-off not run
+     - Closed without the fallback. T1: +1.355 ns at global route, about
+       -0.01 ns routed (estimate). With the placed and sized driver chain
+       (grade90/flow/de_read.tcl) S5 reads the DE read at +1.737 ns at ss
+       (code bank 0 dout0[19] to bank B addr1[2]), an estimate since it
+       rests on the SRAMs' typical view; the code store clock is not moved
    * - SG-3
      - SCAN_CLK reaches CORE_CLK's sinks 0.08 ns after CORE_CLK, so an east
        branch at 3.75 ns passes CORE_CLK and puts SCAN_CLK at 3.83 ns.
      - medium
      - The east branch is budgeted at 3.72 ns at ss.
      - own clock report in func, shift and capture at ss, tt and ff
-     - T1: CORE_CLK 3.922 ns and SCAN_CLK 3.984 ns at ss, both over 3.8 ns;
-       an east branch estimated at 3.4 ns, not built
+     - Closed. T1: CORE_CLK 3.922 ns and SCAN_CLK 3.984 ns at ss. The
+       grade's own trunk and SRAM branches (grade90/flow) give 3.282 ns and
+       3.380 ns at ss, skew 0.400 and 0.418 ns, in func, shift and capture
+       (own clock report on the final layouts of S5 and G6); the east
+       branch was not needed
    * - SG-4
      - hresetn to hreadyout is also bounded in shift: 11.1 - 10.0 - 2.03 =
        -0.93 ns.
@@ -328,11 +336,15 @@ routing), and its fix comes with the grade.
        removes the path in both modes.
      - the grade's sign-off slack in shift; the locked bench's host reset
        runs
-     - T1: -1.603 ns in func and -0.090 ns in shift; open until the
-       register is in the grade's RTL
+     - Closed. T1: -1.603 ns in func and -0.090 ns in shift. The grade's
+       hreadyout comes from ready_q (grade90/rtl/tpu_ahb_slave.sv), and
+       no bus input reaches it through logic: S5 reads hreadyout's output
+       setup at +9.357 ns (from ready_q) at ss in func, and the locked
+       bench's host reset runs pass at 11.111 and 12.658 ns
    * - SG-5
      - The plan's CORE_CLK to HCLK row left out HCLK's 0.8 ns uncertainty.
      - minor
      - Rows of 10.31 ns (CORE_CLK to HCLK) and 10.71 ns (HCLK to CORE_CLK).
      - T1: crossing paths in both directions
-     - T1: +4.831 ns and +4.701 ns
+     - Closed. T1: +4.831 ns and +4.701 ns; the final layout's margins
+       are in the integration notes (section 90 MHz grade)

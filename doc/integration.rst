@@ -437,3 +437,138 @@ no cell (see the release 1.2 run record).
 The 12.6 ns bounds are no looser than their reasons. The Gray bound stays just
 under one core cycle, and the held configuration words need only settle
 within two TBCLK edges.
+
+90 MHz grade
+------------
+
+The 90 MHz grade, ``detmold_tpu_90``, is the same hard block for the faster
+part of the microcontroller: the same cell name, outline (2778.4 x 1994.96
+um), pins, supply straps, scan chains and cycle behaviour at every port, so
+that the chip can take either grade in the same place. Everything in the
+sections above holds for it, with the differences listed here. Its figures
+are from run G6, the grade's final layout, unless another run is named.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+========  ===================  ==================================  =================
+Clock     Period               Relation                            Setup uncertainty
+========  ===================  ==================================  =================
+CORE_CLK  11.111 ns (90 MHz)   reference                           0.4 ns
+HCLK      22.222 ns            core_clk divided by two, aligned    0.8 ns
+TBCLK     50 ns                asynchronous to both                1.5 ns
+SCAN_CLK  50 ns                shift and capture, all three trees  1.5 ns
+========  ===================  ==================================  =================
+
+The port budgets are the 79 MHz grade's in ns (AHB-Lite inputs 11.4 ns,
+outputs 10.1 ns, request lines 12.7 ns, channel outputs 6.3 ns, 10 ns for
+the tester in shift and capture), since the chip's wiring to the block is the
+same. The asynchronous inputs and the TBCLK crossings are bounded by 11.1 ns
+instead of 12.6 ns.
+
+Insertion delay at the registers, from the project's clock report
+(``make grade90-clock-report``) on the final layout with the extraction of
+each corner, latest register and spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss
+     - tt
+     - ff
+   * - CORE_CLK
+     - 3.279 ns (skew 0.400)
+     - 1.848 ns (0.260)
+     - 1.226 ns (0.166)
+   * - HCLK
+     - 2.923 ns (0.081)
+     - 1.598 ns (0.047)
+     - 1.067 ns (0.034)
+   * - TBCLK
+     - 2.789 ns (0.036)
+     - 1.516 ns (0.025)
+     - 1.010 ns (0.021)
+   * - SCAN_CLK, shift and capture
+     - 3.377 ns (0.415)
+     - 1.903 ns (0.284)
+     - 1.263 ns (0.185)
+
+The grade's CORE_CLK tree is its own (grade90/flow): a placed trunk of
+clkinv_16 from the root multiplexer to three taps at the centroids of the
+registers, the SRAM clock pins of the code store and parameter RAM and their
+read registers on branches of their own padded to the registers' mean, and
+HCLK and TBCLK delayed at the root towards CORE_CLK's arrival. It reads
+0.4 ns less than the 79 MHz grade's tree (3.69 ns) at ss. Sign-off's mean
+arrival at the port registers at ss is 3.11 ns on CORE_CLK and 2.90 ns on
+HCLK (S5); the block times every path between the two as a one-core-cycle
+path, so that offset is inside the crossing margins below.
+
+Worst slack between CORE_CLK and HCLK in func on the final layout, from
+``make grade90-crossing-margins``: OpenROAD's timer on the final DEF with
+an extraction of each corner as sign-off makes it, one corner a session:
+
+=======================  =========  =========  =========
+Path, check              ss         tt         ff
+=======================  =========  =========  =========
+CORE_CLK to HCLK, setup  +5.357 ns  +7.762 ns  +8.747 ns
+CORE_CLK to HCLK, hold   +0.804 ns  +0.374 ns  +0.203 ns
+HCLK to CORE_CLK, setup  +5.252 ns  +7.980 ns  +8.993 ns
+HCLK to CORE_CLK, hold   +1.148 ns  +0.490 ns  +0.260 ns
+=======================  =========  =========  =========
+
+So hclk may arrive at the pins at most about 0.20 ns after core_clk and
+about 0.26 ns before it, against 0.29 and 0.24 ns in the 79 MHz grade. The hold paths are the bridge's DMA request flags into the
+request lines (CORE_CLK to HCLK) and the slave's held address into the
+bridge (HCLK to CORE_CLK).
+
+hreadyout
+~~~~~~~~~
+
+In the 90 MHz grade hreadyout comes from ``u_host.ready_q``, an HCLK register
+that hresetn sets asynchronously, ORed with the assertion of hresetn itself:
+
+* While hresetn is low, hreadyout is 1 at once, through the gate, and stays
+  1 once ready_q is set.
+* The release of hresetn cannot change hreadyout through the gate, because
+  ready_q is already 1. From then on hreadyout follows ready_q, which
+  changes only on HCLK edges, so no bus input reaches it through logic in
+  the same cycle. In the 79 MHz grade hresetn and the slave's state reached
+  hreadyout through gates, and that path (2.03 ns) did not fit the 90 MHz
+  budget (-0.08 ns in func).
+* Cycle by cycle hreadyout is the same as in the 79 MHz grade: ready_q takes
+  the value the 79 MHz slave's logic drives in the next cycle. A lockstep
+  comparison of the two slaves (``make grade90-ready-compare``, five seeds of
+  200,000 HCLK cycles with random transfers and resets) found no mismatch,
+  and it rejects three broken copies (``make grade90-ready-broken``).
+
+The SDCs of func and shift carry one false path, from hresetn to hreadyout,
+with that reason: the only path through the gate is the assertion, which is
+asynchronous by the AHB-Lite definition. hresetn is still timed as an HCLK
+bus input at u_host.held_valid and ready_q (recovery and removal), and the
+grade's Liberty views carry those arcs. The top drives hresetn from an HCLK
+register as before.
+
+What else differs
+~~~~~~~~~~~~~~~~~
+
+* RTL: the AHB slave (hreadyout, above) and the two modules that name it,
+  each a whole file in grade90/rtl. Every other module is release 1.1's.
+* Layout: the grade is synthesized and laid out anew in the same
+  floorplan. The core reset is a designed buffer tree from its synchronizer
+  (7 levels, about 3.3 ns at ss), the code store's read into the register
+  banks' read address (the DE read) has a placed and sized driver chain, and
+  the channel outputs to the east pins are driven as a designed strip.
+* Size: 31,027 cells synthesized (S5) and 37,866 standard cells placed
+  without fill, tap and decap (own size report, G6), against 28,573 and
+  36,566 in the 79 MHz grade, at 45.2% starting utilization in the same
+  core.
+* Power and IR drop: 124.9 mW on the workload run at tt with each SRAM at
+  8 mW, and a static drop of 0.25% on VDD and 0.24% on VSS (S5, the same
+  supply feed points), both estimates, against 117.1 mW and 0.24% in the
+  79 MHz grade.
+* Scan: the same 16 chains, of 77 to 431 flops, flushed end to end by
+  ``make grade90-checks``; one capture edge is checked at 69 first stages.
+* Views: ``make grade90-views`` writes build/grade90/views with the same
+  files as the 79 MHz grade's views, made from the grade's layout and its
+  three SDCs (grade90/constraints).

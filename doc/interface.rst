@@ -171,6 +171,29 @@ tester on scan_clk.
 hclk must be core_clk divided by two with rising edges aligned. The block
 finds the phase itself from a toggle flop on HCLK and needs no phase input.
 
+Speed grades
+------------
+
+The block comes in two grades of the same design, with the same ports,
+outline and behaviour cycle by cycle at every port:
+
+==================  =================  =================
+Clock               79 MHz grade       90 MHz grade
+==================  =================  =================
+core_clk            12.658 ns          11.111 ns
+hclk                25.316 ns          22.222 ns
+tb_clk, scan_clk    50 ns              50 ns
+==================  =================  =================
+
+Every latency and rate in this document is in clock cycles and holds for
+both grades: the pin latency of at most 11 core cycles is 139 ns at 79 MHz
+and 122 ns at 90 MHz, and the issue rate of one instruction per core cycle
+is 79 or 90 million a second. The interface budgets are the same in ns in
+both grades (AHB-Lite inputs 11.4 ns and outputs 10.1 ns after HCLK,
+request lines 12.7 ns, channel outputs 6.3 ns after CORE_CLK). Only the
+way hreadyout is made differs (section AHB-Lite transfers); its value on every
+HCLK edge is the same.
+
 Resets
 ------
 

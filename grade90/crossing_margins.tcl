@@ -1,12 +1,16 @@
 # CROSSING MARGINS
 # Worst setup and hold slack of the paths between CORE_CLK and HCLK on the
 # final layout in func, at one corner a session, with sign-off's extraction
-# of that corner. The figures say how far the top may skew hclk against
+# of that corner (flow/extract_parasitics.tcl), read from the final DEF by
+# OpenROAD's timer. The figures say how far the top may skew hclk against
 # core_clk at the pins (see the integration notes).
 foreach lib $::env(TIMING_LIBS) {
   read_liberty $lib
 }
-read_db $::env(TIMING_ODB)
+foreach lef $::env(TIMING_LEFS) {
+  read_lef $lef
+}
+read_def $::env(TIMING_DEF)
 read_spef $::env(TIMING_SPEF)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

@@ -17,7 +17,7 @@ GRADE90_BENCH = $(GRADE90_DIR)/tb/tpu_tb.sv
 GRADE90_SYNTH = $(GRADE90_DIR)/synth/$(TOP).v
 
 .PHONY: grade90-src grade90-synth grade90-place grade90-cts grade90-grt grade90-route grade90-final \
-  grade90-eco grade90-timing grade90-clock-report grade90-bench signoff-90 grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci
+  grade90-eco grade90-timing grade90-clock-report grade90-bench signoff-90 grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci grade90-crossing-margins
 
 # BENCH
 # The locked bench with release 1.1's patch, as release 1.2 runs it.
@@ -250,3 +250,20 @@ grade90-checks:
 grade90-views: $(GRADE90_FINAL_DEF)
 	$(MAKE) views VIEWS_ODB=$(GRADE90_ECO_RESULTS)/6_final.odb VIEWS_GDS=$(GRADE90_ECO_RESULTS)/6_final.gds \
 	  VIEWS_SDC_DIR=$(GRADE90_SDC_DIR) VIEWS_DIR=$(GRADE90_DIR)/views VIEWS_WORK=$(GRADE90_DIR)/views_work
+
+# CROSSING MARGINS
+# Worst setup and hold between CORE_CLK and HCLK on the final layout in func,
+# at ss, tt and ff, each corner in a session of its own.
+GRADE90_MARGIN_DIR = $(GRADE90_DIR)/margins
+grade90-crossing-margins: $(GRADE90_FINAL_DEF) $(MACRO_LIBS)
+	mkdir -p $(GRADE90_MARGIN_DIR)
+	@failed=0; for corner in ss tt ff; do \
+	  case $$corner in ss) rules=max; lib=$(SLOW_LIB);; tt) rules=nom; lib=$(TYPICAL_LIB);; ff) rules=min; lib=$(FAST_LIB);; esac; \
+	  EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(GRADE90_FINAL_DEF) \
+	    EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre EXTRACT_SPEF=$(GRADE90_MARGIN_DIR)/$$corner.spef \
+	    openroad -exit -no_init flow/extract_parasitics.tcl > $(GRADE90_MARGIN_DIR)/$$corner.extract.log 2>&1 || failed=1; \
+	  TIMING_LEFS="$(EXTRACT_LEFS)" TIMING_DEF=$(GRADE90_FINAL_DEF) TIMING_LIBS="$$lib $(MACRO_LIBS)" \
+	    TIMING_SPEF=$(GRADE90_MARGIN_DIR)/$$corner.spef TIMING_CORNER=$$corner TIMING_SDC=$(GRADE90_SDC) \
+	    openroad -exit -no_init grade90/crossing_margins.tcl > $(GRADE90_MARGIN_DIR)/$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(ss|tt|ff) ' $(GRADE90_MARGIN_DIR)/$$corner.log || failed=1; \
+	done; test $$failed -eq 0

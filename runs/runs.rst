@@ -243,3 +243,53 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,164 and 424,156
      - `Release 1.2: scan capture timed <release_1_2.rst>`_
+   * - G1, S1
+     - 10eb1a0 (90 MHz grade)
+     - grade layout through the ECO stage with the 79 MHz hooks; whole sign-off run S1: bench, coverage, mutants, gatesim and antenna failed
+     - +0.179
+     - 0
+     - +0.057 (capture)
+     - not recorded
+     - not recorded
+     - not recorded
+     - `G1 and G2: the 90 MHz grade's first routed layouts <g1_g2_grade_first_layouts.rst>`_
+   * - G2
+     - 1b83dbe (90 MHz grade)
+     - routed, hreadyout from ready_q ORed with hresetn; ECO routing did not converge, stopped
+     - -0.087
+     - not recorded
+     - not recorded
+     - not recorded
+     - not converged
+     - not recorded
+     - `G1 and G2: the 90 MHz grade's first routed layouts <g1_g2_grade_first_layouts.rst>`_
+   * - G4
+     - f3b5cda (90 MHz grade)
+     - the grade's own clock, reset, DE read and strip hooks, through the ECO stage; its sign-off run was cut off with the machine
+     - +0.616 (ECO round's own reading)
+     - 0
+     - +0.092 (ECO round)
+     - 773 over adjusted capacity, 0 short of tracks
+     - 0
+     - not recorded
+     - `G5, S5 and G6: the 90 MHz grade closed <g5_g6_grade_closure.rst>`_
+   * - G5, S5
+     - 33550ae (90 MHz grade)
+     - G4 rebuilt from the committed files; whole sign-off run S5 with --record: antenna (1 net) and slew (4 pins) failed, 27 checks passed
+     - +0.762
+     - 0
+     - +0.092 (capture)
+     - 773 over adjusted capacity, 0 short of tracks
+     - 0
+     - 448,101
+     - `G5, S5 and G6: the 90 MHz grade closed <g5_g6_grade_closure.rst>`_
+   * - G6, T2
+     - 75e608f (90 MHz grade)
+     - G5 with the last ECO round (3 cells changed, 6 nets rerouted); sign-off antenna, electrical, slack and routing passed; project checks passed
+     - +0.761
+     - 0
+     - +0.092 (capture)
+     - 773 over adjusted capacity, 0 short of tracks
+     - 0
+     - 448,132
+     - `G5, S5 and G6: the 90 MHz grade closed <g5_g6_grade_closure.rst>`_

@@ -9,10 +9,10 @@ capture registers, an input filter and output actions next to its pins. A
 32-bit AHB-Lite slave loads code and parameters, and the block drives 32
 interrupt and 32 DMA request lines. It has four clocks (CORE_CLK, HCLK,
 TBCLK, SCAN_CLK), two modes (func, shift), a third (capture) from release
-1.2, and eight SRAMs. A 90 MHz grade of the same block, on the same outline
-and pins, is in preparation (level detmold_tpu_90, see below).
+1.2, and eight SRAMs. Release 2.0 is a 90 MHz grade of the same block, on
+the same outline and pins (level detmold_tpu_90, see below).
 
-![Routed layout](doc/img/routed.png)
+![Routed layout of the 79 MHz grade](doc/img/routed.png)
 
 The picture is the routed layout of releases 1.1 and 1.2 (run R8, an ECO on
 R6; release 1.2 keeps it unchanged):
@@ -39,19 +39,20 @@ signoff-1.1` and `make signoff-1.0` gave releases 1.1 and 1.0 SIGNOFF PASS
 (31 and 30 checks) and passed their project checks, so both keep their
 verdicts with the bench as it now stands.
 
-The 90 MHz grade is in preparation. The bench now holds at both grades'
-clocks (record B1), and CI runs it at 11.111 ns through sign-off. The trial
-T1 (release 1.1's RTL synthesized at 90 MHz and laid out through global
-routing in the 79 MHz outline) fails only hresetn to hreadyout (-1.603 ns
-in func, -0.090 ns in shift), a path from a bus input to a bus output whose
-budget is negative. Its CORE_CLK tree reads 3.92 ns at ss against 3.8 ns,
-and the code store's read into the register banks is about -0.01 ns once
-corrected by the 79 MHz build's routed offset (an estimate). See the 90 MHz
-grade below.
+Release 2.0, the 90 MHz grade (detmold_tpu_90), is laid out and closed on
+its final layout G6 at 75e608f: every target of its table below is met.
+The whole sign-off run S5 on the layout before the last ECO round passed 27
+checks and failed two, an antenna reading at one SRAM pin and slew at four
+pins; the last round mends both at their causes, and on G6 sign-off's
+antenna, electrical, slack and routing checks pass, as do the project's own
+checks. The release run (`make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of 6629dd0, both levels) is in progress; until it ends, the grade
+is not signed off.
 
 Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
 have a typical view only, so every figure that rests on them (timing at
-their pins, power, IR drop) is an estimate. The table is release 1.2's.
+their pins, power, IR drop) is an estimate. The table is release 1.2's; the
+90 MHz grade's is in its section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,11 +98,15 @@ Open:
   1.1, since in a zero-delay simulation the bridge becomes ready on the
   same edge in both. The 1.1 change is shown by sign-off's slack rows and
   by equivalence, not by the bench.
-- The 90 MHz grade is not implemented. Its trial T1 stops at global
-  routing, with hresetn to hreadyout failing in func and shift, CORE_CLK
-  and SCAN_CLK over 3.8 ns of insertion at ss, and the DE read near zero
-  (estimate); the first two stand in signoff/pending. The grade's plan and
-  RTL change come next.
+- 90 MHz grade: the locked bench misses one mutant of the grade's RTL
+  (mutant 31, the write-one-to-clear of TBRST in channel 8, see
+  signoff/pending); sign-off's mutants check passes at 29 of 30. The scan
+  enable tree's branches read over 1.5 ns of slew at ss in the router's
+  timer once scan_en is let switch; scan_en is constant in every mode, so
+  no check judges it, and it would limit an at-speed capture. OpenROAD's antenna checker, which sign-off runs, reads
+  an SRAM pin whose lowest via lies inside the pin as holding only its own
+  gate; the grade's last ECO round buffers such pins, and the checker's
+  reading is recorded in runs/g5_g6_grade_closure.rst.
 - The bench is run at 10.0 to 13.0 ns core periods. A match test with a
   loopback channel is estimated to hold only below about 16 ns, and no
   longer period was tried, apart from the slow core clocks that the bench
@@ -183,52 +188,82 @@ Open:
 - Open at release: hresetn's release, which release 1.1 closes, and
   capture timing, which release 1.2 closes.
 
-## 90 MHz grade (in preparation)
+## Release 2.0: the 90 MHz grade
 
-Level detmold_tpu_90 runs CORE_CLK at 11.111 ns and HCLK at 22.222 ns, with
-TBCLK and SCAN_CLK at 50 ns, the same function cycle for cycle at the ports,
-the same three modes and the 79 MHz grade's outline and pins. Its limits
-stand in signoff/detmold_tpu_90.limits.toml, and signoff/detmold_tpu_90.toml
-is its first sign-off configuration. The port budgets stay the same in ns,
-and the asynchronous crossings are bounded by one core period (11.1 ns).
+![Routed layout of the 90 MHz grade](doc/img/routed_90.png)
 
-- Bench: every run passes at core periods of 10.0 to 13.0 ns on the RTL of
-  releases 1.0 and 1.1 (record B1,
-  [runs/b1_bench_grade_clocks.rst](runs/b1_bench_grade_clocks.rst)). CI
-  runs it at 11.111 ns through sign-off with the grade's design.json
-  (`make grade90-ci`).
-- Trial T1 ([runs/t1_trial_90.rst](runs/t1_trial_90.rst)): release 1.1's
-  RTL with release 1.2's constraints at the grade's periods, synthesized
-  anew (30,963 cells) and laid out in the 79 MHz outline through global
-  routing (39,055 cells placed, 45.2% starting utilization). Early sign-off
-  of its DEF passed every check it runs.
+Level detmold_tpu_90 is the same block for the microcontroller's 90 MHz
+part: CORE_CLK at 11.111 ns, HCLK at 22.222 ns, TBCLK and SCAN_CLK at 50 ns,
+the same function cycle for cycle at the ports, the same 32 channels, units,
+eight SRAMs, three modes, outline and pin positions. The picture is its final
+layout, G6: the SRAM rows and register banks where the 79 MHz grade has
+them, the logic band between, and the designed clock trunk, reset tree, DE
+read and channel strip among it.
 
-| Path or figure at ss (global routing) | Budget | T1 |
-|---|---|---|
-| hresetn to hreadyout, func | 22.222 - 11.4 - 10.1 - 0.8 = -0.08 ns | -1.603 ns, the only failing endpoint |
-| hresetn to hreadyout, shift | 11.1 - 10.0 ns | -0.090 ns, the only failing endpoint |
-| host bridge read of the channel registers (worst register path) | 10.71 ns | +0.993 ns |
-| match compare, time_copy to out_level | 10.71 ns | +1.120 ns |
-| out_level to ch_out, oe_level to ch_oe | 4.41 ns | +1.032, +1.076 ns |
-| DE read, code store to the banks' addr1 | 5.16 ns from the falling edge | +1.355 ns, about -0.01 ns with R6's routed offset (estimate) |
-| CORE_CLK to HCLK, HCLK to CORE_CLK | 10.31, 10.71 ns | +4.831, +4.701 ns |
-| CORE_CLK, SCAN_CLK insertion | 3.8 ns | 3.922, 3.984 ns |
-| HCLK, TBCLK insertion | 3.8, 3.0 ns | 3.617, 2.920 ns |
+Status: closed on G6; the whole sign-off run of G6 is the release run,
+which is in progress (see Status above).
 
-The plan's fixes follow from T1: hreadyout from an HCLK register set
-asynchronously by hresetn, which removes the bus-input-to-output path in
-func and shift; the CORE_CLK tree's taps and gated groups placed so that a
-gate's flops fit one leaf; and the code store, its multiplexer and the
-register banks placed for the DE read. The review rows SG-1 to SG-5 in
-[doc/design_review.rst](doc/design_review.rst) hold T1's figure for each
-finding.
+Figures come from the runs named in the table (see
+[runs/runs.rst](runs/runs.rst) and the record
+[runs/g5_g6_grade_closure.rst](runs/g5_g6_grade_closure.rst)): S5 is the
+whole sign-off run with `--record` on G5, G6 the final layout (G5 with the
+last ECO round, 3 cells changed), checked by sign-off's antenna,
+electrical, slack and routing checks (run T2) and by the project's own
+checks. Every figure that rests on the SRAMs' typical-only view is an
+estimate.
 
-RTL freeze: the RTL is frozen at commit 242e651 with 319,000 um2 of
-synthesized standard cells (28,570 cells) and 362,000 um2 after scan
-insertion, which at 45% starting utilization and 1.4:1 gives the
-2758 x 1972 um core. Later RTL changes need a reason from a report, a review
-or a failing test, written in the commit; release 1.1's change stands as a
-patch in eco/.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at ss_100C_1v60, 5% OCV, every mode | met | +0.761 ns func (u_bridge.addr_q to u_events.chr_data), +7.46 ns shift, +19.50 ns capture; 63 of 63 slack items | T2 on G6 (shift and capture: S5) |
+| Hold at ss, tt and ff, every mode | met | worst +0.092 ns (capture at ff, ch_in[20] to its first stage, and func removal at ff); shift +0.158 ns (ff) | T2 on G6 (per mode: S5) |
+| DE read (code store through the multiplexer to the banks' addr1) | half a period, 5.16 ns | +1.737 ns at ss (estimate) | S5 |
+| Channel outputs (6.3 ns) after the match compare | met | ch_out +1.115 ns, ch_oe +0.839 ns, compare +1.107 ns | S5 |
+| hresetn to hreadyout, func and shift | no path | none: hreadyout from the register ready_q, output setup +9.357 ns | S5 |
+| Insertion CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns (aim 3.6 for CORE_CLK) | 3.279 / 2.923 / 2.789 ns | G6, own clock report |
+| Insertion SCAN_CLK at ss, shift and capture | 3.8 ns | 3.377 ns | G6, own clock report |
+| Skew per domain, ss, tt and ff, three modes | 0.7 ns | worst 0.415 ns (SCAN_CLK, ss); CORE_CLK 0.400, HCLK 0.081, TBCLK 0.036 ns | G6, own clock report |
+| Clock-pin slew at tt | 150 ps | 132 ps | S5, sign-off clocks |
+| Slew, capacitance, fanout | library limits | 28 of 28 items passed | T2 on G6 |
+| Antennas | met | passed (sign-off's check and the router's) | T2 on G6 |
+| Hold-fix cells | at most 8% of cell area | 0.31% (cross-domain 0.06, macro pin 0.00, scan shift 0.04, scan capture 0.00, other 0.22) | G6, own hold report |
+| CORE_CLK / HCLK crossing hold margin | positive | +0.203 ns (CORE_CLK to HCLK), +0.260 ns (HCLK to CORE_CLK) at ff | G6, own crossing margins |
+| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.252% VDD, 0.244% VSS (estimate) | S5, sign-off ir |
+| Power, workload run | recorded | 124.9 mW at tt (estimate) | S5, sign-off power |
+| Throughput (FIGURE issue_per_kcycle) at 11.111 ns | 1000 | 1000 | bench, workload run (S5 and `make grade90-bench`) |
+| Pin latency (FIGURE pin_latency_cycles) at 11.111 ns | at most 11 cycles | 10 | bench, latency run (S5 and `make grade90-bench`) |
+| Locked bench at 11.111 and 12.658 ns | every run passes | 12 of 12 runs at each period | `make grade90-bench`, S5 bench 18 of 18 |
+| Size, outline | same outline; 45%, 1.4:1 | 31,027 synthesized, 37,866 placed; 45.2%, 1.399:1, 2778.4 x 1994.96 um | S5, G6 own size report |
+| Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end; capture at 69 first stages | G6, own scan shift and capture |
+| Coverage, mutants | 90%; bars of the limits | 99.8% lines, 97.0% branches; 29 of 30 (one survivor listed) and 20 of 20 | S5, sign-off |
+| Equivalence | proved | placed netlist (CI) and final netlist of G6 equivalent to the grade's RTL | eqcheck, `make grade90-checks` |
+
+What changed against release 1.2, each at its cause (the review rows SG-1 to
+SG-5 in [doc/design_review.rst](doc/design_review.rst), measured on the
+trial T1):
+
+- RTL (grade90/rtl): hreadyout comes from ready_q, an HCLK register that
+  hresetn sets, ORed with the assertion of hresetn, so no path runs from a
+  bus input to a bus output (T1: -1.603 ns in func). A lockstep comparison
+  with release 1.1's slave shows the same port values cycle by cycle.
+- Constraints (grade90/constraints): readable func, shift and capture SDCs at
+  the grade's periods, with the bounds of 11.1 ns and one false path, from
+  hresetn to hreadyout through the gate, with its reason.
+- Layout (grade90/config.mk, grade90/flow): a new implementation from
+  synthesis in the 79 MHz floorplan, with a placed CORE_CLK trunk and SRAM
+  clock branches (insertion from 3.92 to 3.28 ns at ss), a designed core
+  reset tree (7 levels, 3.3 ns), a placed and sized DE read chain, and the
+  channel strip to the east pins as a designed route.
+- ECO stage (grade90/eco_round.tcl, grade90/eco_last.tcl): a func round
+  (slew, setup, hold), a shift round (hold) and a last round for what
+  sign-off reads on the final layout: SRAM pins that OpenROAD's antenna
+  checker reads over the ratio, and long branches over 1.5 ns of slew. make
+  rejects the final DEF if that checker finds a violation.
+
+Commits: the layout and figures come from 75e608f (G6; S5 at 33550ae, the
+same sources but the last round). The release run is made at 6629dd0.
+`make grade90-views` writes the hand-off views in build/grade90/views, and
+the integration notes have a section for the grade
+([doc/integration.rst](doc/integration.rst)).
 
 ## Building
 
@@ -248,30 +283,41 @@ step.
 | `make eco12-layout` | the release 1.1 layout, then the release 1.2 capture hold stage on it and its GDS |
 | `make views` | hand-off views of release 1.2 in build/views: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, stand-alone func, shift and capture SDCs |
 | `make bench`, `make eco-bench` | every testbench run on the RTL of release 1.0, and of release 1.1 (also release 1.2's RTL) |
-| `make grade90-grt` | the 90 MHz grade's sources, synthesis and trial layout through global routing in build/grade90 (4 threads) |
-| `make grade90-timing`, `make grade90-clock-report` | the trial's timing by path class in func, shift and capture, and its clock report |
-| `make grade90-early`, `make grade90-ci` | early sign-off of the trial's DEF; the grade's bench at 11.111 ns and early sign-off of its netlist |
+| `make grade90-grt` | the 90 MHz grade's sources, synthesis and layout through global routing in build/grade90 (4 threads) |
+| `make grade90-eco` | the grade's layout through routing, its three ECO rounds, GDS, final DEF and picture |
+| `make grade90-timing`, `make grade90-clock-report` | the grade's timing by path class at global routing in func, shift and capture, and its clock report |
+| `make grade90-bench` | every run of the locked bench on the grade's RTL at 11.111 and 12.658 ns |
+| `make grade90-checks`, `make grade90-crossing-margins` | the project's checks on the grade's final layout, and its CORE_CLK and HCLK crossing margins at ss, tt and ff |
+| `make grade90-views` | hand-off views of the grade in build/grade90/views |
+| `make grade90-early`, `make grade90-ci` | early sign-off of the grade's placed DEF; the grade's CI part |
 | `make ci` | the CI checks (the test command) |
-| `make signoff` | release 1.2: the whole sign-off run, then the project's own checks (unchanged layout, clock report in three modes, hold, X, scan shift, scan capture, size, equivalence with the 1.1 RTL) |
+| `make signoff` | release 1.2 and the 90 MHz grade: for each, the whole sign-off run, then the project's own checks (clock report in three modes, hold, X, scan shift, scan capture, size, equivalence; for 1.2 also the unchanged layout) |
+| `make signoff-1.2`, `make signoff-90` | the same for one level |
 | `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 and release 1.0 |
 
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
-at 8 (`THREADS`). Two builds of R6's scripts from synthesis wrote the same
-final DEF, byte for byte. From synthesis to the ECO'd GDS takes about 8
-minutes, the release 1.1 ECO on it about 2 more, the release 1.2 stage
-about 2 more, and a whole sign-off run about 45. `make signoff` from a clean
-checkout took 67 minutes. `make ci` on a clean clone took 10 min 8 s
-(`.ci/run` at 60ded8f, 8 threads, empty HOME, beside a sign-off run), and
-12 min 3 s at 9dac576.
+at 8 (`THREADS`), and at 4 for the 90 MHz grade's flow (`GRADE90_THREADS`).
+Two builds of R6's scripts from synthesis wrote the same final DEF, byte for
+byte, and G4 and G5 (the grade's layout built twice from the same scripts on
+two machines) read the same slack at every step. From synthesis to the
+ECO'd GDS takes about 8 minutes at 79 MHz, the release 1.1 ECO on it about 2
+more, the release 1.2 stage about 2 more, and a whole sign-off run about 45.
+The 90 MHz grade takes about 8 minutes from synthesis to its routed
+database on 4 threads and 27 more for its three ECO rounds and the GDS (G6),
+and its whole sign-off run 57 minutes (S5, most of it in the DRC deck). `make ci` on a clean clone took 16 min
+(959 s, `.ci/run` at 33550ae, empty HOME, beside the grade's layout run on
+4 threads).
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 release 1.2 configuration's sources, bench, mutants and coverage;
-synthesis; the flow through placement with its legality, supply, floorplan and scan checks; early sign-off of the
-placed layout; equivalence of the placed netlist with the RTL; and the 90
-MHz grade's bench at 11.111 ns and early sign-off of its synthesized
-netlist. build/ is
-the only output folder, and make rebuilds every result from the committed
-files.
+synthesis; the flow through placement with its legality, supply, floorplan
+and scan checks; early sign-off of the placed layout; equivalence of the
+placed netlist with the RTL; and for the 90 MHz grade the lockstep
+comparison of the two AHB slaves and its rejection of three broken copies,
+the flow through placement, early sign-off of the placed layout,
+sign-off of the grade's sources and bench at 11.111 ns, and equivalence of
+the placed netlist with the grade's RTL. build/ is the only output folder,
+and make rebuilds every result from the committed files.
 
 ## Documents
 
