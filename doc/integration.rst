@@ -518,9 +518,10 @@ HCLK to CORE_CLK, hold   +1.148 ns  +0.490 ns  +0.260 ns
 =======================  =========  =========  =========
 
 So hclk may arrive at the pins at most about 0.20 ns after core_clk and
-about 0.26 ns before it, against 0.29 and 0.24 ns in the 79 MHz grade. The hold paths are the bridge's DMA request flags into the
-request lines (CORE_CLK to HCLK) and the slave's held address into the
-bridge (HCLK to CORE_CLK).
+about 0.26 ns before it, against 0.29 and 0.24 ns in the 79 MHz grade. The
+hold paths are the bridge's DMA request flags into the request lines
+(CORE_CLK to HCLK) and the slave's held address into the bridge (HCLK to
+CORE_CLK).
 
 hreadyout
 ~~~~~~~~~
@@ -546,17 +547,22 @@ The SDCs of func and shift carry one false path, from hresetn to hreadyout,
 with that reason: the only path through the gate is the assertion, which is
 asynchronous by the AHB-Lite definition. hresetn is still timed as an HCLK
 bus input at u_host.held_valid and ready_q (recovery and removal), and the
-grade's Liberty views carry those arcs. The top drives hresetn from an HCLK
-register as before.
+grade's Liberty views carry them as setup and hold arcs against hclk. The
+views also carry the gate as a combinational arc from hresetn to hreadyout
+(negative unate, the assertion); the top gives that arc the same false path
+as the block's SDC. The top drives hresetn from an HCLK register as
+before.
 
 What else differs
 ~~~~~~~~~~~~~~~~~
 
-* RTL: the AHB slave (hreadyout, above) and the two modules that name it,
-  each a whole file in grade90/rtl. Every other module is release 1.1's.
+* RTL: only the AHB slave changes (hreadyout, above). grade90/rtl also
+  holds release 1.1's top level and host bridge as whole files, which
+  release 1.1 keeps as patches in eco/; every other module is rtl/'s.
 * Layout: the grade is synthesized and laid out anew in the same
   floorplan. The core reset is a designed buffer tree from its synchronizer
-  (7 levels, about 3.3 ns at ss), the code store's read into the register
+  (7 levels, about 3.3 ns at ss at global routing; recovery +6.24 ns in
+  S5), the code store's read into the register
   banks' read address (the DE read) has a placed and sized driver chain, and
   the channel outputs to the east pins are driven as a designed strip.
 * Size: 31,027 cells synthesized (S5) and 37,866 standard cells placed
