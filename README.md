@@ -261,8 +261,11 @@ trial T1):
 
 Commits: the layout and figures come from 75e608f (G6; S5 at 33550ae, the
 same sources but the last round). The release run is made at 6629dd0.
-`make grade90-views` writes the hand-off views in build/grade90/views, and
-the integration notes have a section for the grade
+`make grade90-views` writes the hand-off views in build/grade90/views (GDS,
+LEF, Liberty at ss, tt and ff, netlists, SPEF at max and min, and the func,
+shift and capture SDCs; on G6 its own check read 13 files of 13, and the
+models' slack lies within 0.08 ns of the block's), and the integration
+notes have a section for the grade
 ([doc/integration.rst](doc/integration.rst)).
 
 ## Building
