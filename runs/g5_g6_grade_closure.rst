@@ -192,3 +192,9 @@ capture 0.00, other 0.22), X check, scan shift through all 16 chains,
 capture at 69 first stages (and the planted fault caught), size (37,866
 standard cells placed, 45.2% starting utilization, 1.399:1) and equivalence
 of G6's netlist with the grade's RTL (eqcheck, EQUIVALENT).
+
+Repeatability: the release run's clone built the grade from synthesis
+through the three ECO rounds (``make grade90-eco`` at 6629dd0, 40 minutes
+beside release 1.2's sign-off) and wrote the same final DEF as G6, byte for
+byte (sha256 59289e0a850471805a48a7d0ff179db02e6f28aa1f8c6bdf0e000a0db71ff8ff),
+although G6 itself reused G5's routed database.
