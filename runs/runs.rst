@@ -293,3 +293,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 448,132
      - `G5, S5 and G6: the 90 MHz grade closed <g5_g6_grade_closure.rst>`_
+   * - Release 2.0
+     - 6629dd0, clean clone
+     - make signoff under the release bars: R6, the 1.1 ECO and the 1.2 stage rebuilt byte for byte, SIGNOFF PASS; the grade rebuilt from synthesis byte for byte G6, SIGNOFF PASS (30 checks); every project check passed
+     - +0.761 (grade), +0.423 (1.2)
+     - 0
+     - +0.092 (grade, capture), +0.057 (1.2, capture)
+     - 773 over adjusted capacity, 0 short of tracks (grade)
+     - 0
+     - 448,130 (grade)
+     - `Release 2.0: the release run of both levels <release_2_0.rst>`_

@@ -39,15 +39,21 @@ signoff-1.1` and `make signoff-1.0` gave releases 1.1 and 1.0 SIGNOFF PASS
 (31 and 30 checks) and passed their project checks, so both keep their
 verdicts with the bench as it now stands.
 
-Release 2.0, the 90 MHz grade (detmold_tpu_90), is laid out and closed on
-its final layout G6 at 75e608f: every target of its table below is met.
-The whole sign-off run S5 on the layout before the last ECO round passed 27
-checks and failed two, an antenna reading at one SRAM pin and slew at four
-pins; the last round mends both at their causes, and on G6 sign-off's
-antenna, electrical, slack and routing checks pass, as do the project's own
-checks. The release run (`make signoff SIGNOFF_FLAGS=--release` in a clean
-checkout of 6629dd0, both levels) is in progress; until it ends, the grade
-is not signed off.
+Release 2.0, the 90 MHz grade (detmold_tpu_90), is signed off. `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone of 6629dd0, with build/
+empty and the lock folder beside it, rebuilt R6, the 1.1 ECO and the 1.2
+stage byte for byte (final DEFs e740234f and f48a8dd4) and gave release 1.2
+**SIGNOFF PASS** (31 checks), and rebuilt the grade from synthesis to G6,
+byte for byte (final DEF 59289e0a), which gave **SIGNOFF PASS** under the
+release bars with 30 checks passed; every project check of both levels
+passed, in 111 minutes (the grade's layout was built by `make grade90-eco`
+beside release 1.2's sign-off in the same clone). The whole run S5 with
+`--record` on the layout before the last ECO round failed two checks, an
+antenna reading at one SRAM pin and slew at four pins, which the last round
+mends at their causes (record
+[runs/release_2_0.rst](runs/release_2_0.rst)). Releases 1.1 and 1.0 were
+not signed off again in that clone; their layouts are the two 79 MHz DEFs
+above, rebuilt byte for byte.
 
 Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
 have a typical view only, so every figure that rests on them (timing at
@@ -200,16 +206,18 @@ layout, G6: the SRAM rows and register banks where the 79 MHz grade has
 them, the logic band between, and the designed clock trunk, reset tree, DE
 read and channel strip among it.
 
-Status: closed on G6; the whole sign-off run of G6 is the release run,
-which is in progress (see Status above).
+Status: signed off. The release run's whole sign-off of G6 gave SIGNOFF
+PASS with 30 checks passed under the release bars, and every project check
+passed (record [runs/release_2_0.rst](runs/release_2_0.rst)).
 
 Figures come from the runs named in the table (see
 [runs/runs.rst](runs/runs.rst) and the record
 [runs/g5_g6_grade_closure.rst](runs/g5_g6_grade_closure.rst)): S5 is the
 whole sign-off run with `--record` on G5, G6 the final layout (G5 with the
 last ECO round, 3 cells changed), checked by sign-off's antenna,
-electrical, slack and routing checks (run T2) and by the project's own
-checks. Every figure that rests on the SRAMs' typical-only view is an
+electrical, slack and routing checks (run T2), by the project's own checks,
+and by the release run's whole sign-off (Release 2.0, the same figures as
+T2 and the same project checks). Every figure that rests on the SRAMs' typical-only view is an
 estimate.
 
 | Target | Specification | Measured | Run |
@@ -260,7 +268,8 @@ trial T1):
   rejects the final DEF if that checker finds a violation.
 
 Commits: the layout and figures come from 75e608f (G6; S5 at 33550ae, the
-same sources but the last round). The release run is made at 6629dd0.
+same sources but the last round), and the release run from 6629dd0, whose
+build files are 75e608f's.
 `make grade90-views` writes the hand-off views in build/grade90/views (GDS,
 LEF, Liberty at ss, tt and ff, netlists, SPEF at max and min, and the func,
 shift and capture SDCs; on G6 its own check read 13 files of 13, and the
