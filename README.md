@@ -202,9 +202,9 @@ Level detmold_tpu_90 is the same block for the microcontroller's 90 MHz
 part: CORE_CLK at 11.111 ns, HCLK at 22.222 ns, TBCLK and SCAN_CLK at 50 ns,
 the same function cycle for cycle at the ports, the same 32 channels, units,
 eight SRAMs, three modes, outline and pin positions. The picture is its final
-layout, G6: the SRAM rows and register banks where the 79 MHz grade has
-them, the logic band between, and the designed clock trunk, reset tree, DE
-read and channel strip among it.
+layout, G6: the six SRAMs in two rows in the north and the two register
+banks in the south band, where the 79 MHz grade has them, with the logic
+around the banks and the channel pins on the east edge.
 
 Status: signed off. The release run's whole sign-off of G6 gave SIGNOFF
 PASS with 30 checks passed under the release bars, and every project check
@@ -217,13 +217,13 @@ whole sign-off run with `--record` on G5, G6 the final layout (G5 with the
 last ECO round, 3 cells changed), checked by sign-off's antenna,
 electrical, slack and routing checks (run T2), by the project's own checks,
 and by the release run's whole sign-off (Release 2.0, the same figures as
-T2 and the same project checks). Every figure that rests on the SRAMs' typical-only view is an
-estimate.
+T2 and the same project checks). Every figure that rests on the SRAMs'
+typical-only view is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, every mode | met | +0.761 ns func (u_bridge.addr_q to u_events.chr_data), +7.46 ns shift, +19.50 ns capture; 63 of 63 slack items | T2 on G6 (shift and capture: S5) |
-| Hold at ss, tt and ff, every mode | met | worst +0.092 ns (capture at ff, ch_in[20] to its first stage, and func removal at ff); shift +0.158 ns (ff) | T2 on G6 (per mode: S5) |
+| Setup at ss_100C_1v60, 5% OCV, every mode | met | +0.761 ns func (u_bridge.addr_q to u_events.chr_data), +7.46 ns shift, +19.50 ns capture; 63 of 63 slack items | Release 2.0 run and T2 on G6 |
+| Hold at ss, tt and ff, every mode | met | worst +0.092 ns (capture at ff, ch_in[20] to its first stage, and func removal at ff); shift +0.158 ns (ff) | Release 2.0 run and T2 on G6 |
 | DE read (code store through the multiplexer to the banks' addr1) | half a period, 5.16 ns | +1.737 ns at ss (estimate) | S5 |
 | Channel outputs (6.3 ns) after the match compare | met | ch_out +1.115 ns, ch_oe +0.839 ns, compare +1.107 ns | S5 |
 | hresetn to hreadyout, func and shift | no path | none: hreadyout from the register ready_q, output setup +9.357 ns | S5 |
@@ -231,8 +231,8 @@ estimate.
 | Insertion SCAN_CLK at ss, shift and capture | 3.8 ns | 3.377 ns | G6, own clock report |
 | Skew per domain, ss, tt and ff, three modes | 0.7 ns | worst 0.415 ns (SCAN_CLK, ss); CORE_CLK 0.400, HCLK 0.081, TBCLK 0.036 ns | G6, own clock report |
 | Clock-pin slew at tt | 150 ps | 132 ps | S5, sign-off clocks |
-| Slew, capacitance, fanout | library limits | 28 of 28 items passed | T2 on G6 |
-| Antennas | met | passed (sign-off's check and the router's) | T2 on G6 |
+| Slew, capacitance, fanout | library limits | 28 of 28 items passed; worst slew antload314/A 1.492 ns at ss | Release 2.0 run on G6 |
+| Antennas | met | 0 nets break a rule (sign-off's check and the router's) | Release 2.0 run on G6 |
 | Hold-fix cells | at most 8% of cell area | 0.31% (cross-domain 0.06, macro pin 0.00, scan shift 0.04, scan capture 0.00, other 0.22) | G6, own hold report |
 | CORE_CLK / HCLK crossing hold margin | positive | +0.203 ns (CORE_CLK to HCLK), +0.260 ns (HCLK to CORE_CLK) at ff | G6, own crossing margins |
 | Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.252% VDD, 0.244% VSS (estimate) | S5, sign-off ir |
