@@ -316,9 +316,9 @@ ECO'd GDS takes about 8 minutes at 79 MHz, the release 1.1 ECO on it about 2
 more, the release 1.2 stage about 2 more, and a whole sign-off run about 45.
 The 90 MHz grade takes about 8 minutes from synthesis to its routed
 database on 4 threads and 27 more for its three ECO rounds and the GDS (G6),
-and its whole sign-off run 57 minutes (S5, most of it in the DRC deck). `make ci` on a clean clone took 16 min
-(959 s, `.ci/run` at 33550ae, empty HOME, beside the grade's layout run on
-4 threads).
+and its whole sign-off run 57 minutes (S5, most of it in the DRC deck). `make ci` on a clean clone took 12 min
+8 s (728 s, `.ci/run` at c1dcdd5, empty HOME, beside a whole sign-off run of
+the grade), and 16 min at 33550ae beside the grade's layout run.
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
 release 1.2 configuration's sources, bench, mutants and coverage;
