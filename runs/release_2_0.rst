@@ -110,3 +110,14 @@ the grade's RTL (EQUIVALENT).
 
 ``make signoff SIGNOFF_FLAGS=--release`` exited 0 after 111 minutes, both
 levels SIGNOFF PASS under the release bars and every project check passed.
+
+S6: the recorded whole run of G6
+--------------------------------
+
+After the release run, ``signoff run signoff/detmold_tpu_90.toml -j 8
+--record`` on G6 in the working tree (c1dcdd5, the same final DEF) gave::
+
+  SIGNOFF PASS detmold_tpu_90: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the figures of the release run (setup +0.761 ns, hold +0.092 ns, power
+124.93 mW, cell area 448,130 um2), which runs/signoff.csv now holds.

@@ -303,3 +303,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 448,130 (grade)
      - `Release 2.0: the release run of both levels <release_2_0.rst>`_
+   * - S6
+     - c1dcdd5 (90 MHz grade)
+     - whole sign-off run with --record on G6: SIGNOFF PASS, 29 checks passed; figures recorded
+     - +0.761
+     - 0
+     - +0.092 (capture)
+     - 773 over adjusted capacity, 0 short of tracks
+     - 0
+     - 448,130
+     - `Release 2.0: the release run of both levels <release_2_0.rst>`_

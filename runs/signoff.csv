@@ -52,16 +52,16 @@ detmold_tpu_90,bench_issue_per_kcycle,1000
 detmold_tpu_90,bench_pin_latency_cycles,10
 detmold_tpu_90,bench_release_wait_states,9
 detmold_tpu_90,bench_release_wait_states_busy,10
-detmold_tpu_90,cell_area_um2,448101
+detmold_tpu_90,cell_area_um2,448132
 detmold_tpu_90,core_area_um2,5.43909e+06
 detmold_tpu_90,die_area_um2,5.5428e+06
 detmold_tpu_90,excepted_endpoints,389
 detmold_tpu_90,exceptions,20
-detmold_tpu_90,hold_slack_ns,0.091686
+detmold_tpu_90,hold_slack_ns,0.092427
 detmold_tpu_90,max_delays_ns,11.1
 detmold_tpu_90,period_ns,11.111
 detmold_tpu_90,power_mw,124.93
-detmold_tpu_90,setup_slack_ns,0.761833
+detmold_tpu_90,setup_slack_ns,0.761042
 detmold_tpu_90,synth_cells,31027
 detmold_tpu_90,timed_endpoints,47699
-detmold_tpu_90,wire_length_um,4.79476e+06
+detmold_tpu_90,wire_length_um,4.7947e+06

@@ -51,7 +51,10 @@ beside release 1.2's sign-off in the same clone). The whole run S5 with
 `--record` on the layout before the last ECO round failed two checks, an
 antenna reading at one SRAM pin and slew at four pins, which the last round
 mends at their causes (record
-[runs/release_2_0.rst](runs/release_2_0.rst)). Releases 1.1 and 1.0 were
+[runs/release_2_0.rst](runs/release_2_0.rst)). The whole run S6 with
+`--record` on G6 in the working tree at c1dcdd5 then gave **SIGNOFF PASS**
+with 29 checks passed (record written, not compared), and runs/signoff.csv
+holds its figures. Releases 1.1 and 1.0 were
 not signed off again in that clone; their layouts are the two 79 MHz DEFs
 above, rebuilt byte for byte.
 
