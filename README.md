@@ -89,7 +89,11 @@ modes, synthesis, floorplan, power grid, scan shift and capture, clock
 trees, routing with no DRC violation, a two-round ECO on sign-off's
 extraction, the release 1.1 and 1.2 ECOs, equivalence, crossings,
 gate-level simulation, power and IR drop, the hand-off views and CI through
-placement.
+placement. For the 90 MHz grade (release 2.0): its RTL change, constraints
+for all three modes, its own clock trunk, reset tree, DE read and channel
+strip, layout and a three-round ECO stage, sign-off under the release bars,
+the project's checks on its final layout, its hand-off views and its part
+of CI.
 
 Open:
 
