@@ -338,9 +338,16 @@ routing), and its fix comes with the grade.
        runs
      - Closed. T1: -1.603 ns in func and -0.090 ns in shift. The grade's
        hreadyout comes from ready_q (grade90/rtl/tpu_ahb_slave.sv), and
-       no bus input reaches it through logic: S5 reads hreadyout's output
-       setup at +9.357 ns (from ready_q) at ss in func, and the locked
-       bench's host reset runs pass at 11.111 and 12.658 ns
+       of the bus inputs only hresetn reaches it through logic, through
+       the OR gate that raises the port as hresetn asserts
+       (hreadyout = ready_q | !hresetn). That path has one false path in
+       func and in shift, with its reason in the grade's constraints
+       (ready_q is set while hresetn is low, so the release never changes
+       the port through the gate), and the lockstep comparison of the AHB
+       slaves (``make grade90-ready-compare``, which rejects a copy without
+       the gate) covers the gate. S5 reads hreadyout's output setup at
+       +9.357 ns (from ready_q) at ss in func, and the bench's host reset
+       runs pass at 11.111 and 12.658 ns
    * - SG-5
      - The plan's CORE_CLK to HCLK row left out HCLK's 0.8 ns uncertainty.
      - minor

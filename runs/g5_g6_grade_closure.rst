@@ -191,7 +191,7 @@ fix share 0.31% (cross-domain 0.06, macro pin 0.00, scan shift 0.04, scan
 capture 0.00, other 0.22), X check, scan shift through all 16 chains,
 capture at 69 first stages (and the planted fault caught), size (37,866
 standard cells placed, 45.2% starting utilization, 1.399:1) and equivalence
-of G6's netlist with the grade's RTL (eqcheck, EQUIVALENT).
+of G6's netlist with the grade's RTL (the equivalence checker, see tools/, EQUIVALENT).
 
 Repeatability: the release run's clone built the grade from synthesis
 through the three ECO rounds (``make grade90-eco`` at 6629dd0, 40 minutes

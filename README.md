@@ -250,7 +250,7 @@ typical-only view is an estimate.
 | Size, outline | same outline; 45%, 1.4:1 | 31,027 synthesized, 37,866 placed; 45.2%, 1.399:1, 2778.4 x 1994.96 um | S5, G6 own size report |
 | Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end; capture at 69 first stages | G6, own scan shift and capture |
 | Coverage, mutants | 90%; bars of the limits | 99.8% lines, 97.0% branches; 29 of 30 (one survivor listed) and 20 of 20 | S5, sign-off |
-| Equivalence | proved | placed netlist (CI) and final netlist of G6 equivalent to the grade's RTL | eqcheck, `make grade90-checks` |
+| Equivalence | proved | placed netlist (CI) and final netlist of G6 equivalent to the grade's RTL | equivalence checker (tools/), `make grade90-checks` |
 
 What changed against release 1.2, each at its cause (the review rows SG-1 to
 SG-5 in [doc/design_review.rst](doc/design_review.rst), measured on the
