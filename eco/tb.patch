@@ -1,6 +1,6 @@
 --- a/tb/tpu_tb.sv
 +++ b/tb/tpu_tb.sv
-@@ -2520,6 +2520,464 @@
+@@ -2531,6 +2531,464 @@
      end
    endtask
  
@@ -465,7 +465,7 @@
    // TIME-BASE RESET
    task automatic tb_reset_round(int pre, string what);
      logic [31:0] data;
-@@ -2706,7 +3164,7 @@
+@@ -2723,7 +3181,7 @@
      drive_idle();
      case (test_name)
        "workload", "latency", "isa", "scheduler", "host", "channel", "timebase", "reset_core", "reset_host", "reset_tb",
@@ -474,7 +474,7 @@
          started = 1;
        default: begin
          fail($sformatf("unknown test %s", test_name));
-@@ -2786,6 +3244,14 @@
+@@ -2803,6 +3261,14 @@
        finish_run();
      end
    end

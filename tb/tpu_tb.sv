@@ -535,6 +535,17 @@ module tpu_tb;
     foreach (ids[i]) ahb_collect(ids[i], unused);
   endtask
 
+  // Reads STATUS of every channel back to back and expects TBRST clear.
+  task automatic check_tbrst_clear(string what);
+    int ids[$];
+    logic [31:0] data;
+    for (int k = 0; k < 32; k++) ids.push_back(ahb_issue(chan_addr(k, CH_STATUS), 0, 3'd2, 32'd0));
+    foreach (ids[k]) begin
+      ahb_collect(ids[k], data);
+      if (data[4] !== 1'b0) fail($sformatf("%s: STATUS of channel %0d is 0x%08h, expected TBRST clear", what, k, data));
+    end
+  endtask
+
   task automatic wait_valid();
     logic [31:0] data;
     int tries;
@@ -2555,9 +2566,12 @@ module tpu_tb;
     for (int k = 0; k < 12; k++) begin
       if (toggles[k] != previous[k]) fail($sformatf("%s: ch_out[%0d] changed after restart without a new match", what, k));
     end
+    for (int k = 8; k < 12; k++)
+      rd_check(chan_addr(k, CH_STATUS), 32'd0, 32'h10, $sformatf("%s: STATUS of channel %0d after its thread cleared TBRST", what, k));
 
     // Re-armed matches fire once
     clear_all_status();
+    check_tbrst_clear({what, ": after clearing STATUS"});
     host_read(glob_addr(GL_TIME), now);
     ch_write(1, CH_MATCHA, now[23:0] + 24'h20);
     core_cycles(tb_cycles(51 * (pre + 1)));
@@ -2572,6 +2586,7 @@ module tpu_tb;
     reset_all();
     clear_all_status();
     wait_valid();
+    check_tbrst_clear("after reset");
     set_timebase(1, 3);
 
     // Threads 8 to 11 write a match before clearing TBRST
@@ -2601,6 +2616,7 @@ module tpu_tb;
     core_period = 250.0;
     core_cycles(20);
     clear_all_status();
+    check_tbrst_clear("before a 20 ns time-base reset with a slow core clock");
     #($urandom_range(50000) * 0.001);
     tb_rst_n = 1'b0;
     #20.0;
@@ -2615,6 +2631,7 @@ module tpu_tb;
     for (int pulse = 0; pulse < 4; pulse++) begin
       core_cycles(4);
       clear_all_status();
+      check_tbrst_clear($sformatf("before 20 ns time-base reset %0d with a 1 MHz core clock", pulse));
       #($urandom_range(900000) * 0.001);
       tb_rst_n = 1'b0;
       #20.0;
