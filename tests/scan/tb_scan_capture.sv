@@ -6,6 +6,7 @@ module tb_scan_capture;
   localparam int MAX_LENGTH = 1024;
   localparam int MAX_PATTERNS = 64;
   localparam real SCAN_HALF = 25.0;
+  localparam real SCAN_PERIOD = 2 * SCAN_HALF;
 
   logic        scan_clk = 1'b0;
   logic        scan_en = 1'b1;
@@ -48,6 +49,9 @@ module tb_scan_capture;
     .ch_oe(ch_oe),
     .ch_in(ch_in)
   );
+
+  // SCAN CLOCK
+  always #SCAN_HALF scan_clk = ~scan_clk;
 
   // CAPTURE MAP
   typedef struct {
@@ -161,30 +165,35 @@ module tb_scan_capture;
   endtask
 
   // SHIFT
-  // scan_in changes while scan_clk is low; position 0 is nearest scan_in.
-  // Each pass loads one pattern and unloads the one captured before it.
+  // scan_in changes and scan_out is sampled while scan_clk is low. Position 0 is nearest scan_in.
+  // Each pass loads one pattern, unloads the one captured before it and returns at its last edge.
   task automatic shift_pass(int load_pattern, int unload_pattern);
     for (int cycle = 0; cycle < longest; cycle++) begin
+      @(negedge scan_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         automatic int position = longest - 1 - cycle;
         automatic int tail = lengths[chain] - 1 - cycle;
         scan_in[chain] = (load_pattern >= 0 && position < lengths[chain]) ? loads[load_pattern][chain][position] : 1'b0;
         if (unload_pattern >= 0 && tail >= 0) captured[unload_pattern][chain][tail] = scan_out[chain];
       end
-      #SCAN_HALF scan_clk = 1'b1;
-      #SCAN_HALF scan_clk = 1'b0;
+      @(posedge scan_clk);
     end
   endtask
 
   // CAPTURE
-  // scan_en falls a full half period before the edge and rises a half period after it.
+  // scan_en changes as the tester drives it, timed from the SCAN_CLK edges.
+  // The default rise is one time step (1 ps) after the capture edge, because
+  // a rise at the edge itself would race the flops in a zero-delay run.
+  real se_fall = 10.0;   // ns after the last shift edge, the latest the tester may
+  real se_rise = 0.001;  // ns after the capture edge
+
   task automatic capture(int pattern);
-    ch_in = pins[pattern];
-    scan_en = 1'b0;
-    #SCAN_HALF scan_clk = 1'b1;
-    #SCAN_HALF scan_clk = 1'b0;
-    #SCAN_HALF scan_en = 1'b1;
-    #SCAN_HALF;
+    fork
+      #(se_fall) scan_en = 1'b0;
+      #(SCAN_PERIOD + se_rise) scan_en = 1'b1;
+    join_none
+    @(negedge scan_clk) ch_in = pins[pattern];
+    @(posedge scan_clk);
   endtask
 
   // COMPARE
@@ -195,6 +204,8 @@ module tb_scan_capture;
   bit    seen_zero [string];
   bit    seen_one [string];
   int    stage_count [string];
+  int    mismatch_total = 0;
+  int    unknown_total = 0;
 
   function automatic void compare();
     foreach (checks[i]) begin
@@ -242,6 +253,8 @@ module tb_scan_capture;
         if (!(seen_zero.exists({group, " ", name}) && seen_one.exists({group, " ", name}))) one_sided++;
       $display("%s: %0d first stages, %0d bits compared, %0d mismatches, %0d unknown",
                group, names.num(), compared[group], mismatches[group], unknowns[group]);
+      mismatch_total += mismatches[group];
+      unknown_total += unknowns[group];
       failures += mismatches[group] + unknowns[group];
       if (one_sided > 0) begin
         $error("FAIL %s: %0d first stages never captured both 0 and 1", group, one_sided);
@@ -256,9 +269,13 @@ module tb_scan_capture;
     int failures;
 
     if (!$value$plusargs("map=%s", path)) $fatal(1, "FAIL no +map=FILE");
+    void'($value$plusargs("se_fall_ns=%f", se_fall));
+    void'($value$plusargs("se_rise_ns=%f", se_rise));
+    if (se_fall <= 0.0 || se_fall >= SCAN_PERIOD + se_rise)
+      $fatal(1, "FAIL scan_en must fall after the last shift edge and before it rises");
     read_map(path);
     $display("capture map: %0d patterns, %0d checks, longest chain %0d", patterns, checks.size(), longest);
-    #1;
+    $display("scan_en: falls %+.3f ns from the last shift edge, rises %+.3f ns from the capture edge", se_fall, se_rise);
 
     for (int pattern = 0; pattern <= patterns; pattern++) begin
       shift_pass(pattern < patterns ? pattern : -1, pattern - 1);
@@ -267,7 +284,9 @@ module tb_scan_capture;
 
     compare();
     failures = report();
-    if (failures > 0) $fatal(1, "FAIL scan capture: %0d failures over %0d first stages", failures, stage_count.num());
+    if (failures > 0)
+      $fatal(1, "FAIL scan capture: %0d mismatches, %0d unknown, %0d failures in all over %0d first stages",
+             mismatch_total, unknown_total, failures, stage_count.num());
     $display("PASS scan capture: %0d first stages checked", stage_count.num());
     $finish;
   end
