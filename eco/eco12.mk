@@ -70,8 +70,10 @@ eco12-layout: eco-layout
 
 # CAPTURE TEST
 # One capture edge between two shifts through every chain, on the netlist
-# of the layout. It must fail on a copy with two first stages' D nets
-# swapped.
+# of the layout, with scan_en switched at the latest fall and earliest rise
+# that the capture constraints allow. It must fail when scan_en rises before
+# the capture edge or falls after it, and on a copy with two first stages'
+# D nets swapped.
 capture-test: $(SCAN_NETLIST) $(CHAIN_FILE)
 	python3 scripts/capture_map.py $(CHAIN_FILE) --chains 16 --seed 1 --output $(CHECK_DIR)/capture_map.txt
 	$(NETLIST_SIM) --top tb_scan_capture $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/tb_scan_capture.sv \
@@ -79,6 +81,12 @@ capture-test: $(SCAN_NETLIST) $(CHAIN_FILE)
 	  || (grep -E 'FAIL|ERROR|error' $(CHECK_DIR)/scan_capture.log | head -40; exit 1)
 	grep -E 'first stages' $(CHECK_DIR)/scan_capture.log
 	grep -q '^PASS scan capture' $(CHECK_DIR)/scan_capture.log
+	! $(NETLIST_SIM) --top tb_scan_capture $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/tb_scan_capture.sv \
+	  +map=$(CHECK_DIR)/capture_map.txt +se_rise_ns=-1 > $(CHECK_DIR)/scan_capture_early_rise.log 2>&1
+	grep -o 'FAIL scan capture: [1-9][0-9]* mismatches.*' $(CHECK_DIR)/scan_capture_early_rise.log
+	! $(NETLIST_SIM) --top tb_scan_capture $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan/tb_scan_capture.sv \
+	  +map=$(CHECK_DIR)/capture_map.txt +se_fall_ns=51 +se_rise_ns=10 > $(CHECK_DIR)/scan_capture_late_fall.log 2>&1
+	grep -o 'FAIL scan capture: [1-9][0-9]* mismatches.*' $(CHECK_DIR)/scan_capture_late_fall.log
 	python3 scripts/plant_capture_fault.py $(SCAN_NETLIST) $(CHECK_DIR)/planted.v \
 	  'u_tsync.u_gray_sync.stage1[3]' 'u_tsync.u_gray_sync.stage1[4]'
 	! $(NETLIST_SIM) --top tb_scan_capture $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_DIR)/planted.v tests/scan/tb_scan_capture.sv \
