@@ -166,6 +166,9 @@ proc classify {endpoint clocks sync_pattern capture_pattern untimed_name} {
   if {$kind eq "pin" && $pin_kind eq "D" && [regexp -- $capture_pattern [[$object getInst] getName]]} {
     return scan_capture
   }
+  if {$pin_kind eq "SCE"} {
+    return scan_enable
+  }
   if {$kind eq "pin" && [regexp -- $sync_pattern [[$object getInst] getName]]} {
     return cross_domain
   }
@@ -182,7 +185,7 @@ proc classify {endpoint clocks sync_pattern capture_pattern untimed_name} {
 }
 
 # AREAS
-set classes {cross_domain macro_pin scan_shift scan_capture other unattributed}
+set classes {cross_domain macro_pin scan_shift scan_capture scan_enable other unattributed}
 set area [dict create]
 set count [dict create]
 foreach class $classes {
@@ -194,6 +197,8 @@ set hold_cells 0
 set clock_cells 0
 set untimed 0
 set unresolved 0
+set tree_cells 0
+set tree_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -202,6 +207,10 @@ foreach inst [$block getInsts] {
   }
   set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $size}]
+  if {[string match scan_en_* [$inst getName]]} {
+    incr tree_cells
+    set tree_area [expr {$tree_area + $size}]
+  }
   if {![is_hold_cell $inst]} {
     continue
   }
@@ -263,6 +272,7 @@ set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "%-14s %8d %10.1f %8.2f" total $hold_cells $hold_area $share]
 puts [format "standard-cell area %.1f um2 without fill, tap and decap; limit %.1f %%" $cell_area $limit]
 puts "delay cells in the clock tree, not counted: $clock_cells"
+puts [format "scan enable tree, not counted: %d buffers, %.1f um2" $tree_cells $tree_area]
 if {$untimed} {
   puts "endpoints with no timed hold path through their cell, counted as other: $untimed"
 }
