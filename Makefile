@@ -250,21 +250,21 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the release 1.2 configuration on the 1.1 sources and bench,
+# Sign-off of the release 1.3 configuration on the 1.1 sources and bench,
 # then synthesis, the flow through placement with its checks, early sign-off
 # of the placed layout, and equivalence of the placed netlist with the RTL,
 # which are release 1.0's. Then the 90 MHz grade's bench and early sign-off.
 ci: ci-signoff synth check-placed early check-floorplan equivalence grade90-ci
 
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS) eco-src eco12-src
-	signoff run $(SIGNOFF_CONFIG_1_2) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG_1_3) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # The whole sign-off run of each level's current release on its final
-# layout, the 79 MHz grade's release 1.2 and the 90 MHz grade, each followed
-# by the project's own checks of what it does not measure. Each miss stands
-# in signoff/pending.
+# layout, release 1.3 of the 79 MHz grade and release 2.1 of the 90 MHz
+# grade, each followed by the project's own checks of what it does not
+# measure. Each miss stands in signoff/pending.
 signoff:
-	@status=0; $(MAKE) signoff-1.2 || status=1; $(MAKE) signoff-90 || status=1; exit $$status
+	@status=0; $(MAKE) signoff-1.3 || status=1; $(MAKE) signoff-2.1 || status=1; exit $$status
 
 clean:
 	rm -rf build/synth build/signoff
@@ -315,5 +315,6 @@ size-report: $(SIZE_NETLIST) $(MACRO_LEFS)
 
 include eco/eco.mk
 include eco/eco12.mk
+include eco/scan_en.mk
 include scripts/views/views.mk
 include grade90/grade90.mk
