@@ -315,6 +315,6 @@ size-report: $(SIZE_NETLIST) $(MACRO_LEFS)
 
 include eco/eco.mk
 include eco/eco12.mk
-include eco/scan_en.mk
 include scripts/views/views.mk
 include grade90/grade90.mk
+include eco/scan_en.mk
