@@ -158,6 +158,53 @@ Every flop, the 37 first stages of the TBCLK crossings included, meets setup
 and hold in capture at every corner, so no flop needs to be masked. At-speed
 capture on the functional clocks is not timed and not covered.
 
+Scan enable (releases 1.3 and 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to releases 1.2 and 2.0 the capture mode held scan_en at 0, so no check
+judged the scan enable tree. From releases 1.3 and 2.1 capture times scan_en
+from the port as the tester switches it, and the tree's root was rebuilt so
+that it meets the library's 1.5 ns transition limit at every corner.
+
+The tester must change scan_en between 0 and 10 ns after a scan_clk rising
+edge, counted from SCAN_CLK's mean arrival like every tester input. It lowers
+scan_en after the last shift edge and raises it after the capture edge. One
+SCAN_CLK cycle (50 ns, less 10 ns outside and 1.5 ns of uncertainty) carries
+each change to every SE and SCE pin, so the turnaround is one cycle either
+way and no exception applies to scan_en. Its earliest change, at the edge
+itself, is checked for hold at every SE and SCE pin. The capture simulation
+lowers scan_en 10 ns after the last shift edge and raises it 1 ps after the
+capture edge, and it fails when scan_en rises before the capture edge or
+falls after it.
+
+The figures below are from the scan enable report (``make scan-en-report``)
+on each layout, extracted at each corner as sign-off extracts it. Slew is
+the worst at any input of the tree, SE and SCE pins included.
+
+=============================================  ============  ============  ============  ============
+Figure                                         1.2 (R8)      1.3 (R12)     2.0 (G6)      2.1 (G7)
+=============================================  ============  ============  ============  ============
+SE and SCE pins                                6,734         6,734         6,735         6,735
+Buffers from the port to a pin                 3             7 to 9        3             7 to 9
+Worst slew in the tree at ss                   4.285 ns      0.983 ns      3.682 ns      0.972 ns
+Worst slew in the tree at ff                   2.183 ns      0.427 ns      1.851 ns      0.448 ns
+Worst slew at SE and SCE pins at ss            0.798 ns      0.798 ns      0.892 ns      0.897 ns
+Hold at SE and SCE pins at ff                  +0.628 ns     +1.025 ns     +0.731 ns     +1.143 ns
+Setup at SE and SCE pins at ss                 +31.089 ns    +31.336 ns    +31.276 ns    +30.947 ns
+=============================================  ============  ============  ============  ============
+
+The port's load is the root buffer (buf_16) beside it, so scan_en can be
+driven like any other input (the constraints assume a buf_2). The leaves
+(buf_4, at most 24 pins each) and the branches (buf_8, at most 16 leaves
+each) are those of the earlier releases; branches that read over 1.0 ns at
+ss were resized to buf_16 (two in each layout).
+
+The capture constraints of the views (detmold_tpu_capture.sdc) differ from
+those of releases 1.2 and 2.0 in two lines: the case analysis of scan_en is
+gone, and scan_en is among the tester inputs with set_input_delay -max 10.0
+and -min 0.0 against SCAN_CLK. Func and shift are unchanged, and shift still
+holds scan_en at 1.
+
 Power
 -----
 
@@ -210,6 +257,9 @@ Views
 
 ``make eco12-layout`` builds release 1.2's database (R6, then the 1.1 and
 1.2 ECOs), and ``make views`` then writes build/views and checks that every file is there and of its kind.
+``make eco13-views`` and ``make grade21-views`` write the same files for
+releases 1.3 and 2.1 into build/eco13/views and build/grade21/views, with
+those releases' capture constraints.
 
 ============================  =================================================================
 File                          Contents
@@ -297,7 +347,9 @@ scan_in, ch_in and the bus inputs, every output   capture          10.0 ns, 0.0 
 core_rst_n, hresetn, tb_rst_n                     capture          case analysis at 1
 hresetn (release 1.1)                             func, HCLK       11.4 ns, 0.0 ns
 ch_in, core_rst_n, tb_rst_n (hresetn in shift)    func, shift      exception below
-scan_mode, scan_en                                every mode       case analysis
+scan_mode                                         every mode       case analysis
+scan_en                                           func, shift      case analysis
+scan_en (1.3 and 2.1; up to 1.2 case analysis)    capture          10.0 ns, 0.0 ns
 scan_in                                           func             case analysis at 0
 scan_out                                          func             constant 0
 scan_clk                                          func             deselected
@@ -354,10 +406,11 @@ Exceptions
      - the same 37 D pins, every start point
      - those pins capture nothing in shift, and capture times them
      - exact for shift, see finding 2
-   * - capture, scan_mode at 1 and scan_en at 0
-     - the functional clock inputs, the scan data pins' selection and the
-       clock gates' test enable
-     - scan capture
+   * - capture, scan_mode at 1, and scan_en at 0 up to releases 1.2 and
+       2.0
+     - the functional clock inputs, and up to 1.2 and 2.0 the scan data
+       pins' selection and the clock gates' test enable
+     - scan capture; from 1.3 and 2.1 scan_en is timed as a tester input
      - exact
    * - capture, core_rst_n, hresetn and tb_rst_n at 1
      - the reset synchronizers' first two stages, u_host.held_valid and

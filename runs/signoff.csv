@@ -48,6 +48,23 @@ detmold_tpu_1_2,setup_slack_ns,0.423398
 detmold_tpu_1_2,synth_cells,28573
 detmold_tpu_1_2,timed_endpoints,47663
 detmold_tpu_1_2,wire_length_um,4.35761e+06
+detmold_tpu_1_3,bench_issue_per_kcycle,1000
+detmold_tpu_1_3,bench_pin_latency_cycles,10
+detmold_tpu_1_3,bench_release_wait_states,9
+detmold_tpu_1_3,bench_release_wait_states_busy,10
+detmold_tpu_1_3,cell_area_um2,424685
+detmold_tpu_1_3,core_area_um2,5.43909e+06
+detmold_tpu_1_3,die_area_um2,5.5428e+06
+detmold_tpu_1_3,excepted_endpoints,329
+detmold_tpu_1_3,exceptions,17
+detmold_tpu_1_3,hold_slack_ns,0.057804
+detmold_tpu_1_3,max_delays_ns,12.6
+detmold_tpu_1_3,period_ns,12.658
+detmold_tpu_1_3,power_mw,117.107
+detmold_tpu_1_3,setup_slack_ns,0.428415
+detmold_tpu_1_3,synth_cells,28573
+detmold_tpu_1_3,timed_endpoints,54397
+detmold_tpu_1_3,wire_length_um,4.36663e+06
 detmold_tpu_90,bench_issue_per_kcycle,1000
 detmold_tpu_90,bench_pin_latency_cycles,10
 detmold_tpu_90,bench_release_wait_states,9
@@ -65,3 +82,20 @@ detmold_tpu_90,setup_slack_ns,0.761042
 detmold_tpu_90,synth_cells,31027
 detmold_tpu_90,timed_endpoints,47699
 detmold_tpu_90,wire_length_um,4.7947e+06
+detmold_tpu_90_2_1,bench_issue_per_kcycle,1000
+detmold_tpu_90_2_1,bench_pin_latency_cycles,10
+detmold_tpu_90_2_1,bench_release_wait_states,9
+detmold_tpu_90_2_1,bench_release_wait_states_busy,10
+detmold_tpu_90_2_1,cell_area_um2,448738
+detmold_tpu_90_2_1,core_area_um2,5.43909e+06
+detmold_tpu_90_2_1,die_area_um2,5.5428e+06
+detmold_tpu_90_2_1,excepted_endpoints,393
+detmold_tpu_90_2_1,exceptions,19
+detmold_tpu_90_2_1,hold_slack_ns,0.092374
+detmold_tpu_90_2_1,max_delays_ns,11.1
+detmold_tpu_90_2_1,period_ns,11.111
+detmold_tpu_90_2_1,power_mw,124.934
+detmold_tpu_90_2_1,setup_slack_ns,0.761791
+detmold_tpu_90_2_1,synth_cells,31027
+detmold_tpu_90_2_1,timed_endpoints,54436
+detmold_tpu_90_2_1,wire_length_um,4.80563e+06
