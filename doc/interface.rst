@@ -166,7 +166,9 @@ and the synchronized resets are held inactive. scan_en is 1 to shift
 (``shift``) and 0 for the capture edge (``capture``), when every flop takes
 its functional input. The three reset ports must stay high in both. From
 release 1.2 capture is timed at 20 MHz like shift, with ch_in driven by the
-tester on scan_clk.
+tester on scan_clk. From releases 1.3 and 2.1 scan_en is timed as well: the
+tester lowers it after the last shift edge and raises it after the capture
+edge, each change at most 10 ns after a scan_clk rising edge.
 
 hclk must be core_clk divided by two with rising edges aligned. The block
 finds the phase itself from a toggle flop on HCLK and needs no phase input.

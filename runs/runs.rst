@@ -313,3 +313,33 @@ so every figure that rests on them is an estimate.
      - 0
      - 448,130
      - `Release 2.0: the release run of both levels <release_2_0.rst>`_
+   * - R12
+     - a21e65a, with the bench of 6bd9af9
+     - scan enable stage on R8 (release 1.3, 18 buffers, 2 resized), whole sign-off with --record: SIGNOFF PASS, 30 checks; tree slew 4.285 to 0.983 ns at ss
+     - +0.428
+     - 0
+     - +0.073 func, +0.147 shift, +0.058 capture
+     - not recorded (55 first-pass violations, 138 nets rerouted)
+     - 0
+     - 424,685
+     - `R12 and G7: the scan enable tree timed and repaired <r12_g7_scan_enable.rst>`_
+   * - G7, S7
+     - 1f438b0 (90 MHz grade)
+     - scan enable stage on G6 (release 2.1, 21 buffers, 2 resized), whole sign-off with --record: SIGNOFF FAIL, goals (three slack goals missed by 2.1 to 6.5 ps), 29 checks passed; tree slew 3.682 to 0.972 ns at ss
+     - +0.762
+     - 0
+     - +0.093 func, +0.157 shift, +0.092 capture
+     - not recorded (588 first-pass violations, 695 nets rerouted)
+     - 0
+     - 448,738
+     - `R12 and G7: the scan enable tree timed and repaired <r12_g7_scan_enable.rst>`_
+   * - G7 trials
+     - not committed (90 MHz grade)
+     - the stage on G6 with its trunk on the old root wire, and with other nets held as fixed wiring in three ways; sign-off slack and goals only: each worse than G7
+     - +0.750 to +0.772
+     - 0
+     - +0.091 to +0.093 (ff)
+     - not recorded
+     - not run
+     - not recorded
+     - `R12 and G7: the scan enable tree timed and repaired <r12_g7_scan_enable.rst>`_
