@@ -6,7 +6,7 @@
 SCAN_EN_STAGE = eco/scan_en_eco.tcl eco/scan_en_tree.tcl flow/extract_parasitics.tcl
 
 .PHONY: eco13-layout eco13-checks eco13-equivalence eco13-views signoff-1.3 \
-  grade21-layout grade21-checks grade21-views signoff-2.1 scan-en-report
+  grade21-layout grade21-checks grade21-views signoff-2.1 scan-en-report scan-en-pictures
 
 # $(1) is the released database, $(2) the output, $(3) the work folder,
 # $(4) the capture constraints and $(5) the log.
@@ -46,6 +46,15 @@ scan-en-report: $(MACRO_LIBS) $(MACRO_LEFS)
 	  test -s $(SCAN_EN_DIR)/$$corner.txt || failed=1; \
 	done; test $$failed -eq 0
 	python3 scripts/scan_en_summary.py $(SCAN_EN_DIR)/ss.txt $(SCAN_EN_DIR)/tt.txt $(SCAN_EN_DIR)/ff.txt
+
+# The tree drawn on both layouts: leaves yellow, branches cyan, trunk
+# magenta. The README shows the two pictures, kept in doc/img.
+scan-en-pictures: $(ECO13_FINAL_DEF) $(GRADE21_FINAL_DEF)
+	for release in 13:$(ECO13_FINAL_DEF) 21:$(GRADE21_FINAL_DEF); do \
+	  PICTURE_LEFS="$(FINAL_PICTURE_LEFS)" PICTURE_DEF=$${release#*:} PICTURE_RESOLUTION=5 \
+	    PICTURE_FILE=doc/img/scan_en_$${release%%:*}.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit scripts/scan_en_picture.tcl > build/scan_en_picture_$${release%%:*}.log 2>&1 || exit 1; \
+	done
 
 # RELEASE 1.3
 ECO13_DIR = build/eco13
