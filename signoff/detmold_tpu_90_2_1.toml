@@ -17,12 +17,14 @@ gds = "$gds"
 
 # START
 # Release 2.0's layout (G6). The scan enable stage adds the trunk and
-# resizes the branches that read over 1.0 ns of slew at ss.
+# resizes the two branches that read over 1.0 ns of slew at ss; one of them,
+# scan_en_branch_buf_8, is placed again, and scan_en_branch_buf_20 keeps its
+# place.
 [frozen]
 start = "build/grade90/final.def"
 keep = ["pins", "outline", "clock_tree", "logic", "placement"]
-except = ["scan_en_branch_buf_8", "scan_en_branch_buf_20"]
-reason = "the scan enable branches that read over 1.0 ns of slew at ss become buf_16 and are placed again"
+except = ["scan_en_branch_buf_8"]
+reason = "the scan enable branch that read 1.24 ns of slew at ss becomes buf_16 and is placed again"
 
 # MODES
 [[mode]]
