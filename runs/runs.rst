@@ -343,3 +343,13 @@ so every figure that rests on them is an estimate.
      - not run
      - not recorded
      - `R12 and G7: the scan enable tree timed and repaired <r12_g7_scan_enable.rst>`_
+   * - Release 1.3, release 2.1 run
+     - a400b87, clean clone
+     - make signoff under the release bars: R6, R8, R12, G6 and G7 rebuilt byte for byte; release 1.3 SIGNOFF PASS (31 checks) and every project check passed; release 2.1 SIGNOFF FAIL (frozen, an exception name corrected in ad7e19c, and the three pending goals), 29 checks passed
+     - +0.428 (1.3), +0.762 (2.1)
+     - 0
+     - +0.058 (1.3, capture), +0.092 (2.1, capture)
+     - not recorded
+     - 0
+     - 424,685 (1.3), 448,738 (2.1)
+     - `Releases 1.3 and 2.1: the release run <release_1_3_2_1.rst>`_

@@ -1,0 +1,142 @@
+Releases 1.3 and 2.1: the release run
+=====================================
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of a400b87, with
+build/ empty and the lock folder beside the clone, on 8 threads (4 for the
+90 MHz grade's flow). The clone's ``make grade21-layout`` was started beside
+it, 150 s after the release run began, so that the grade's layouts were
+built while release 1.3 was signed off; the release run's signoff-2.1 then
+found them up to date.
+
+Layouts
+-------
+
+Every layout came out byte for byte as in the working tree:
+
+=========================  ================================================================
+Layout                     sha256 of the final DEF
+=========================  ================================================================
+R6 (release 1.0)           e740234f6b66b63e9de6e7a0caafc8910d3abce20f0c59d773d650741db4731f
+R8 (releases 1.1, 1.2)     f48a8dd44deb457b85c8e0d253a16f4291b87b84b0562a4f268d9b6fdb6df964
+R12 (release 1.3)          8aa7586a32ef61ffaf9349e9406e9c023ac7542696e19a52262a43e3f2f067a0
+G6 (release 2.0)           59289e0a850471805a48a7d0ff179db02e6f28aa1f8c6bdf0e000a0db71ff8ff
+G7 (release 2.1)           053dbe2e5e8a506409c8063a645f19984b41b3bdf96b0200bdd60268d1e4a6ad
+=========================  ================================================================
+
+Release 1.3
+-----------
+
+Its whole sign-off run under the release bars (build/signoff/detmold_tpu_1_3
+in the clone)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  electrical   28 of 28 items passed, 476 s
+  PASS  slack        63 of 63 items passed, 482 s
+  PASS  frozen       6 of 6 items passed, 502 s
+  PASS  mutants      2 of 2 items passed, 1238 s
+  PASS  drc          3 of 3 items passed, 2440 s
+  PASS  goals        17 of 17 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS detmold_tpu_1_3: 31 passed; not applicable: rebuilt, levels, faults
+
+Every project check passed:
+
+- scan enable report: ``PASS scan enable`` (tree 0.983 ns at ss, as R12)
+- clock report in func, shift and capture: CORE_CLK 3.692 ns and skew
+  0.345 ns, HCLK 3.464 ns, TBCLK 2.791 ns, SCAN_CLK 3.773 ns at ss
+- hold-fix share by class:
+
+  ::
+
+    class             cells   area_um2  share_%
+    cross_domain       97.0      376.6     0.09
+    macro_pin           0.0        0.0     0.00
+    scan_shift          4.0       15.0     0.00
+    scan_capture        0.0        0.0     0.00
+    scan_enable         0.0        0.0     0.00
+    other             229.0      932.1     0.22
+    unattributed        0.0        0.0     0.00
+    total               330     1323.8     0.31
+    scan enable tree, not counted: 357 buffers, 3265.6 um2
+
+- X check (400 samples, no unknown control output), scan shift through the
+  16 chains, capture at 69 first stages with scan_en switched at 10 ns and
+  1 ps, and its planted failures (464, 464 and 16 mismatches), size (36,584
+  cells placed) and equivalence of the final netlist with release 1.1's RTL
+  (EQUIVALENT).
+
+Release 2.1
+-----------
+
+Its whole sign-off run under the release bars (build/signoff/
+detmold_tpu_90_2_1 in the clone) gave SIGNOFF FAIL::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  FAIL  frozen       5 of 6 items passed, 486 s
+          fail listed: 1 frozen.except names that match no change: scan_en_branch_buf_20
+  PASS  electrical   28 of 28 items passed, 543 s
+  PASS  slack        63 of 63 items passed, 546 s
+  PASS  mutants      2 of 2 items passed, 1028 s
+  PASS  drc          3 of 3 items passed, 2602 s
+  FAIL  goals        14 of 17 items passed, 0 s
+          fail setup_slack_func_tt_025C_1v80_ns: 2.3 (at least 2.306) [open: ...]
+          fail setup_slack_func_ff_n40C_1v95_ns: 2.9939 (at least 2.999) [open: ...]
+          fail hold_slack_shift_tt_025C_1v80_ns: 0.29114 (at least 0.293) [open: ...]
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL detmold_tpu_90_2_1 (not signed off): 29 passed; failed: frozen, goals
+
+The frozen failure was the configuration's: of the two resized branches
+only scan_en_branch_buf_8 was placed again, and the exception also named
+scan_en_branch_buf_20, which matched no change. Commit ad7e19c names only
+the first, and sign-off's frozen check on G7 then passed (6 of 6, run with
+``--only frozen``). The whole run was not repeated after that commit. The
+three goals stand in signoff/pending (record
+`R12 and G7 <r12_g7_scan_enable.rst>`_), so release 2.1 is not signed off.
+
+Since signoff-2.1 stopped at the failed run, the clone did not run the
+grade's project checks. ``make grade21-checks`` in the working tree, on the
+same final DEF (053dbe2e), passed every one: the scan enable report (0.972
+ns worst in the tree at ss), the clock report in three modes (CORE_CLK
+3.281 ns and skew 0.401 ns, HCLK 2.923 ns, TBCLK 2.789 ns, SCAN_CLK 3.379
+ns at ss), the hold-fix share, the X check, scan shift, capture with its
+planted failures (476, 476 and 16 mismatches), size (37,888 cells placed)
+and equivalence with the grade's RTL (EQUIVALENT). Its hold-fix share by
+class::
+
+  class             cells   area_um2  share_%
+  cross_domain       28.0      250.2     0.06
+  macro_pin           0.0        0.0     0.00
+  scan_shift         21.2      168.9     0.04
+  scan_capture        0.0        0.0     0.00
+  scan_enable         0.0        0.0     0.00
+  other             226.8      984.7     0.22
+  unattributed        0.0        0.0     0.00
+  total               276     1403.8     0.31
+  scan enable tree, not counted: 376 buffers, 3490.8 um2
+
+Views: ``make eco13-views`` and ``make grade21-views`` wrote the views of
+both releases with their capture constraints (13 of 13 files each in the
+views' own check).
+
+Releases 1.0 to 1.2 and 2.0
+---------------------------
+
+Their layouts are the DEFs above, rebuilt byte for byte in this clone; they
+were not signed off again here. Their function checks with the new bench
+(``signoff run ... --only lock,design,bench,mutants,coverage``, each with
+its own output folder) kept their verdicts:
+
+==========  ==============  ==========  ==========  ==========
+Release     mutants         control     lines       branches
+==========  ==============  ==========  ==========  ==========
+1.0         30 of 30        19 of 20    99.52%      96.31%
+1.1         30 of 30        19 of 20    99.76%      96.88%
+1.2         30 of 30        19 of 20    99.76%      96.88%
+2.0         30 of 30        20 of 20    99.76%      97.04%
+==========  ==============  ==========  ==========  ==========
+
+The grade's mutant 31 is now caught by reset_tb (before: 29 of 30). A copy
+of the grade's RTL with the same fault in channel 21 fails reset_tb as
+well (8 mismatches, STATUS of channel 21 reads TBRST set after the clear),
+and the previous bench passes the mutant. The bench passed every run at
+10.0, 11.111, 12.658 and 13.0 ns on the RTL of both grades.

@@ -10,17 +10,40 @@ capture registers, an input filter and output actions next to its pins. A
 interrupt and 32 DMA request lines. It has four clocks (CORE_CLK, HCLK,
 TBCLK, SCAN_CLK), two modes (func, shift), a third (capture) from release
 1.2, and eight SRAMs. Release 2.0 is a 90 MHz grade of the same block, on
-the same outline and pins (level detmold_tpu_90, see below).
+the same outline and pins (level detmold_tpu_90, see below). Releases 1.3
+and 2.1 time scan_en in capture as the tester switches it and repair its
+tree on the released layouts of both grades.
 
 ![Routed layout of the 79 MHz grade](doc/img/routed.png)
 
 The picture is the routed layout of releases 1.1 and 1.2 (run R8, an ECO on
-R6; release 1.2 keeps it unchanged):
+R6; release 1.2 keeps it unchanged, and release 1.3 adds 18 buffers):
 six SRAMs in two rows in the north half, the two register banks and the
 logic in the south band, the clock pins at the south-west corner and the
 channel pins on the east edge.
 
 ## Status
+
+Release 1.3 is signed off. It times scan_en in capture as the tester
+switches it, and repairs the scan enable tree on release 1.2's layout,
+whose root net read 4.285 ns of slew at ss once scan_en switches: the
+scan enable stage rebuilds that root as a placed trunk (0.983 ns worst in
+the tree, run R12). The whole sign-off run with `--record` (R12, commit
+a21e65a with the bench of 6bd9af9) gave **SIGNOFF PASS** with 30 checks
+passed. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of a400b87,
+with build/ empty and the lock folder beside it, rebuilt R6, the 1.1 ECO,
+the 1.2 stage and R12 byte for byte and gave release 1.3 **SIGNOFF PASS**
+under the release bars with 31 checks passed, and every project check of
+1.3 passed (record [runs/release_1_3_2_1.rst](runs/release_1_3_2_1.rst)).
+
+Release 2.1, the same change on the 90 MHz grade's G6, is not signed off.
+Its layout G7 passes every sign-off check but goals: three of G6's slack
+figures, which its goals hold to the picosecond, are missed by 2.1 to 6.5
+ps (S7, and the release run, which failed frozen as well on an exception
+name that ad7e19c corrected). They stand in
+signoff/pending with what limits them (see Open below), and release 2.0
+stays the grade's signed-off release. The bench now reads TBRST back in
+all 32 channels and catches the grade's mutant 31 (30 of 30).
 
 Release 1.2 is signed off. It times scan capture (scan_mode 1, scan_en 0)
 at SCAN_CLK's 20 MHz in a third mode, on release 1.1's layout, which the
@@ -31,13 +54,14 @@ both ECOs together: one cell added and three nets rerouted, as release 1.1
 left them. The whole sign-off run with `--record` (R11, commit c644b5b)
 gave **SIGNOFF PASS** with 30 checks passed. `make signoff
 SIGNOFF_FLAGS=--release` in a clean checkout of 60ded8f, with build/ empty,
-the lock folder beside the clone and the bench as it now stands, rebuilt
+the lock folder beside the clone and the bench of that commit, rebuilt
 R6, the 1.1 ECO and the 1.2 stage byte for byte, gave **SIGNOFF PASS** under
 the release bars with 31 checks passed (lock and record among them), and
 passed every project check, in 67 minutes. In the same checkout, `make
 signoff-1.1` and `make signoff-1.0` gave releases 1.1 and 1.0 SIGNOFF PASS
 (31 and 30 checks) and passed their project checks, so both keep their
-verdicts with the bench as it now stands.
+verdicts with that bench. Their function checks with the bench of
+release 1.3 are in the 1.3 record.
 
 Release 2.0, the 90 MHz grade (detmold_tpu_90), is signed off. `make
 signoff SIGNOFF_FLAGS=--release` in a clean clone of 6629dd0, with build/
@@ -60,8 +84,9 @@ above, rebuilt byte for byte.
 
 Figures come from those runs (see [runs/runs.rst](runs/runs.rst)); the SRAMs
 have a typical view only, so every figure that rests on them (timing at
-their pins, power, IR drop) is an estimate. The table is release 1.2's; the
-90 MHz grade's is in its section below.
+their pins, power, IR drop) is an estimate. The table is release 1.2's (its
+layout is R8's, which release 1.3 changes only in the scan enable tree);
+release 1.3's figures are in its section, and the 90 MHz grade's below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -93,15 +118,21 @@ placement. For the 90 MHz grade (release 2.0): its RTL change, constraints
 for all three modes, its own clock trunk, reset tree, DE read and channel
 strip, layout and a three-round ECO stage, sign-off under the release bars,
 the project's checks on its final layout, its hand-off views and its part
-of CI.
+of CI. For releases 1.3 and 2.1: scan_en timed in capture, the scan enable
+trunk on both released layouts with slew under 1 ns at ss, the capture
+simulation with scan_en switching, and the bench's TBRST read-back in all 32
+channels, which catches the grade's mutant 31 (30 of 30). Release 1.3 is
+signed off; release 2.1 passes every check but three slack goals.
 
 Open:
 
 - At-speed capture on the functional clocks is not timed. Capture is timed
-  at SCAN_CLK's 20 MHz only.
+  at SCAN_CLK's 20 MHz only, with scan_en switching from releases 1.3 and
+  2.1.
 - The capture test is a zero-delay simulation. It shows that the 37
   crossing first stages and the 32 ch_in first stages capture the right
-  values, and sign-off's slack shows their timing.
+  values with scan_en switched as the tester may, and sign-off's slack
+  shows their timing and that of scan_en.
 - The capture hold stage's repair branch (a delay cell at each failing
   first stage) has not run on this layout, since no pin failed.
 - One control mutant (the slave's write-mask register) survives. It is
@@ -111,19 +142,86 @@ Open:
   1.1, since in a zero-delay simulation the bridge becomes ready on the
   same edge in both. The 1.1 change is shown by sign-off's slack rows and
   by equivalence, not by the bench.
-- 90 MHz grade: the locked bench misses one mutant of the grade's RTL
-  (mutant 31, the write-one-to-clear of TBRST in channel 8, see
-  signoff/pending); sign-off's mutants check passes at 29 of 30. The scan
-  enable tree's branches read over 1.5 ns of slew at ss in the router's
-  timer once scan_en is let switch; scan_en is constant in every mode, so
-  no check judges it, and it would limit an at-speed capture. OpenROAD's antenna checker, which sign-off runs, reads
-  an SRAM pin whose lowest via lies inside the pin as holding only its own
-  gate; the grade's last ECO round buffers such pins, and the checker's
-  reading is recorded in runs/g5_g6_grade_closure.rst.
+- Release 2.1 misses three of its goals, which hold G6's func and shift
+  slack to the picosecond: func setup at tt (2.2999 against 2.3065 ns) and
+  at ff (2.9939 against 2.9992 ns), and shift hold at tt (0.2911 against
+  0.2932 ns). The router moved 671 other nets to clear the scan enable
+  trunk's wires, among them a net of the channel strip. Four ways of placing
+  or routing the trunk were tried and none held all three (record
+  [runs/r12_g7_scan_enable.rst](runs/r12_g7_scan_enable.rst)). The three
+  goals stand in signoff/pending, so release 2.1 is not signed off; release
+  2.0 stays the grade's signed-off release.
+- Releases 1.2 and 2.0 keep their scan enable trees, whose root nets read
+  4.285 and 3.682 ns of slew at ss once scan_en switches; their capture
+  mode holds scan_en at 0, so no check judges it there.
+- OpenROAD's antenna checker, which sign-off runs, reads an SRAM pin whose
+  lowest via lies inside the pin as holding only its own gate; the grade's
+  last ECO round buffers such pins, and the checker's reading is recorded
+  in runs/g5_g6_grade_closure.rst.
 - The bench is run at 10.0 to 13.0 ns core periods. A match test with a
   loopback channel is estimated to hold only below about 16 ns, and no
   longer period was tried, apart from the slow core clocks that the bench
   sets itself.
+
+## Release 1.3
+
+![Scan enable tree of release 1.3](doc/img/scan_en_13.png)
+
+The picture is R12, release 1.3's layout, with the scan enable tree drawn
+over the cells by `make scan-en-pictures` (scripts/scan_en_picture.tcl):
+leaves yellow, branches cyan, and the new trunk magenta, from the port at
+the south-west to a top driver in the logic band.
+
+- What changed: capture times scan_en from the port as a tester input (10
+  ns, minimum 0 ns, on SCAN_CLK; eco/capture_1_3.sdc) in place of its case
+  analysis, so sign-off judges the scan enable tree's slew and the setup
+  and hold at all 6,734 SE and SCE pins. Measured first on release 1.2's
+  layout, the tree's root net (one buf_16 driving 24 branches over 3.8 mm,
+  1.74 pF) read 4.285 ns of slew at ss, while its branches and leaves read
+  at most 1.06 and 0.80 ns. The scan enable stage (eco/scan_en_eco.tcl,
+  eco/scan_en_tree.tcl) rebuilds that root as a placed buf_16 trunk and
+  resizes the two branches over 1.0 ns, on R8's routed database with every
+  other cell kept. The worst slew in the tree is now 0.983 ns at ss, and
+  hold at the SE and SCE pins at ff went from +0.628 to +1.025 ns.
+- Bench: reset_tb reads STATUS of all 32 channels back after each TBRST
+  clear. The RTL does not change.
+- Sign-off: R12, the whole run with `--record`, gave **SIGNOFF PASS** with
+  30 checks passed, release 1.2's func and shift slack held at every
+  corner, 19 cells added and 138 nets rerouted against R6. The release run
+  in a clean clone of a400b87 rebuilt R12 byte for byte and gave **SIGNOFF
+  PASS** under the release bars (31 checks, lock and record among them).
+- Project checks on R12: scan enable report (PASS), clock report in three
+  modes (CORE_CLK 3.69 ns, skew 0.35 ns, HCLK 3.46 ns, TBCLK 2.79 ns at ss),
+  hold-fix share 0.31% (scan enable class 0.00), X check, scan shift, capture
+  with scan_en switching and its three planted failures, size (36,584
+  cells placed) and equivalence with release 1.1's RTL.
+- Commits: a21e65a (stage and configuration), a400b87 (record), where the
+  release run was made. Record
+  [runs/r12_g7_scan_enable.rst](runs/r12_g7_scan_enable.rst). `make
+  eco13-views` writes the views with the new capture constraints.
+
+## Release 2.1
+
+![Scan enable tree of release 2.1](doc/img/scan_en_21.png)
+
+The picture is G7, the grade's layout with the scan enable stage, drawn the
+same way.
+
+- What changed: the same capture timing of scan_en
+  (grade90/constraints/capture_2_1.sdc) and the same stage on G6, whose
+  root net read 3.682 ns at ss. G7, the new layout, reads 0.972 ns at ss
+  in the tree and +1.143 ns of hold at the SE and SCE pins at ff. The
+  bench's new read-back catches the grade's mutant 31 (30 of 30 and 20 of
+  20 control in sign-off's function checks).
+- Sign-off: S7, the whole run with `--record` on G7, gave SIGNOFF FAIL with
+  29 checks passed and three goals missed by 2 to 6.5 ps (see Open above).
+  Setup at ss is +0.762 ns and hold at ff +0.092 ns, as on G6. The release
+  run in the clean clone of a400b87 rebuilt G7 byte for byte and gave
+  SIGNOFF FAIL on the same goals and on frozen, whose exception named a
+  resized branch that was not moved (corrected in ad7e19c; frozen alone
+  then passed). The project's checks on G7 passed in the working tree.
+- Commits: 1f438b0 (configuration, pending rows), a400b87 (record). `make
+  grade21-views` writes its views.
 
 ## Release 1.2
 
@@ -249,7 +347,7 @@ typical-only view is an estimate.
 | Locked bench at 11.111 and 12.658 ns | every run passes | 12 of 12 runs at each period | `make grade90-bench`, S5 bench 18 of 18 |
 | Size, outline | same outline; 45%, 1.4:1 | 31,027 synthesized, 37,866 placed; 45.2%, 1.399:1, 2778.4 x 1994.96 um | S5, G6 own size report |
 | Scan | 16 chains of at most 450 flops | 16 chains of 77 to 431 flops, each shifted end to end; capture at 69 first stages | G6, own scan shift and capture |
-| Coverage, mutants | 90%; bars of the limits | 99.8% lines, 97.0% branches; 29 of 30 (one survivor listed) and 20 of 20 | S5, sign-off |
+| Coverage, mutants | 90%; bars of the limits | 99.8% lines, 97.0% branches; 29 of 30 and 20 of 20 (the bench of release 2.1 catches the survivor: 30 of 30) | S5, sign-off |
 | Equivalence | proved | placed netlist (CI) and final netlist of G6 equivalent to the grade's RTL | equivalence checker (tools/), `make grade90-checks` |
 
 What changed against release 1.2, each at its cause (the review rows SG-1 to
@@ -310,8 +408,12 @@ step.
 | `make grade90-views` | hand-off views of the grade in build/grade90/views |
 | `make grade90-early`, `make grade90-ci` | early sign-off of the grade's placed DEF; the grade's CI part |
 | `make ci` | the CI checks (the test command) |
-| `make signoff` | release 1.2 and the 90 MHz grade: for each, the whole sign-off run, then the project's own checks (clock report in three modes, hold, X, scan shift, scan capture, size, equivalence; for 1.2 also the unchanged layout) |
-| `make signoff-1.2`, `make signoff-90` | the same for one level |
+| `make eco13-layout`, `make grade21-layout` | release 1.2's layout and the scan enable stage on it (release 1.3), and G6 and the same stage on it (release 2.1) |
+| `make scan-en-report` | the scan enable tree's parts, slew and SE and SCE slack at ss, tt and ff on release 1.3's layout (SCAN_EN_DEF and SCAN_EN_SDC name another) |
+| `make eco13-views`, `make grade21-views` | hand-off views of releases 1.3 and 2.1 in build/eco13/views and build/grade21/views |
+| `make signoff` | releases 1.3 and 2.1: for each, the whole sign-off run, then the project's own checks (scan enable report, clock report in three modes, hold, X, scan shift, scan capture, size, equivalence) |
+| `make signoff-1.3`, `make signoff-2.1` | the same for one level |
+| `make signoff-1.2`, `make signoff-90` | the same for releases 1.2 and 2.0 (release 1.2 also checks its unchanged layout) |
 | `make signoff-1.1`, `make signoff-1.0` | the same for release 1.1 and release 1.0 |
 
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
@@ -328,7 +430,7 @@ and its whole sign-off run 57 minutes (S5, most of it in the DRC deck). `make ci
 the grade), and 16 min at 33550ae beside the grade's layout run.
 
 The test command is `make ci`, which `.ci/run` calls: sign-off of the
-release 1.2 configuration's sources, bench, mutants and coverage;
+release 1.3 configuration's sources, bench, mutants and coverage;
 synthesis; the flow through placement with its legality, supply, floorplan
 and scan checks; early sign-off of the placed layout; equivalence of the
 placed netlist with the RTL; and for the 90 MHz grade the lockstep
