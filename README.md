@@ -220,8 +220,9 @@ same way.
   SIGNOFF FAIL on the same goals and on frozen, whose exception named a
   resized branch that was not moved (corrected in ad7e19c; frozen alone
   then passed). The project's checks on G7 passed in the working tree.
-- Commits: 1f438b0 (configuration, pending rows), a400b87 (record). `make
-  grade21-views` writes its views.
+- Commits: 1f438b0 (configuration, pending rows), a400b87 (record and the
+  release run), ad7e19c (frozen exception). `make grade21-views` writes its
+  views.
 
 ## Release 1.2
 
