@@ -89,8 +89,10 @@ ff). Capture hold is +0.058 ns at ff. The mutants check passed with the
 new bench (30 of 30, 19 of 20 control), and coverage read 99.8% of lines
 and 96.9% of branches.
 
-S7. ``signoff run signoff/detmold_tpu_90_2_1.toml -j 8 --record`` on G7
-gave SIGNOFF FAIL with 29 checks passed and goals failed::
+S7. ``signoff run signoff/detmold_tpu_90_2_1.toml -j 8 --record`` on G7,
+with the configuration as it stood before 1f438b0 (no bound yet on cells
+added and nets rerouted, and the branch exception as a wildcard), gave
+SIGNOFF FAIL with 29 checks passed and goals failed::
 
   fail setup_slack_func_tt_025C_1v80_ns: 2.2999 (at least 2.306)
   fail setup_slack_func_ff_n40C_1v95_ns: 2.9939 (at least 2.999)

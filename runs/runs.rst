@@ -324,7 +324,7 @@ so every figure that rests on them is an estimate.
      - 424,685
      - `R12 and G7: the scan enable tree timed and repaired <r12_g7_scan_enable.rst>`_
    * - G7, S7
-     - 1f438b0 (90 MHz grade)
+     - a21e65a with the 2.1 configuration before 1f438b0 (bounds on cells and nets not yet set, branch exception by wildcard)
      - scan enable stage on G6 (release 2.1, 21 buffers, 2 resized), whole sign-off with --record: SIGNOFF FAIL, goals (three slack goals missed by 2.1 to 6.5 ps), 29 checks passed; tree slew 3.682 to 0.972 ns at ss
      - +0.762
      - 0
