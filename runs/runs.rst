@@ -314,7 +314,7 @@ so every figure that rests on them is an estimate.
      - 448,130
      - `Release 2.0: the release run of both levels <release_2_0.rst>`_
    * - R12
-     - a21e65a, with the bench of 6bd9af9
+     - a21e65a
      - scan enable stage on R8 (release 1.3, 18 buffers, 2 resized), whole sign-off with --record: SIGNOFF PASS, 30 checks; tree slew 4.285 to 0.983 ns at ss
      - +0.428
      - 0

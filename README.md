@@ -29,7 +29,7 @@ switches it, and repairs the scan enable tree on release 1.2's layout,
 whose root net read 4.285 ns of slew at ss once scan_en switches: the
 scan enable stage rebuilds that root as a placed trunk (0.983 ns worst in
 the tree, run R12). The whole sign-off run with `--record` (R12, commit
-a21e65a with the bench of 6bd9af9) gave **SIGNOFF PASS** with 30 checks
+a21e65a) gave **SIGNOFF PASS** with 30 checks
 passed. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of a400b87,
 with build/ empty and the lock folder beside it, rebuilt R6, the 1.1 ECO,
 the 1.2 stage and R12 byte for byte and gave release 1.3 **SIGNOFF PASS**
