@@ -120,9 +120,29 @@ strip. That net carries the worst func path at tt and ff (ch_oe[10]), whose
 strip buffer slowed by 6 ps. The shift hold at tt is at
 u_events.u_chan[31].u_channel.u_pin_sync.q.
 
-Three other placements or routings of the same trunk were tried on G6 and
-judged by sign-off's slack check. None was better, so G7 is release 2.1's
-layout and the three goals stand in signoff/pending.
+Both causes were read off the paths of two runs of sign-off's slack and
+goals checks alone (``signoff run signoff/detmold_tpu_90_2_1.toml --only
+slack,goals``, one with ``-D layout=build/grade90/final.def`` for G6, on
+bf2583f), and off the wires of both DEFs with scripts/wire_neighbours.py:
+
+- ch_oe[10], func setup at tt: the launch, the strip's two buf_16 and the
+  output buffer are the same cells; the load of strip_ch_oe_10_0 rose from
+  459.16 to 461.34 fF, and the stage to strip_ch_oe_10_1 from 1.0724 to
+  1.0782 ns. The new trunk buffer scan_en_trunk_buf_0_3 stands under the
+  strip's met1 track at about (913, 926) um, and its input pin is reached
+  there, so the strip net now bridges 6.4 um on met3 with four vias. The
+  net also runs beside two new trunk nets: scan_en_reach_1 for 22.5 um at
+  0.46 um and scan_en_trunk_0_3 for 15.2 um at 0.34 um.
+- Shift hold at tt: the capture clock reaches u_pin_sync.q 3.1 ps later
+  (1.9668 against 1.9637 ns) and the launch 0.9 ps later. The wires of
+  clknet_leaf_11_core_clock_tap_1 are unchanged, but its load rose from
+  141.66 to 143.57 fF: scan_en_trunk_0_3 runs beside it on met3 for 43.3 um
+  at 0.615 um, the next track.
+
+Five other placements or routings of the same trunk were tried on G6 or
+G7 and judged by sign-off's slack and goals checks. None held all twelve
+slack goals, so G7 is release 2.1's layout and the three goals stand in
+signoff/pending.
 
 ===================================================  =============  ================  =================
 Attempt                                              Nets changed   func setup, tt    worst other loss
@@ -132,6 +152,7 @@ Trunk buffers on the old root net's wire             not routed     (first pass 
 All other nets held as fixed wiring, clocks held     124            2.2943 ns         shift setup ss -6.7 ps
 The same, new cells kept 2 um from clock and strip   133            2.3003 ns         shift setup ss -7.8 ps
 Clock, strip and designed nets held                  1,252          2.3039 ns         func setup ss -11.4 ps
+G7, trunk buffer 0_3 off the strip, 3 nets routed   see below      2.4336 ns         shift setup ss -24.7 ps
 ===================================================  =============  ================  =================
 
 Holding the other nets' wires kept the strip, but the router then wrote
@@ -142,6 +163,27 @@ left), or giving the new nets the clock rule (1,850 left), left the router
 no room. These attempts were not committed. A way that
 keeps every other net would need the new nets routed in a session of their
 own and spliced into the DEF; it was not tried.
+
+The last attempt went at the two causes above, on G7 itself: a trial
+script moved scan_en_trunk_buf_0_3 off the strip's track (the placer put it
+one row lower, at (910.8, 922.08) um, every other cell held), and routed
+again its two nets and strip_ch_oe_10_0_out. The router took the strip net
+on a new path, which mended ch_oe[10] (func setup 2.4336 ns at tt and
+3.0736 at ff, both over G6), but scan_en_trunk_0_3 still runs beside
+clknet_leaf_11_core_clock_tap_1 for 39.2 um at 0.615 um, so shift hold at
+tt stayed at 0.2913 ns. Its repairs also moved other nets (1,071 nets
+differ from G6 in the DEF text, against 683 for G7 by the same count) and
+its antenna rounds hung 12 more diodes on net35539, the input net of
+ch_in[21] (15 diodes against 3), whose
+shift setup at ss fell by 24.7 ps (7.4377 against 7.462 ns); shift setup at
+tt and ff and shift hold at ff fell below their goals as well, so it missed
+five goals to G7's three. The trial script was not committed. What each
+attempt shows is that any new wire next to the one clock net or strip net
+on a worst path costs more than the picosecond the goals allow; a trunk
+that holds them would have to be routed with those nets' neighbouring
+tracks kept free. A non-default rule on every new net left 1,850
+violations (above); obstructions beside those nets during the reroute, or
+global-route capacity taken off their tracks, were not tried.
 
 Not run
 -------

@@ -114,6 +114,31 @@ class::
   total               276     1403.8     0.31
   scan enable tree, not counted: 376 buffers, 3490.8 um2
 
+S8: release 2.1 after ad7e19c
+-----------------------------
+
+On a new machine, with build/ empty, ``make grade21-layout`` on bf2583f
+rebuilt G6 (59289e0a...) and G7
+(053dbe2e5e8a506409c8063a645f19984b41b3bdf96b0200bdd60268d1e4a6ad) byte
+for byte, and ``make eco13-layout`` rebuilt R12 (8aa7586a...). Then ``make
+signoff-2.1`` (the whole run, without ``--record`` and without the release
+bars) gave::
+
+  PASS  frozen       6 of 6 items passed, 513 s
+  PASS  drc          3 of 3 items passed, 2478 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN detmold_tpu_90_2_1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+Only the three pending goals are open; every other check passed, frozen
+among them with the corrected exception. The grade's project checks that
+follow in the same target passed on G7 again (scan enable report, clock
+report, hold-fix share, X check, scan shift through the 16 chains, capture
+with its planted failures at 476, 476 and 16 mismatches, size, and
+equivalence: EQUIVALENT). A first start of the same run, made before the
+grade's bench had been built in the new build/ (signoff run called
+directly rather than through make), stopped on the bench's missing file
+and was killed; make builds the bench ahead of the run.
+
 Views: ``make eco13-views`` and ``make grade21-views`` wrote the views of
 both releases with their capture constraints (13 of 13 files each in the
 views' own check).

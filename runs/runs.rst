@@ -353,3 +353,23 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,685 (1.3), 448,738 (2.1)
      - `Releases 1.3 and 2.1: the release run <release_1_3_2_1.rst>`_
+   * - G6 and G7 paths, G7 trial 5
+     - bf2583f (trial script not committed)
+     - sign-off's slack and goals checks alone on G6 and G7, whose paths show the two causes of the three misses; then a trial on G7 that moved scan_en_trunk_buf_0_3 off the ch_oe[10] strip net's track and routed its nets and the strip net again: func setup met its goals at tt and ff, five other goals missed (shift setup at ss -24.7 ps)
+     - +0.761 (G6), +0.762 (G7, trial)
+     - 0
+     - +0.092 (ff)
+     - not recorded
+     - not run
+     - not recorded
+     - `R12 and G7: the scan enable tree timed and repaired <r12_g7_scan_enable.rst>`_
+   * - S8
+     - bf2583f, new machine, build/ empty
+     - G6, G7 and R12 rebuilt byte for byte; make signoff-2.1 (whole run, no --record): SIGNOFF OPEN, 30 checks passed, open only the three pending goals; the grade's project checks on G7 passed
+     - +0.762
+     - 0
+     - +0.092 (capture)
+     - not recorded
+     - 0
+     - 448,738
+     - `Releases 1.3 and 2.1: the release run <release_1_3_2_1.rst>`_

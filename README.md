@@ -40,7 +40,10 @@ Release 2.1, the same change on the 90 MHz grade's G6, is not signed off.
 Its layout G7 passes every sign-off check but goals: three of G6's slack
 figures, which its goals hold to the picosecond, are missed by 2.1 to 6.5
 ps (S7, and the release run, which failed frozen as well on an exception
-name that ad7e19c corrected). They stand in
+name that ad7e19c corrected). S8, the whole run on bf2583f after that
+correction, on a new machine with build/ empty and G7 rebuilt byte for
+byte, gave SIGNOFF OPEN with 30 checks passed and only those three goals
+open, and the grade's project checks passed. They stand in
 signoff/pending with what limits them (see Open below), and release 2.0
 stays the grade's signed-off release. The bench now reads TBRST back in
 all 32 channels and catches the grade's mutant 31 (30 of 30).
@@ -146,11 +149,19 @@ Open:
   slack to the picosecond: func setup at tt (2.2999 against 2.3065 ns) and
   at ff (2.9939 against 2.9992 ns), and shift hold at tt (0.2911 against
   0.2932 ns). The router moved 671 other nets to clear the scan enable
-  trunk's wires, among them a net of the channel strip. Four ways of placing
-  or routing the trunk were tried and none held all three (record
-  [runs/r12_g7_scan_enable.rst](runs/r12_g7_scan_enable.rst)). The three
-  goals stand in signoff/pending, so release 2.1 is not signed off; release
-  2.0 stays the grade's signed-off release.
+  trunk's wires. The two causes are measured: the trunk buffer
+  scan_en_trunk_buf_0_3 stands under the ch_oe[10] strip net's met1 track,
+  which now bridges it on met3 (2.2 fF more at tt), and the trunk net
+  scan_en_trunk_0_3 runs on the next met3 track beside the clock net
+  clknet_leaf_11_core_clock_tap_1 for 43.3 um (1.9 fF more, 3.1 ps later at
+  the capture flop). G7 and five other ways of placing or routing the
+  trunk were tried; the last moved that buffer and routed its nets and the
+  strip net again, which mended ch_oe[10] but left the clock net's
+  neighbour and cost five other goals (record
+  [runs/r12_g7_scan_enable.rst](runs/r12_g7_scan_enable.rst)). Keeping the
+  clock and strip nets' neighbouring tracks free while the trunk is routed
+  was not tried. The three goals stand in signoff/pending, so release 2.1
+  is not signed off; release 2.0 stays the grade's signed-off release.
 - Releases 1.2 and 2.0 keep their scan enable trees, whose root nets read
   4.285 and 3.682 ns of slew at ss once scan_en switches; their capture
   mode holds scan_en at 0, so no check judges it there.
@@ -220,8 +231,12 @@ same way.
   SIGNOFF FAIL on the same goals and on frozen, whose exception named a
   resized branch that was not moved (corrected in ad7e19c; frozen alone
   then passed). The project's checks on G7 passed in the working tree.
+  S8, `make signoff-2.1` on bf2583f with the corrected exception, gave
+  SIGNOFF OPEN: 30 checks passed, frozen among them, and only the three
+  pending goals open; the project's checks that follow passed again.
 - Commits: 1f438b0 (configuration, pending rows), a400b87 (record and the
-  release run), ad7e19c (frozen exception). `make grade21-views` writes its
+  release run), ad7e19c (frozen exception), bf2583f (S8 and the measured
+  causes of the three misses). `make grade21-views` writes its
   views.
 
 ## Release 1.2
