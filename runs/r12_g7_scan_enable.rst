@@ -139,7 +139,7 @@ bf2583f), and off the wires of both DEFs with scripts/wire_neighbours.py:
   141.66 to 143.57 fF: scan_en_trunk_0_3 runs beside it on met3 for 43.3 um
   at 0.615 um, the next track.
 
-Five other placements or routings of the same trunk were tried on G6 or
+Seven other placements or routings of the same trunk were tried on G6 or
 G7 and judged by sign-off's slack and goals checks. None held all twelve
 slack goals, so G7 is release 2.1's layout and the three goals stand in
 signoff/pending.
@@ -153,6 +153,8 @@ All other nets held as fixed wiring, clocks held     124            2.2943 ns   
 The same, new cells kept 2 um from clock and strip   133            2.3003 ns         shift setup ss -7.8 ps
 Clock, strip and designed nets held                  1,252          2.3039 ns         func setup ss -11.4 ps
 G7, trunk buffer 0_3 off the strip, 3 nets routed   see below      2.4336 ns         shift setup ss -24.7 ps
+G7, 2 trunk nets routed, obstructions met2 and met3 see below      2.2941 ns         func setup ss -1.7 ps
+The same, obstructions on met1 to met4             see below      2.3009 ns         shift setup ss -23.7 ps
 ===================================================  =============  ================  =================
 
 Holding the other nets' wires kept the strip, but the router then wrote
@@ -164,7 +166,7 @@ no room. These attempts were not committed. A way that
 keeps every other net would need the new nets routed in a session of their
 own and spliced into the DEF; it was not tried.
 
-The last attempt went at the two causes above, on G7 itself: a trial
+The sixth attempt went at the two causes above, on G7 itself: a trial
 script moved scan_en_trunk_buf_0_3 off the strip's track (the placer put it
 one row lower, at (910.8, 922.08) um, every other cell held), and routed
 again its two nets and strip_ch_oe_10_0_out. The router took the strip net
@@ -183,7 +185,31 @@ on a worst path costs more than the picosecond the goals allow; a trunk
 that holds them would have to be routed with those nets' neighbouring
 tracks kept free. A non-default rule on every new net left 1,850
 violations (above); obstructions beside those nets during the reroute, or
-global-route capacity taken off their tracks, were not tried.
+global-route capacity taken off their tracks, were then tried.
+
+The last two attempts kept every cell and routed again only
+scan_en_trunk_0_3 and scan_en_reach_1, with routing obstructions laid for
+the reroute on the free stretches of the two lanes at each side of every
+wire of clknet_leaf_11_core_clock_tap_1 and strip_ch_oe_10_0_out (a lane
+one width and one spacing from the next), within the new nets' reach and
+clear of their cells, and removed before the antenna rounds. A trial
+script wrote the obstructions from G7's DEF; it was not committed.
+
+- On met2 and met3 (330 obstructions): the trunk left the clock net's
+  side, and shift hold at tt rose to 0.2928 ns, 0.2 ps short of its goal.
+  But the trunk then ran beside the strip net on met1 (29.4 um at 0.34 um),
+  so func setup fell to 2.2941 ns at tt, and at ss to 0.7594 ns (G6
+  0.7610): four goals missed.
+- On met1 to met4 (472 obstructions): the nearest new wires ran three
+  met1 tracks (1.02 um) and one met4 track (0.92 um) from the strip net,
+  but the router's last passes and antenna round rewired the clock net
+  itself and added two diodes on net35539, and shift setup at ss fell by
+  23.7 ps on the ch_in[21] input path again: func setup 2.3009 ns at tt,
+  shift hold 0.2927 ns at tt, seven goals missed.
+
+Each routing change near these nets moves slack by more than the tenth of
+a picosecond to a few picoseconds that the three goals leave, and each
+reroute on this layout moves other nets as well.
 
 Not run
 -------

@@ -353,10 +353,10 @@ so every figure that rests on them is an estimate.
      - 0
      - 424,685 (1.3), 448,738 (2.1)
      - `Releases 1.3 and 2.1: the release run <release_1_3_2_1.rst>`_
-   * - G6 and G7 paths, G7 trial 5
-     - bf2583f (trial script not committed)
-     - sign-off's slack and goals checks alone on G6 and G7, whose paths show the two causes of the three misses; then a trial on G7 that moved scan_en_trunk_buf_0_3 off the ch_oe[10] strip net's track and routed its nets and the strip net again: func setup met its goals at tt and ff, five other goals missed (shift setup at ss -24.7 ps)
-     - +0.761 (G6), +0.762 (G7, trial)
+   * - G6 and G7 paths, G7 trials 5 to 7
+     - bf2583f (trial scripts not committed)
+     - sign-off's slack and goals checks alone on G6 and G7, whose paths show the two causes of the three misses; then three trials on G7: scan_en_trunk_buf_0_3 moved off the ch_oe[10] strip net's track, its nets and the strip net routed again (func setup met its goals, five others missed, shift setup at ss -24.7 ps); two trunk nets routed again with obstructions beside the clock and strip nets on met2 and met3 (shift hold tt 0.2928 ns, four goals missed) and on met1 to met4 (seven missed)
+     - +0.761 (G6), +0.759 to +0.762 (G7, trials)
      - 0
      - +0.092 (ff)
      - not recorded

@@ -154,14 +154,16 @@ Open:
   which now bridges it on met3 (2.2 fF more at tt), and the trunk net
   scan_en_trunk_0_3 runs on the next met3 track beside the clock net
   clknet_leaf_11_core_clock_tap_1 for 43.3 um (1.9 fF more, 3.1 ps later at
-  the capture flop). G7 and five other ways of placing or routing the
-  trunk were tried; the last moved that buffer and routed its nets and the
-  strip net again, which mended ch_oe[10] but left the clock net's
-  neighbour and cost five other goals (record
-  [runs/r12_g7_scan_enable.rst](runs/r12_g7_scan_enable.rst)). Keeping the
-  clock and strip nets' neighbouring tracks free while the trunk is routed
-  was not tried. The three goals stand in signoff/pending, so release 2.1
-  is not signed off; release 2.0 stays the grade's signed-off release.
+  the capture flop). G7 and seven other ways of placing or routing the
+  trunk were tried. Moving that buffer and routing its nets and the strip
+  net again mended ch_oe[10] but left the clock net's neighbour and missed
+  five other goals; routing the two trunk nets again with obstructions on
+  the tracks beside both nets lifted shift hold at tt to 0.2928 ns, still
+  0.2 ps short, and missed four or seven other goals as the router moved
+  other wires (record
+  [runs/r12_g7_scan_enable.rst](runs/r12_g7_scan_enable.rst)). The three
+  goals stand in signoff/pending, so release 2.1 is not signed off; release
+  2.0 stays the grade's signed-off release.
 - Releases 1.2 and 2.0 keep their scan enable trees, whose root nets read
   4.285 and 3.682 ns of slew at ss once scan_en switches; their capture
   mode holds scan_en at 0, so no check judges it there.
