@@ -43,7 +43,7 @@ ps (S7, and the release run, which failed frozen as well on an exception
 name that ad7e19c corrected). S8, the whole run on bf2583f after that
 correction, on a new machine with build/ empty and G7 rebuilt byte for
 byte, gave SIGNOFF OPEN with 30 checks passed and only those three goals
-open, and the grade's project checks passed. They stand in
+open, and the grade's project checks passed. The three goals stand in
 signoff/pending with what limits them (see Open below), and release 2.0
 stays the grade's signed-off release. The bench now reads TBRST back in
 all 32 channels and catches the grade's mutant 31 (30 of 30).
