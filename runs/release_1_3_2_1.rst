@@ -137,7 +137,10 @@ with its planted failures at 476, 476 and 16 mismatches, size, and
 equivalence: EQUIVALENT). A first start of the same run, made before the
 grade's bench had been built in the new build/ (signoff run called
 directly rather than through make), stopped on the bench's missing file
-and was killed; make builds the bench ahead of the run.
+and was killed; make builds the bench ahead of the run. On the same
+machine, ``make eco13-views`` and ``make grade21-views`` (on 527d4d6, whose
+changes since bf2583f are records and one analysis script) wrote both
+releases' views again, 13 of 13 files each in the views' own check.
 
 Views: ``make eco13-views`` and ``make grade21-views`` wrote the views of
 both releases with their capture constraints (13 of 13 files each in the
