@@ -2,7 +2,17 @@
 # The scan enable trunk (eco/scan_en_tree.tcl) on a routed database. Only
 # new and resized cells move, only their nets are routed again, and
 # antennas are repaired with diodes alone.
+#
+# With ECO_HOLD_WIRING set (release 2.1), every other net keeps its wires
+# through the route (eco/held_wiring.tcl): the nets named in the file
+# ECO_GUARD_NETS and the clock nets keep their neighbouring tracks free of
+# new wire, new cells stay off their metal, and antennas are cured by
+# bridges alone.
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+set hold_wiring [info exists ::env(ECO_HOLD_WIRING)]
+if {$hold_wiring} {
+  source [file join [file dirname [file normalize [info script]]] held_wiring.tcl]
+}
 
 # LIBRARIES, LAYOUT AND PARASITICS
 foreach lib $::env(ECO_SLOW_LIBS) {
@@ -79,6 +89,10 @@ foreach inst [$block getInsts] {
 }
 source $flow_dir/place_padding.tcl
 detailed_placement
+if {$hold_wiring} {
+  set guarded [held_guarded $block $::env(ECO_GUARD_NETS)]
+  held_move_cells $block $before $guarded
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -104,6 +118,14 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+set route_options {}
+if {$hold_wiring} {
+  set tech [[ord::get_db] getTech]
+  held_release $block $before $guarded touched
+  set lanes [held_lanes $block $tech [held_names $::env(ECO_GUARD_NETS)] $touched]
+  set held_nets [held_hold $block $touched]
+  set route_options -bridge_antennas
+}
 
 # Detailed routing is capped at 24 iterations a start and 300 s. The nets
 # named in the violations left after a capped route lose their wires and are
@@ -127,7 +149,12 @@ proc drc_nets {file} {
   close $in
   return [list $count $names]
 }
-detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300
+detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300 {*}$route_options
+if {$hold_wiring} {
+  # The violations are counted on the wires as they stand, lanes gone.
+  held_give_back $held_nets $lanes
+  detailed_route -check_only -output_drc $drc_file -verbose 1
+}
 set attempts 0
 lassign [drc_nets $drc_file] count names
 while {$count > 0 && $attempts < 3} {
@@ -141,7 +168,7 @@ while {$count > 0 && $attempts < 3} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300
+  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300 {*}$route_options
   lassign [drc_nets $drc_file] count names
 }
 if {$count > 0} {
@@ -151,7 +178,7 @@ if {$count > 0} {
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 30 -diode_only
-  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300
+  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300 {*}$route_options
   incr rounds
 }
 

@@ -143,10 +143,12 @@ reason = "SEQ against NONSEQ changes nothing in this slave, which reads only htr
 
 # ECO TARGETS
 # Against G6, release 2.1 adds the scan enable trunk, 21 buffers, and
-# reroutes the 24 nets at its cells and the two resized branches; the router
-# moved the wires of 671 other nets as it cleared the new nets' violations
-# (run G7). G6's slack in func and shift (run S6) is held to the picosecond
-# at every corner.
+# routes the 24 nets at its cells and the two resized branches, with every
+# other net's wires held (eco/held_wiring.tcl); 74 nets whose metal lay over
+# the new cells are routed again with them. The bound on nets rerouted
+# stays at the 695 that the stage's first form (G7, free routing) reached.
+# G6's slack in func and shift (run S6) is held to the picosecond at every
+# corner.
 [[goal]]
 figure = "cells_added"
 max = 21
