@@ -182,15 +182,15 @@ on each layout, extracted at each corner as sign-off extracts it. Slew is
 the worst at any input of the tree, SE and SCE pins included.
 
 =============================================  ============  ============  ============  ============
-Figure                                         1.2 (R8)      1.3 (R12)     2.0 (G6)      2.1 (G7)
+Figure                                         1.2 (R8)      1.3 (R12)     2.0 (G6)      2.1 (G8)
 =============================================  ============  ============  ============  ============
 SE and SCE pins                                6,734         6,734         6,735         6,735
 Buffers from the port to a pin                 3             7 to 9        3             7 to 9
 Worst slew in the tree at ss                   4.285 ns      0.983 ns      3.682 ns      0.972 ns
-Worst slew in the tree at ff                   2.183 ns      0.427 ns      1.851 ns      0.448 ns
-Worst slew at SE and SCE pins at ss            0.798 ns      0.798 ns      0.892 ns      0.897 ns
-Hold at SE and SCE pins at ff                  +0.628 ns     +1.025 ns     +0.731 ns     +1.143 ns
-Setup at SE and SCE pins at ss                 +31.089 ns    +31.336 ns    +31.276 ns    +30.947 ns
+Worst slew in the tree at ff                   2.183 ns      0.427 ns      1.851 ns      0.416 ns
+Worst slew at SE and SCE pins at ss            0.798 ns      0.798 ns      0.892 ns      0.893 ns
+Hold at SE and SCE pins at ff                  +0.628 ns     +1.025 ns     +0.731 ns     +1.183 ns
+Setup at SE and SCE pins at ss                 +31.089 ns    +31.336 ns    +31.276 ns    +30.701 ns
 =============================================  ============  ============  ============  ============
 
 The port's load is the root buffer (buf_16) beside it, so scan_en can be

@@ -373,3 +373,23 @@ so every figure that rests on them is an estimate.
      - 0
      - 448,738
      - `Releases 1.3 and 2.1: the release run <release_1_3_2_1.rst>`_
+   * - G8 trials H1 to H6
+     - 32bdb2d (trial scripts not committed)
+     - the scan enable stage on G6 with every other net's wires held as special wiring; obstructions in their place stalled the router's pin access (over 30 min, stopped); H1 left 12 pins shut in; H2 and H3 (nets over new cells routed again, cells off guarded metal) missed seven goals, shift setup ss -7.1 ps; H4 (two lanes, cut back) missed four, the clock trunk 18 fF heavier once its non-default spacing was lost; H5 did not route clean; H6 (one lane, non-default spacing kept) met all twelve slack goals in sign-off's slack and goals checks
+     - +0.760 to +0.769
+     - 0
+     - +0.092 (ff)
+     - not recorded
+     - 0 (H6)
+     - not recorded
+     - `G8: the scan enable stage with every other net's wires held <g8_held_wiring.rst>`_
+   * - S9
+     - 54de208
+     - make signoff-2.1 with --record on G8 (make grade21-layout, H6's stage in eco/held_wiring.tcl): SIGNOFF PASS, 30 checks passed, goals 17 of 17; 21 cells added and 98 nets rerouted against G6
+     - +0.765
+     - 0
+     - +0.0925 (func, ff)
+     - not recorded
+     - 0
+     - 448,735
+     - `G8: the scan enable stage with every other net's wires held <g8_held_wiring.rst>`_

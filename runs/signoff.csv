@@ -86,16 +86,16 @@ detmold_tpu_90_2_1,bench_issue_per_kcycle,1000
 detmold_tpu_90_2_1,bench_pin_latency_cycles,10
 detmold_tpu_90_2_1,bench_release_wait_states,9
 detmold_tpu_90_2_1,bench_release_wait_states_busy,10
-detmold_tpu_90_2_1,cell_area_um2,448738
+detmold_tpu_90_2_1,cell_area_um2,448735
 detmold_tpu_90_2_1,core_area_um2,5.43909e+06
 detmold_tpu_90_2_1,die_area_um2,5.5428e+06
-detmold_tpu_90_2_1,excepted_endpoints,393
+detmold_tpu_90_2_1,excepted_endpoints,389
 detmold_tpu_90_2_1,exceptions,19
-detmold_tpu_90_2_1,hold_slack_ns,0.092374
+detmold_tpu_90_2_1,hold_slack_ns,0.092548
 detmold_tpu_90_2_1,max_delays_ns,11.1
 detmold_tpu_90_2_1,period_ns,11.111
-detmold_tpu_90_2_1,power_mw,124.934
-detmold_tpu_90_2_1,setup_slack_ns,0.761791
+detmold_tpu_90_2_1,power_mw,124.949
+detmold_tpu_90_2_1,setup_slack_ns,0.765275
 detmold_tpu_90_2_1,synth_cells,31027
-detmold_tpu_90_2_1,timed_endpoints,54436
-detmold_tpu_90_2_1,wire_length_um,4.80563e+06
+detmold_tpu_90_2_1,timed_endpoints,54434
+detmold_tpu_90_2_1,wire_length_um,4.80956e+06
