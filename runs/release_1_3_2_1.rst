@@ -146,6 +146,66 @@ Views: ``make eco13-views`` and ``make grade21-views`` wrote the views of
 both releases with their capture constraints (13 of 13 files each in the
 views' own check).
 
+Release 2.1 on G8: the release run
+----------------------------------
+
+G8 is the scan enable stage with every other net's wires held (record
+`G8 <g8_held_wiring.rst>`_). A clean clone of 54de208, with build/ empty
+and the lock folder beside it, ran ``make grade21-layout`` on 4 threads for
+the grade's flow, which rebuilt G6
+(59289e0a850471805a48a7d0ff179db02e6f28aa1f8c6bdf0e000a0db71ff8ff) and G8
+(47aaaee90c17d3860f74a2e436bbd53b5106f8bd9c38e8ac9445d75c05b9d1e6) byte for
+byte, while S9 ran in the working tree.
+
+Its first sign-off under the release bars (``make signoff-2.1
+SIGNOFF_FLAGS=--release`` on 54de208) passed every check but one::
+
+  PASS  frozen       6 of 6 items passed, 577 s
+  PASS  drc          3 of 3 items passed, 3200 s
+  PASS  goals        17 of 17 items passed, 0 s
+  FAIL  record       18 of 19 items passed, 0 s
+          fail excepted_endpoints: 389, recorded as 393 (within 0.02)
+  SIGNOFF FAIL detmold_tpu_90_2_1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The clone had been made before S9's figures were committed, so its
+runs/signoff.csv still held G7's (393 excepted endpoints against G8's 389).
+The release run has to follow the commit of the record run. The clone was
+then brought to 8ce800f, which adds S9's record and changes no build input
+(README, runs/ and doc/ only), and the same target ran again on the same
+build folder: make found both layouts up to date.
+
+The second sign-off under the release bars (build/signoff/
+detmold_tpu_90_2_1 in the clone) gave **SIGNOFF PASS**::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  electrical   28 of 28 items passed, 576 s
+  PASS  slack        63 of 63 items passed, 583 s
+  PASS  frozen       6 of 6 items passed, 590 s
+  PASS  mutants      2 of 2 items passed, 1146 s
+  PASS  lvs          11 of 11 items passed, 2056 s
+  PASS  drc          3 of 3 items passed, 3187 s
+  PASS  goals        17 of 17 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS detmold_tpu_90_2_1: 31 passed; not applicable: rebuilt, levels, faults
+
+The grade's project checks that follow in the same target passed in the
+clone: the scan enable report (0.972 ns worst in the tree at ss, +1.183 ns
+of hold at the SE and SCE pins at ff), the clock report in three modes
+(CORE_CLK 3.277 ns and skew 0.398 ns, SCAN_CLK 3.375 ns at ss), the
+hold-fix share by class (0.31% in all, scan enable 0.00; the same table as
+S9's in the G8 record), the X check, scan shift through the 16 chains,
+capture at 69 first stages with its planted failures (476, 476 and 16
+mismatches), size, and equivalence with the grade's RTL (EQUIVALENT).
+
+Release 1.3's stage script changed with 54de208 (a branch that 1.3 does
+not take); ``make eco13-layout`` in the working tree then rebuilt R12 byte
+for byte (8aa7586a...). Release 1.3's release run was not repeated on the
+new commit; its verdict stands from a400b87.
+
+``make grade21-views`` wrote release 2.1's views again from G8 (13 of 13
+files in the views' own check; the Liberty models' slack within 0.08 ns of
+the block's).
+
 Releases 1.0 to 1.2 and 2.0
 ---------------------------
 

@@ -393,3 +393,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 448,735
      - `G8: the scan enable stage with every other net's wires held <g8_held_wiring.rst>`_
+   * - Release 2.1 release run on G8
+     - clean clone: layouts from 54de208 with build/ empty, sign-off on 8ce800f
+     - make grade21-layout rebuilt G6 and G8 byte for byte; make signoff-2.1 under the release bars: first on 54de208, SIGNOFF FAIL on record alone (G7's figures still recorded), then on 8ce800f SIGNOFF PASS with 31 checks passed, followed by the grade's project checks
+     - +0.765
+     - 0
+     - +0.0925 (func, ff)
+     - not recorded
+     - 0
+     - 448,735
+     - `Releases 1.3 and 2.1: the release run <release_1_3_2_1.rst>`_

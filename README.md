@@ -35,6 +35,9 @@ with build/ empty and the lock folder beside it, rebuilt R6, the 1.1 ECO,
 the 1.2 stage and R12 byte for byte and gave release 1.3 **SIGNOFF PASS**
 under the release bars with 31 checks passed, and every project check of
 1.3 passed (record [runs/release_1_3_2_1.rst](runs/release_1_3_2_1.rst)).
+Release 2.1's change to the scan enable stage (54de208) takes a branch that
+1.3 does not; after it `make eco13-layout` rebuilt R12 byte for byte, and
+1.3's release run was not repeated.
 
 Release 2.1, the same change on the 90 MHz grade's G6, is signed off on
 its layout G8. Its goals hold G6's func and shift slack to the picosecond,
@@ -44,9 +47,15 @@ through the route and keeps new wire off the tracks beside the nets that
 those goals rest on (eco/held_wiring.tcl). The whole sign-off run with
 `--record` (S9, commit 54de208) gave **SIGNOFF PASS** with 30 checks
 passed, all twelve slack goals met (record
-[runs/g8_held_wiring.rst](runs/g8_held_wiring.rst)). A release run of 2.1
-under the release bars in a clean clone of 54de208 rebuilt G6 and G8 byte
-for byte; its sign-off had not ended when this was written. The
+[runs/g8_held_wiring.rst](runs/g8_held_wiring.rst)). In a clean clone,
+with build/ empty and the lock folder beside it, `make grade21-layout` on
+54de208 rebuilt G6 and G8 byte for byte, and `make signoff-2.1
+SIGNOFF_FLAGS=--release` on 8ce800f (S9's record added, no build input
+changed) gave release 2.1 **SIGNOFF PASS** under the release bars with 31
+checks passed, and every project check of 2.1 passed after it (record
+[runs/release_1_3_2_1.rst](runs/release_1_3_2_1.rst)). A first release
+run, on 54de208 before S9's figures were committed, failed only its record
+check against G7's figures. The
 bench reads TBRST back in all 32 channels and catches the grade's mutant
 31 (30 of 30).
 
@@ -239,7 +248,9 @@ same way.
 - Sign-off: S9, `make signoff-2.1` with `--record` on 54de208, gave
   **SIGNOFF PASS** with 30 checks passed: frozen against G6 (21 cells
   added, 98 nets rerouted), goals 17 of 17, setup at ss +0.765 ns (G6
-  +0.761), hold at ff +0.0925 ns.
+  +0.761), hold at ff +0.0925 ns. The release run in a clean clone gave
+  **SIGNOFF PASS** under the release bars (31 checks, lock and record
+  among them), with G6 and G8 rebuilt byte for byte.
 - Project checks on G8: scan enable report (PASS; 0.972 ns at ss in the tree), clock report in
   func, shift and capture (CORE_CLK 3.277 ns and skew 0.398 ns, HCLK 2.923
   ns, TBCLK 2.789 ns, SCAN_CLK 3.375 ns at ss), hold-fix share 0.31% (scan
@@ -249,8 +260,9 @@ same way.
   or a planted D swap: 476, 476 and 16 mismatches), size (37,887 cells
   placed) and equivalence with the grade's RTL, all passed after S9 in the
   same make call.
-- Commits: 54de208 (stage, guarded nets, configuration), the commit after it
-  (records). `make grade21-views` writes its views. G7 and its trials stay
+- Commits: 54de208 (stage, guarded nets, configuration; the figures of G8,
+  S9 and the project's checks), 8ce800f (S9's record, where the release run
+  was made), and the release record after it. `make grade21-views` writes its views. G7 and its trials stay
   recorded in [runs/r12_g7_scan_enable.rst](runs/r12_g7_scan_enable.rst).
 
 ## Release 1.2
