@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+cells = 37000
 
 [[corner]]
 name = "ss_100C_1v60"
