@@ -99,7 +99,7 @@ while its reset is applied. Each reset can be applied without the others:
   bridge has seen the release, two core cycles later.
 * tb_rst_n drops time-valid at once and clears the counter one TBCLK edge
   later. The core then disarms every match register and sets each channel's
-  TBRST flag. A TBCTRL write waits for as long as tb_rst_n is held low.
+  TBRST flag. A TBCTRL write made while tb_rst_n is low takes effect after the release.
 
 All three resets must be held high during scan shift. scan_mode holds the
 synchronized copies inactive, but the first two flops of each reset

@@ -234,12 +234,13 @@ What each reset does alone:
        HCLK cycles after it releases. IRQ and DMA registers keep their state.
    * - hresetn
      - The AHB slave, IRQ and DMA registers clear; set requests from the core
-       are dropped from two core cycles after the slave's synchronous copy
+       (a request counts in the cycle in which it leaves the channel) are
+       dropped from two core cycles after the slave's synchronous copy
        asserts until two core cycles after it releases. The core keeps
        running. The bridge sees the slave's synchronous copy through a
        synchronizer on CORE_CLK, so it never sees the host out of reset before
-       the slave is. It abandons a host access in progress (a write that has
-       already been given a slot may have been done) and discards its
+       the slave is. It abandons a host access in progress (a write that the
+       bridge has already taken is still done) and discards its
        completion. Until the bridge has seen the release, the slave holds a
        new core-range transfer with wait states, so the first transfer after
        release gets its own data.
@@ -251,6 +252,10 @@ What each reset does alone:
        and the core's view of valid has been seen low back in TBCLK. The core
        sees valid fall, disarms all 64 match registers and sets each channel's
        TBRST flag.
+
+When hresetn overlaps a core reset, a core-range transfer gets ERROR while
+core_rst_n is low, and may get ERROR or be served until two HCLK cycles after
+the slave's synchronizer releases.
 
 Address map
 -----------
@@ -290,14 +295,16 @@ The slave answers in the data phase.
 * A read of an undefined or write-only register returns 0. A write to an
   undefined or read-only register is ignored with OKAY.
 * ERROR takes two cycles: hreadyout 0 with hresp 1, then hreadyout 1 with
-  hresp 1.
+  hresp 1. An ERROR decided by the address phase has no wait state before its
+  two cycles, except for a transfer held while the slave leaves reset.
 * IDLE and BUSY transfers, and cycles without hsel, get a zero-wait OKAY.
 * IRQ and DMA registers answer with one wait state. Every other access is
   served by the core and completes in a bounded number of HCLK cycles (at
-  most 8 without contention; longer only while the core forces a host slot or
+  most 8 HCLK cycles of data phase, the last included, without contention; longer only while the core forces a host slot or
   a channel-register write waits for its thread, see below). A TBCTRL write
-  also waits while a previous load is being taken, and so for as long as
-  tb_rst_n is held low.
+  also waits while a previous load is being taken. One made while tb_rst_n is
+  low may complete at once or wait until the release; the time base takes it
+  after the release.
 * The slave handles one transfer at a time, in order. While hresetn is low
   hreadyout is 1. In the 90 MHz grade hreadyout comes from an HCLK register
   that hresetn sets, ORed with the assertion of hresetn, so no input reaches
@@ -483,12 +490,11 @@ set and a service request pending becomes eligible and starts at ENTRY.
 A running thread issues one instruction at a time until END, which makes it
 idle. If a service request is still pending then, it starts again at ENTRY.
 Threads have eight 24-bit registers r0 to r7, all general purpose; their
-contents are undefined until written. A thread is issued at most once every
+contents are undefined until written, also after a core reset. A thread is issued at most once every
 six cycles, so every result is visible to its next instruction.
 
-With CTRL.EN clear a running thread finishes its current service; it is not
-issued again until EN is set. Clearing EN while a thread runs stops it from
-issuing; setting EN resumes it.
+Clearing EN while a thread runs stops it from issuing at once; setting EN
+resumes it at its next instruction.
 
 Scheduler
 ---------
@@ -507,7 +513,8 @@ CTRL.PRIO: high, middle and low.
   the same way.
 * A level whose count has reached 6 is *starved*.
 * Precedence: starved middle, starved low, forced host slot, then the highest
-  level with an eligible thread, then a host slot that is waiting.
+  level with an eligible thread, then a host slot that is waiting. A starved
+  level without an eligible thread is passed over.
 * Host slots are not counted as grants.
 * After reset each level starts its round robin at thread 0. A forced host
   slot that meets a starved level waits for the next cycle without one.
