@@ -1,6 +1,6 @@
 TOP = detmold_tpu
 THREADS = 8
-SIGNOFF_CONFIG = signoff/detmold_tpu.toml
+SIGNOFF_CONFIG = signoff/detmold_tpu_1_4.toml
 
 empty :=
 space := $(empty) $(empty)
@@ -250,21 +250,21 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Sign-off of the release 1.3 configuration on the 1.1 sources and bench,
-# then synthesis, the flow through placement with its checks, early sign-off
-# of the placed layout, and equivalence of the placed netlist with the RTL,
-# which are release 1.0's. Then the 90 MHz grade's bench and early sign-off.
+# Sign-off of release 1.4's sources, bench, mutants and coverage, then
+# synthesis, the flow through placement with its checks, early sign-off of
+# the placed layout, and equivalence of the placed netlist with the RTL.
+# Then the 90 MHz grade's bench and early sign-off.
 ci: ci-signoff synth check-placed early check-floorplan equivalence grade90-ci
 
-ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS) eco-src eco12-src
-	signoff run $(SIGNOFF_CONFIG_1_3) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # The whole sign-off run of each level's current release on its final
-# layout, release 1.3 of the 79 MHz grade and release 2.1 of the 90 MHz
+# layout, release 1.4 of the 79 MHz grade and release 2.2 of the 90 MHz
 # grade, each followed by the project's own checks of what it does not
 # measure. Each miss stands in signoff/pending.
 signoff:
-	@status=0; $(MAKE) signoff-1.3 || status=1; $(MAKE) signoff-2.1 || status=1; exit $$status
+	@status=0; $(MAKE) signoff-1.4 || status=1; $(MAKE) signoff-2.2 || status=1; exit $$status
 
 clean:
 	rm -rf build/synth build/signoff
@@ -313,8 +313,6 @@ size-report: $(SIZE_NETLIST) $(MACRO_LEFS)
 	  --lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
 	  $(addprefix --lef ,$(MACRO_LEFS))
 
-include eco/eco.mk
-include eco/eco12.mk
 include scripts/views/views.mk
 include grade90/grade90.mk
-include eco/scan_en.mk
+include eco/release.mk

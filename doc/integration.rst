@@ -82,12 +82,17 @@ tb_rst_n    TBCLK               the time-valid flag       every other TBCLK flop
 
 The synchronous copy asserts on the first clock edge after the port falls and
 releases on the third edge after it rises, so the domain's clock must run
-while its reset is applied. Each reset can be applied without the others:
+while its reset is applied. core_rst_n and tb_rst_n must be low together at
+power-up, which clears the TBCTRL load handshake between their domains. Each
+reset can be applied without the others:
 
 * core_rst_n clears the core and drives ch_out and ch_oe low at once. The AHB
-  slave sees it through a synchronizer on HCLK and answers core-range
-  transfers with ERROR until two HCLK cycles after that synchronizer
-  releases. IRQ and DMA registers keep their state.
+  slave sees it through a flag that the port clears at once and a
+  synchronizer on HCLK, so a pulse between two HCLK edges is seen too, and
+  answers core-range transfers with ERROR until two HCLK cycles after that
+  synchronizer releases. TBCTRL clears and the time base stops at its next
+  prescaler boundary once that setting has crossed. IRQ and DMA registers
+  keep their state.
 * hresetn clears the slave and the request lines. The core keeps running and
   the bridge drops the access in progress. AHB-Lite releases HRESETn on an
   HCLK edge, and the block relies on that, because the held address-phase
@@ -97,14 +102,15 @@ while its reset is applied. Each reset can be applied without the others:
   instead of the port. The slave leaves reset three HCLK edges after release
   and holds a transfer started in that time with wait states until the
   bridge has seen the release, two core cycles later.
-* tb_rst_n drops time-valid at once and clears the counter one TBCLK edge
-  later. The core then disarms every match register and sets each channel's
-  TBRST flag. A TBCTRL write made while tb_rst_n is low takes effect after the release.
+* tb_rst_n drops time-valid at once and clears the counter once the core's
+  view of valid, returned to TBCLK, reads low. The core then disarms every
+  match register and sets each channel's TBRST flag. A TBCTRL write made
+  while tb_rst_n is low takes effect after the release.
 
 All three resets must be held high during scan shift. scan_mode holds the
 synchronized copies inactive, but the first two flops of each reset
-synchronizer and u_host.held_valid are cleared by the ports directly and sit
-in the scan chains.
+synchronizer, u_host.core_caught and u_host.held_valid are cleared by the
+ports directly and sit in the scan chains.
 
 Asynchronous inputs
 -------------------
@@ -255,11 +261,10 @@ arcs of the models do not rest on that view.
 Views
 -----
 
-``make eco12-layout`` builds release 1.2's database (R6, then the 1.1 and
-1.2 ECOs), and ``make views`` then writes build/views and checks that every file is there and of its kind.
-``make eco13-views`` and ``make grade21-views`` write the same files for
-releases 1.3 and 2.1 into build/eco13/views and build/grade21/views, with
-those releases' capture constraints.
+``make r14-views`` builds release 1.4's layout and writes its views into
+build/r14/views, and checks that every file is there and of its kind. ``make
+g22-views`` writes the same files for release 2.2, the 90 MHz grade, into
+build/g22/views.
 
 ============================  =================================================================
 File                          Contents

@@ -217,6 +217,10 @@ starts. A reset pulse of any length resets its domain while that domain's
 clock runs: the synchronous copy asserts on the next clock edge and releases
 on the third edge after the port rises.
 
+The TBCTRL load handshake between the core and the time base is cleared only
+while core_rst_n and tb_rst_n are both low, so both must be low together at
+power-up. Either reset alone leaves it to finish a load in flight.
+
 What each reset does alone:
 
 .. list-table::
@@ -227,11 +231,15 @@ What each reset does alone:
    * - core_rst_n
      - All core registers clear: threads idle, channel registers 0, outputs 0.
        SRAM contents survive; a write that reached its ME stage before the reset
-       may have been done. The AHB slave sees the core reset through a
-       synchronizer on HCLK. A transfer to the core's address ranges that is
+       may have been done. The AHB slave sees the core reset through a flag
+       that core_rst_n clears at once, followed by a synchronizer on HCLK, so
+       that every pulse that resets the core reaches it, also one between two
+       HCLK edges. The synchronizer releases on the third HCLK edge after
+       core_rst_n rises. A transfer to the core's address ranges that is
        waiting ends with an ERROR response within two HCLK cycles of that
        synchronizer asserting, and every such transfer gets ERROR until two
-       HCLK cycles after it releases. IRQ and DMA registers keep their state.
+       HCLK cycles after it releases. TBCTRL clears and the time base stops
+       (section Time base). IRQ and DMA registers keep their state.
    * - hresetn
      - The AHB slave, IRQ and DMA registers clear; set requests from the core
        (a request counts in the cycle in which it leaves the channel) are
@@ -245,8 +253,13 @@ What each reset does alone:
        new core-range transfer with wait states, so the first transfer after
        release gets its own data.
    * - tb_rst_n
-     - The time-valid flag falls at once. The prescaler, the counter and the
-       Gray register clear one TBCLK edge later. The held configuration words
+     - The time-valid flag falls at once, and the prescaler clears one TBCLK
+       edge later. The counter and the Gray register keep their values until
+       the core's view of valid, returned through a two-flop synchronizer on
+       TBCLK, reads low, and clear on the next TBCLK edge. The core therefore
+       holds valid low before any Gray bit of the restart reaches it, and
+       TIME may still read the old time for a few TBCLK cycles after the
+       reset asserts. The held configuration words
        (prescaler and enable) are copied again from the core after release,
        whatever the load toggle shows. Valid rises only once the counter is 0
        and the core's view of valid has been seen low back in TBCLK. The core
@@ -331,8 +344,10 @@ Host accesses never take thread issue slots, except code-store writes.
        stage
    * - PRAM read
      - port 1, in any cycle, except that a read meeting a port-0 write of the
-       same word in the same cycle waits one cycle; the host therefore sees every
-       write that entered port 0 before its read
+       same word in the same cycle takes the word that write stores instead of
+       reading the macro, and completes one cycle later than a read without it;
+       the host therefore sees every write that entered port 0 before its read,
+       and stores in every cycle cannot hold a read off
    * - PRAM write
      - port 0, in a cycle whose EX stage holds no LD or ST (no thread access of
        PRAM in the following ME). After 8 cycles without such a cycle a host
@@ -530,9 +545,19 @@ The time base counts in TBCLK. TBCTRL.PRE sets the prescaler: with TBCTRL.EN
 set the 24-bit time advances by one every PRE + 1 TBCLK cycles and wraps at
 2^24. With EN clear the time holds its value and the prescaler count is
 cleared. Core reset clears TBCTRL, and the time base takes that disabled
-setting at its next prescaler boundary. A host write of TBCTRL is copied into TBCLK through a load toggle and
-acts at the next prescaler boundary; a second write waits (wait states) until
-the first has been taken, which TBSTAT.LOADING shows. The core sees the time in
+setting at its next prescaler boundary. A host write of TBCTRL is copied into
+TBCLK through a load toggle and acts at the next prescaler boundary; a second
+write waits (wait states) until the first has been taken, which
+TBSTAT.LOADING shows.
+
+A core reset loads the cleared TBCTRL through the same toggle, once a load in
+flight at the reset has been taken, and TBSTAT.LOADING reads 1 until the time
+base has taken it. With no load in flight, the time stops within PRE + 4
+TBCLK cycles and two core cycles after core_rst_n falls, PRE being the
+setting the time base runs with. With one in flight, the time base first
+takes that load at its boundary, and the same bound then counts from the
+core's view of its acknowledge. The words in flight are held through the
+reset. The core sees the time in
 Gray code through synchronizers, about 4 to 5 core cycles late.
 
 Global registers
@@ -562,8 +587,8 @@ At 0x3800 + 4 i. Zero after the reset of their domain unless stated.
      - TBSTAT
      - R
      - core
-     - [0] VALID time valid as the core sees it; [1] LOADING a TBCTRL write not
-       yet taken
+     - [0] VALID time valid as the core sees it; [1] LOADING a TBCTRL write,
+       or the cleared setting of a core reset, not yet taken
    * - 3
      - TIME
      - R

@@ -186,8 +186,11 @@ Sequence bits and resets:
   aligned edge after both have ended. A completion of a request taken before
   hresetn is discarded.
 * The slave opens a core request only while bridge_ready is 1, holding the
-  transfer with wait states otherwise. It sees core_rst_n through a tpu_sync2
-  on HCLK; while that shows reset, and for two HCLK cycles after, core-range
+  transfer with wait states otherwise. It sees core_rst_n through a flag
+  (core_caught) that the port clears at once, followed by a tpu_sync2 on
+  HCLK, so that a reset pulse between two HCLK edges, which resets the core
+  and the bridge, is seen before the bridge can answer again. While the
+  synchronizer shows reset, and for two HCLK cycles after, core-range
   transfers get ERROR, and a waiting one ends with ERROR.
 
 So after either reset both toggles agree before a request can be opened, and
@@ -211,11 +214,15 @@ tpu_host_bridge and the core
        cs_rd_en in cycle t
    * - pr_rd_en, pr_rd_addr[9:0]; pr_rd_data[31:0]
      - bridge, u_pram port 1
-     - host PRAM read, data timed as for the code store; held back a cycle
-       while pr_wr_active and pr_wr_addr equal its address
-   * - pr_wr_active, pr_wr_addr[9:0]
+     - host PRAM read, data timed as for the code store; not issued in a
+       cycle with pr_wr_active and pr_wr_addr equal to its address, when the
+       bridge takes pr_wr_data as the read's data one cycle later than port 1
+       would give it
+   * - pr_wr_active, pr_wr_addr[9:0], pr_wr_data[31:0]
      - u_pipe to bridge
-     - PRAM port 0 writes this word in this cycle
+     - PRAM port 0 writes this word in this cycle (a thread ST, whole word,
+       while a host read waits, since host writes go through the bridge
+       one at a time)
    * - cw_req, cw_addr[10:0], cw_data[31:0], cw_wmask[3:0]; cw_done
      - bridge, u_sched and u_pipe
      - host code write: served in a host slot's FE
@@ -304,19 +311,33 @@ tpu_time_base and tpu_time_sync
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Core to TBCLK: cfg_pre[7:0] and cfg_en, held; cfg_toggle, flipped on each
-  TBCTRL write; valid_return, the core's synchronized valid.
+  load; valid_return, the core's synchronized valid.
 * TBCLK to core: gray[23:0] and valid, both registered; cfg_ack, the last
   toggle value that TBCLK has taken.
 * u_tsync out: time_binary[23:0], combinational from the Gray synchronizers
   through a shallow XOR tree; valid_return, which is also the core's valid;
-  tb_loading (cfg_toggle differs from the synchronized cfg_ack).
+  tb_loading (cfg_toggle differs from the synchronized cfg_ack, or the
+  load of a core reset is still due).
+
+A load is a TBCTRL write, or the cleared TBCTRL after a core reset. The held
+words, the toggle and the acknowledge synchronizer survive a core reset,
+since TBCLK may be taking a load at that moment. They clear only while both
+core_rst_n and tb_rst_n are low (u_load_rst, fed by the OR of the two
+ports), as at power-up. A core reset instead leaves the load of the cleared
+TBCTRL due, which goes out once no load is in flight, and a TBCTRL write
+waits until it has been taken.
 
 In TBCLK, a configuration copy is taken when the synchronized toggle differs
 from cfg_ack, or once after reset, at a prescaler boundary (or at once while
 the count does not run), and cfg_ack takes the toggle's value. Valid is cleared
 by the asynchronous reset copy, and rises only after the configuration copy
 after reset, with the counter at 0, and with the synchronized valid_return at
-0. The counter runs only while valid and enabled.
+0. The counter runs only while valid and enabled. The counter and the Gray
+register have no reset: they clear while valid is low and the synchronized
+valid_return reads low, so the core's synchronizers hold valid low before
+any Gray bit of the restart arrives, whatever the wire delays within the
+crossing bound. The valid_return synchronizer is never reset, so it follows
+the core through a time-base reset.
 
 tpu_event_unit and tpu_channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,16 +485,17 @@ clears on the same edge.
      - every other TBCLK flop
 
 Two more tpu_sync2 cells carry resets across. The slave sees core_rst_n on
-HCLK, and the bridge sees the HCLK domain's synchronous copy on CORE_CLK (see
-tpu_ahb_slave and tpu_host_bridge above). Up to release 1.0 the bridge's
-synchronizer took the hresetn port. It takes the synchronous copy from
-release 1.1, so its input is an HCLK register, and the bridge never sees the
-host out of reset before the slave is.
+HCLK through its core_caught flag, and the bridge sees the HCLK domain's
+synchronous copy on CORE_CLK (see tpu_ahb_slave and tpu_host_bridge above),
+so its input is an HCLK register, and the bridge never sees the host out of
+reset before the slave is. A fourth tpu_reset_sync (u_load_rst) on CORE_CLK
+takes the OR of core_rst_n and tb_rst_n and clears the TBCTRL load
+handshake.
 
 While scan_mode is 1 both copies are forced high in every domain, so shift
 clears no flop through them. The first two flops of each synchronizer and
-the slave's held address-phase flag (u_host.held_valid) are still cleared by
-the reset ports themselves, and they sit in the chains, so the three resets
+the slave's core_caught and held address-phase flags (u_host.held_valid) are
+still cleared by the reset ports themselves, and they sit in the chains, so the three resets
 must be held high while the chains shift and through the capture edge.
 
 Scan test

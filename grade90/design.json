@@ -2,7 +2,7 @@
   "top": "detmold_tpu",
   "files": [
     "rtl/tpu_pkg.sv",
-    "grade90/rtl/detmold_tpu.sv",
+    "rtl/detmold_tpu.sv",
     "grade90/rtl/tpu_ahb_slave.sv",
     "rtl/tpu_alu.sv",
     "rtl/tpu_channel.sv",
@@ -11,7 +11,7 @@
     "rtl/tpu_clock_reset.sv",
     "rtl/tpu_code_store.sv",
     "rtl/tpu_event_unit.sv",
-    "grade90/rtl/tpu_host_bridge.sv",
+    "rtl/tpu_host_bridge.sv",
     "rtl/tpu_param_ram.sv",
     "rtl/tpu_pipeline.sv",
     "rtl/tpu_reg_banks.sv",
@@ -68,7 +68,7 @@
     "top": "tpu_tb",
     "files": [
       "model/tpu_model_pkg.sv",
-      "build/grade90/tb/tpu_tb.sv"
+      "tb/tpu_tb.sv"
     ],
     "inc": [],
     "data": [],

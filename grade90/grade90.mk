@@ -1,34 +1,24 @@
 # 90 MHZ GRADE
 # The same block at CORE_CLK 11.111 ns and HCLK 22.222 ns, in the 79 MHz
-# grade's outline and pin positions. Its RTL is release 1.1's with the three
-# modules of grade90/rtl in place of theirs, its constraints are
-# grade90/constraints, and its bench is the locked bench with release 1.1's
-# patch. It is a new implementation from synthesis; the 79 MHz sources and
-# builds are not touched.
+# grade's outline and pin positions. Its RTL is the 79 MHz grade's with the
+# AHB slave of grade90/rtl in place of that grade's, its constraints are
+# grade90/constraints, and its bench is the project's. It is laid out from
+# synthesis of its own.
 GRADE90_DIR = build/grade90
 GRADE90_DESIGN = grade90/design.json
 GRADE90_SDC_DIR = grade90/constraints
 GRADE90_SDC = $(GRADE90_SDC_DIR)/func.sdc
 GRADE90_THREADS = 4
-SIGNOFF_CONFIG_90 = signoff/detmold_tpu_90.toml
+SIGNOFF_CONFIG_90 = signoff/detmold_tpu_90_2_2.toml
 grade90_list = $(shell python3 -c 'import json; d = json.load(open("$(GRADE90_DESIGN)")); print(" ".join($(1)))')
 GRADE90_RTL_FILES := $(call grade90_list,d["files"])
-GRADE90_BENCH = $(GRADE90_DIR)/tb/tpu_tb.sv
+GRADE90_BENCH = tb/tpu_tb.sv
 GRADE90_SYNTH = $(GRADE90_DIR)/synth/$(TOP).v
 
-.PHONY: grade90-src grade90-synth grade90-place grade90-cts grade90-grt grade90-route grade90-final \
-  grade90-eco grade90-timing grade90-clock-report grade90-bench signoff-90 grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci grade90-crossing-margins
+.PHONY: grade90-synth grade90-place grade90-cts grade90-grt grade90-route grade90-final \
+  grade90-eco grade90-timing grade90-clock-report grade90-bench grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci grade90-crossing-margins
 
 # BENCH
-# The locked bench with release 1.1's patch, as release 1.2 runs it.
-$(GRADE90_BENCH): tb/tpu_tb.sv eco/tb.patch
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp tb/tpu_tb.sv $@
-	patch -s $@ < eco/tb.patch
-
-grade90-src: $(GRADE90_BENCH)
-
 # Verilator build of the bench on the grade's RTL, every listed run at both
 # grades' core periods.
 grade90-bench: $(GRADE90_BENCH)
@@ -226,16 +216,10 @@ $(GRADE90_FINAL_DEF): $(GRADE90_ECO_RESULTS)/6_1_fill.odb
 
 grade90-eco: $(GRADE90_FINAL_DEF)
 
-# SIGN-OFF
-# The whole run on the final layout, then the project's own checks of what
-# sign-off does not measure.
+# PROJECT CHECKS
+# The project's own checks on the flow's final layout, before the scan
+# enable stage.
 GRADE90_CHECK_DIR = $(GRADE90_DIR)/checks
-signoff-90: grade90-eco $(GRADE90_BENCH)
-	tail -n +4 signoff/power_sources.toml | cmp -s - $(GRADE90_RESULTS)/power_sources.toml \
-	  || (echo "signoff/power_sources.toml does not match the grade's layout"; exit 1)
-	signoff run $(SIGNOFF_CONFIG_90) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k grade90-checks
-
 grade90-checks:
 	$(MAKE) -k clock-report hold-report xcheck scan-shift capture-test size-report grade90-equivalence \
 	  CLOCK_MODES="$(GRADE90_MODES)" CLOCK_DEF_FILE=$(GRADE90_FINAL_DEF) CLOCK_SDC_DIR=$(GRADE90_SDC_DIR) \

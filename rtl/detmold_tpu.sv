@@ -42,6 +42,7 @@ module detmold_tpu
   logic core_rst_async_n;
   logic core_rst_sync_n;
   logic host_rst_sync_n;
+  logic load_rst_sync_n;
   logic tb_rst_async_n;
   logic tb_rst_sync_n;
 
@@ -60,6 +61,7 @@ module detmold_tpu
     .core_rst_async_n(core_rst_async_n),
     .core_rst_sync_n(core_rst_sync_n),
     .host_rst_sync_n(host_rst_sync_n),
+    .load_rst_sync_n(load_rst_sync_n),
     .tb_rst_async_n(tb_rst_async_n),
     .tb_rst_sync_n(tb_rst_sync_n)
   );
@@ -139,6 +141,7 @@ module detmold_tpu
   logic [31:0]             pr_rd_data;
   logic                    pr_wr_active;
   logic [9:0]              pr_wr_addr;
+  logic [31:0]             pr_wdata;
   logic                    cw_req;
   logic [PC_W-1:0]         cw_addr;
   logic [31:0]             cw_data;
@@ -197,6 +200,7 @@ module detmold_tpu
   tpu_time_sync u_tsync (
     .clk(core_clk_root),
     .rst_n(core_rst_sync_n),
+    .load_rst_n(load_rst_sync_n),
     .cfg_wr(tb_cfg_wr),
     .cfg_wdata(tb_cfg_wdata),
     .loading(tb_loading),
@@ -214,7 +218,7 @@ module detmold_tpu
   tpu_host_bridge u_bridge (
     .clk(core_clk_root),
     .rst_n(core_rst_sync_n),
-    .hresetn_raw(hresetn),
+    .host_rst_n(host_rst_sync_n),
     .hclk_phase(hclk_phase),
     .req_toggle(req_toggle),
     .req_addr(req_addr),
@@ -234,6 +238,7 @@ module detmold_tpu
     .pr_rd_data(pr_rd_data),
     .pr_wr_active(pr_wr_active),
     .pr_wr_addr(pr_wr_addr),
+    .pr_wr_data(pr_wdata),
     .cw_req(cw_req),
     .cw_addr(cw_addr),
     .cw_data(cw_data),
@@ -324,7 +329,6 @@ module detmold_tpu
   logic              pr_we;
   logic [3:0]        pr_wmask;
   logic [9:0]        pr_addr;
-  logic [31:0]       pr_wdata;
   logic [31:0]       pr_rdata;
 
   tpu_pipeline u_pipe (

@@ -14,6 +14,7 @@ module tpu_clock_reset (
   output logic core_rst_async_n,
   output logic core_rst_sync_n,
   output logic host_rst_sync_n,
+  output logic load_rst_sync_n,
   output logic tb_rst_async_n,
   output logic tb_rst_sync_n
 );
@@ -47,6 +48,17 @@ module tpu_clock_reset (
     .scan_mode(scan_mode),
     .rst_async_n(core_rst_async_n),
     .rst_sync_n(core_rst_sync_n)
+  );
+
+  // The time-base load handshake clears only while both the core and the
+  // time base are in reset, as at power-up, since either side alone may be
+  // passing a load.
+  tpu_reset_sync u_load_rst (
+    .clk(core_clk_root),
+    .rst_n(core_rst_n | tb_rst_n),
+    .scan_mode(scan_mode),
+    .rst_async_n(),
+    .rst_sync_n(load_rst_sync_n)
   );
 
   // The host domain has no flop on the asynchronous copy.

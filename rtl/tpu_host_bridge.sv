@@ -4,7 +4,7 @@ module tpu_host_bridge
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    hresetn_raw,
+  input  logic                    host_rst_n,       // the AHB slave's own synchronized reset
   // FROM THE AHB SLAVE (HCLK)
   input  logic                    hclk_phase,
   input  logic                    req_toggle,
@@ -27,6 +27,7 @@ module tpu_host_bridge
   input  logic [31:0]             pr_rd_data,
   input  logic                    pr_wr_active,
   input  logic [9:0]              pr_wr_addr,
+  input  logic [31:0]             pr_wr_data,
   // HOST WRITES INTO THE PIPELINE
   output logic                    cw_req,
   output logic [PC_W-1:0]         cw_addr,
@@ -68,12 +69,15 @@ module tpu_host_bridge
   } state_t;
 
   // HRESETN VIEW
+  // The bridge follows the slave's reset, which leaves hresetn on HCLK
+  // edges, so the path into this synchronizer is timed from an HCLK register
+  // and the bridge never sees the host out of reset before the slave is.
   logic host_ok;
 
   tpu_sync2 u_hresetn_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(hresetn_raw),
+    .d(host_rst_n),
     .q(host_ok)
   );
 
@@ -112,6 +116,10 @@ module tpu_host_bridge
   logic        pram_q;
   logic        chan_q;
   logic        pr_pending;
+  logic        pr_collide;       // a port-0 write of the pending read's word
+  logic        pr_retry;         // the cycle in which such a read counts as issued
+  logic        pr_forward;       // the read returns the word that write stored
+  logic [31:0] pr_stored;
   logic        data_due;
   logic        data_ready;       // registered port-1 data is valid
   logic        settled;          // channel and global read registers are valid
@@ -133,8 +141,11 @@ module tpu_host_bridge
   assign write_done = (cw_req & cw_done) | (pw_req & pw_done) | (chw_req & chw_done);
   assign global_idx = addr_q[10:2];
 
-  // A PRAM read that meets a port-0 write of its word waits a cycle.
-  assign pr_rd_en = pr_pending & ~(pr_wr_active & (pr_wr_addr == pr_rd_addr));
+  // A PRAM read that meets a port-0 write of its word does not read the
+  // macro. It takes the stored word instead and completes as a read issued
+  // one cycle later, so that stores in every cycle cannot hold it off.
+  assign pr_collide = pr_pending & pr_wr_active & (pr_wr_addr == pr_rd_addr);
+  assign pr_rd_en = pr_pending & ~pr_collide;
 
   // ACCESS PORTS
   assign cs_rd_addr = addr_q[12:2];
@@ -205,6 +216,9 @@ module tpu_host_bridge
       chan_q <= 1'b0;
       cs_rd_en <= 1'b0;
       pr_pending <= 1'b0;
+      pr_retry <= 1'b0;
+      pr_forward <= 1'b0;
+      pr_stored <= '0;
       data_due <= 1'b0;
       data_ready <= 1'b0;
       settled <= 1'b0;
@@ -218,8 +232,13 @@ module tpu_host_bridge
     end else begin
       cs_rd_en <= 1'b0;
       tb_cfg_wr <= 1'b0;
-      data_due <= cs_rd_en | pr_rd_en;
+      data_due <= cs_rd_en | pr_rd_en | pr_retry;
       data_ready <= data_due;
+      pr_retry <= pr_collide;
+      if (pr_collide) begin
+        pr_forward <= 1'b1;
+        pr_stored <= pr_wr_data;
+      end
       settled <= state == SERVE;
 
       if (!bridge_ready) begin
@@ -241,6 +260,7 @@ module tpu_host_bridge
             chan_q <= req_chan;
             cs_rd_en <= req_code & ~req_write;
             pr_pending <= req_pram & ~req_write;
+            pr_forward <= 1'b0;
             cw_req <= req_code & req_write;
             pw_req <= req_pram & req_write;
             chw_req <= req_chan & req_write;
@@ -262,11 +282,11 @@ module tpu_host_bridge
             state <= IDLE;
             pr_pending <= 1'b0;
           end else if (code_q || pram_q) begin
-            if (pr_rd_en) begin
+            if (pr_rd_en || pr_collide) begin
               pr_pending <= 1'b0;
             end
             if (data_ready) begin
-              rdata_q <= code_q ? cs_rd_data : pr_rd_data;
+              rdata_q <= code_q ? cs_rd_data : pr_forward ? pr_stored : pr_rd_data;
               state <= DONE;
             end
           end else if (chan_q) begin

@@ -23,12 +23,12 @@ module tpu_time_base (
     .q(toggle_sync)
   );
 
-  // Resets to 1 so that valid cannot rise before the core's real view arrives.
-  tpu_sync2 #(
-    .RESET_VALUE(1'b1)
-  ) u_return_sync (
+  // Never reset: the synchronizer follows the core's view through a
+  // time-base reset, so that the counter can clear while the domain is still
+  // in reset.
+  tpu_sync2 u_return_sync (
     .clk(clk),
-    .rst_n(rst_sync_n),
+    .rst_n(1'b1),
     .d(valid_return),
     .q(return_sync)
   );
@@ -66,18 +66,30 @@ module tpu_time_base (
     end
   end
 
-  // PRESCALER AND COUNTER
+  // PRESCALER
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       pre_count <= 8'd0;
+    end else if (!running || boundary) begin
+      pre_count <= 8'd0;
+    end else begin
+      pre_count <= pre_count + 8'd1;
+    end
+  end
+
+  // COUNTER AND GRAY REGISTER
+  // They clear only once valid is low and the core's view of it, returned
+  // through the synchronizer above, is low too. The core then holds valid low
+  // before any Gray bit of the restart reaches it, whatever the wire delays.
+  logic restart;
+
+  assign restart = ~valid & ~return_sync;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
       count <= 24'd0;
       gray <= 24'd0;
     end else begin
-      if (!running || boundary) begin
-        pre_count <= 8'd0;
-      end else begin
-        pre_count <= pre_count + 8'd1;
-      end
       if (boundary) begin
         count <= count + 24'd1;
       end
@@ -86,8 +98,6 @@ module tpu_time_base (
   end
 
   // TIME VALID
-  // Cleared by the asynchronous copy, so valid falls before the counter and
-  // the Gray register clear one edge later.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       valid <= 1'b0;

@@ -4,6 +4,7 @@ module tpu_time_sync
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              load_rst_n,       // load handshake, cleared only with both domains in reset
   // HOST CONFIGURATION
   input  logic              cfg_wr,
   input  logic [15:0]       cfg_wdata,
@@ -20,14 +21,40 @@ module tpu_time_sync
   output logic [TIME_W-1:0] time_binary
 );
 
-  // TBCTRL AND LOAD TOGGLE
+  // LOAD HANDSHAKE
+  // The held words and the toggle survive a core reset, since TBCLK may be
+  // taking a load at that moment. The reset instead leaves a load of the
+  // cleared TBCTRL due, which goes out once any load in flight is taken.
   logic ack_sync;
+  logic in_flight;
+  logic clear_due;
+
+  tpu_sync2 u_ack_sync (
+    .clk(clk),
+    .rst_n(load_rst_n),
+    .d(cfg_ack),
+    .q(ack_sync)
+  );
+
+  assign in_flight = cfg_toggle ^ ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_due <= 1'b1;
+    end else if (!in_flight) begin
+      clear_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge load_rst_n) begin
+    if (!load_rst_n) begin
       cfg_pre <= 8'd0;
       cfg_en <= 1'b0;
       cfg_toggle <= 1'b0;
+    end else if (clear_due && !in_flight) begin
+      cfg_pre <= 8'd0;
+      cfg_en <= 1'b0;
+      cfg_toggle <= ~cfg_toggle;
     end else if (cfg_wr) begin
       cfg_pre <= cfg_wdata[15:8];
       cfg_en <= cfg_wdata[0];
@@ -35,14 +62,7 @@ module tpu_time_sync
     end
   end
 
-  tpu_sync2 u_ack_sync (
-    .clk(clk),
-    .rst_n(rst_n),
-    .d(cfg_ack),
-    .q(ack_sync)
-  );
-
-  assign loading = cfg_toggle ^ ack_sync;
+  assign loading = in_flight | clear_due;
 
   // GRAY AND VALID SYNCHRONIZERS
   logic [TIME_W-1:0] gray_sync;

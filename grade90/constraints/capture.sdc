@@ -9,15 +9,16 @@ set_clock_uncertainty -hold 0.05 [get_clocks SCAN_CLK]
 # Scan capture: scan_mode selects scan_clk at the tree roots and holds the
 # synchronized resets inactive.
 set_case_analysis 1 [get_ports scan_mode]
-# scan_en keeps every flop on its functional input and every clock gate on
-# its functional enable for the capture edge.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is not held: the tester lowers it after the last shift edge and
+# raises it after the capture edge, so it is timed below as a tester input.
+# It needs no exception: one SCAN_CLK cycle (50 ns, less the tester's 10 ns
+# and 1.5 ns of uncertainty) carries it to every SE and SCE pin.
 
 # RESETS
 # The tester holds the three reset ports released for the whole scan test.
 # In scan mode they reach only the reset synchronizers' first two stages,
-# the held address-phase flag and the hreadyout register, which stay out of
-# capture.
+# the AHB slave's core reset flag, the held address-phase flag and the
+# hreadyout register, which stay out of capture.
 set_case_analysis 1 [get_ports {core_rst_n hresetn tb_rst_n}]
 
 # DERATES
@@ -33,10 +34,12 @@ set_load 0.020 [all_outputs]
 
 # PORTS (SCAN_CLK)
 # The tester drives and strobes every synchronous port on scan_clk, ch_in
-# among them, with a fifth of the period outside the block.
+# and scan_en among them, with a fifth of the period outside the block.
+# scan_en changes at the earliest at the edge itself (-min 0), so the SE and
+# SCE pins nearest the port keep their hold checks against that edge.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival SCAN_CLK]
-set timed_inputs [get_ports {scan_in[*] ch_in[*] hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set timed_inputs [get_ports {scan_en scan_in[*] ch_in[*] hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set_input_delay {*}$scan_outside -max 10.0 $timed_inputs
 set_input_delay {*}$scan_outside -min 0.0 $timed_inputs
 set_output_delay {*}$scan_outside -max 10.0 [all_outputs]

@@ -55,18 +55,30 @@ module tpu_ahb_slave (
   end
 
   // CORE RESET VIEW
-  // The synchronizer and its history reset to "core running", so that a
-  // transfer right after hresetn waits for the bridge instead of failing.
+  // core_rst_n clears core_caught at once, so that a pulse between two HCLK
+  // edges, which resets the core and the bridge, still reaches the
+  // synchronizer. The synchronizer and its history reset to "core running",
+  // so that a transfer right after hresetn waits for the bridge instead of
+  // failing.
+  logic       core_caught;
   logic       core_sync;
   logic [1:0] core_history;
   logic       core_ok;
+
+  always_ff @(posedge clk or negedge core_rst_n_raw) begin
+    if (!core_rst_n_raw) begin
+      core_caught <= 1'b0;
+    end else begin
+      core_caught <= 1'b1;
+    end
+  end
 
   tpu_sync2 #(
     .RESET_VALUE(1'b1)
   ) u_core_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(core_rst_n_raw),
+    .d(core_caught),
     .q(core_sync)
   );
 

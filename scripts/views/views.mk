@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # Views of the current release's routed block for chip integration.
-VIEWS_ODB = $(ECO12_RESULTS)/6_final.odb
-VIEWS_GDS = $(ECO12_RESULTS)/6_final.gds
-VIEWS_SDC_DIR = $(ECO12_SDC_DIR)
+VIEWS_ODB = $(R14_RESULTS)/6_final.odb
+VIEWS_GDS = $(R14_RESULTS)/6_final.gds
+VIEWS_SDC_DIR = constraints
 VIEWS_DIR = build/views
 VIEWS_WORK = build/views_work
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

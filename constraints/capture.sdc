@@ -1,6 +1,3 @@
-# Scan capture constraints of release 2.1: those of the capture mode before,
-# with scan_en timed as the tester switches it in place of its case analysis.
-
 # CLOCKS
 # In capture every tree root selects scan_clk, as in shift, so SCAN_CLK
 # reaches every flop of all three domains through the clock multiplexers.
@@ -20,8 +17,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # RESETS
 # The tester holds the three reset ports released for the whole scan test.
 # In scan mode they reach only the reset synchronizers' first two stages,
-# the held address-phase flag and the hreadyout register, which stay out of
-# capture.
+# the AHB slave's core reset flag, the held address-phase flag and hreadyout,
+# which stay out of capture.
 set_case_analysis 1 [get_ports {core_rst_n hresetn tb_rst_n}]
 
 # DERATES
