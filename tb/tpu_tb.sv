@@ -1480,6 +1480,77 @@ module tpu_tb;
     $display("host writes overwritten by a thread read-modify-write: %0d of 40 offsets", overwritten);
   endtask
 
+  // STORE COLLISIONS
+  // Threads store to one PRAM word in every cycle while the host reads it.
+  // A read that meets a store of its word waits one cycle and no more.
+  task automatic store_round(int threads, logic [31:0] first_value);
+    logic [31:0] mask;
+    logic [31:0] data;
+    int          ids[$];
+    int          worst;
+    int          waits;
+    bit          error;
+    bit          known;
+
+    mask = (32'd1 << threads) - 1;
+    load_pram(40, '{first_value});
+    for (int k = 0; k < threads; k++) ch_setup(k, 4 * k, ctrl_word(2, 1));
+    start_threads(mask);
+    core_cycles(60);
+
+    worst = 0;
+    for (int i = 0; i < 20; i++) ids.push_back(ahb_issue(pram_addr(40), 0, 3'd2, 32'd0));
+    foreach (ids[i]) begin
+      ahb_wait(ids[i]);
+      data = res_data[ids[i]];
+      error = res_error[ids[i]];
+      waits = res_waits[ids[i]];
+      forget(ids[i]);
+      if (waits + 1 > worst) worst = waits + 1;
+      known = data === first_value;
+      for (int k = 0; k < threads; k++) if (data === 32'(k * 24'h010101)) known = 1;
+      if (error) fail($sformatf("%0d threads storing: read %0d of PRAM[40] got ERROR", threads, i));
+      else if (waits + 1 > 9)
+        fail($sformatf("%0d threads storing: read %0d of PRAM[40] took %0d HCLK cycles, bound 9", threads, i, waits + 1));
+      if (!error && !known)
+        fail($sformatf("%0d threads storing: read %0d of PRAM[40] returned 0x%08h, a value never stored", threads, i, data));
+    end
+    $display("%0d threads storing: longest PRAM read %0d HCLK cycles", threads, worst);
+
+    // Stop the threads
+    host_limit = 24;
+    for (int k = 0; k < threads; k++) host_write(chan_addr(k, CH_STATUS), 32'h8);
+    host_limit = 8;
+    wait_idle(mask, 200, $sformatf("%0d storing threads", threads));
+    host_read(pram_addr(40), data);
+    if (data[31:24] != 0 || data[23:0] % 24'h010101 != 0 || data[23:0] / 24'h010101 >= threads)
+      fail($sformatf("%0d threads storing: PRAM[40] ends at 0x%08h", threads, data));
+    m.pram[40] = data;
+  endtask
+
+  task automatic test_host_store_collision();
+    logic [31:0] prog[$];
+    int          loop;
+
+    watchdog_cycles = 80000;
+    reset_all();
+    clear_all_status();
+    load_stubs(1024, 24'h010101, 0);
+    prog.push_back(asm_lui(0, 0));
+    push_const(prog, 6, 24'h8);
+    loop = 1024 + prog.size();
+    repeat (120) prog.push_back(asm_st(7, 0, 40));
+    prog.push_back(asm_rdc(2, CH_STATUS));
+    prog.push_back(asm_r(OP_AND, 2, 2, 6));
+    prog.push_back(asm_br(COND_NE, 2, 0, loop));
+    prog.push_back(asm_end());
+    load_code(1024, prog);
+
+    store_round(6, 32'ha5c3_0028);
+    store_round(9, 32'h5a3c_0028);
+    store_round(12, 32'hc3a5_0028);
+  endtask
+
   // CHANNEL MODEL
   // Follows synchronizer, filter and edge flags of every channel from the
   // pin levels seen at each rising core edge.
@@ -2410,6 +2481,243 @@ module tpu_tb;
       rd_check(glob_addr(cleared[i]), 32'd0, '1, $sformatf("global register %0d after core reset", cleared[i]));
   endtask
 
+  // CORE RESET PULSE
+  // A core_rst_n pulse that holds no HCLK rising edge, dropped into the data
+  // phase of a PRAM access. The slave must end the transfer with ERROR, or
+  // with OKAY and the access done.
+  int pulse_okay = 0;
+  int pulse_error = 0;
+  int pulse_late = 0;              // transfers that ended before their pulse
+  int pulse_longest = 0;           // HCLK cycles from a pulse to the end of its transfer
+
+  task automatic core_pulse_trial(bit write, int slot, real start, real length, int word);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit          ended_error;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    int          tries;
+    int          id;
+    longint      edges;
+    longint      pulse_end;
+    string       what;
+
+    value = $urandom;
+    old_value = m.pram[word];
+    what = $sformatf("core reset pulse of %0.3f ns at %0.3f ns into data cycle %0d of a PRAM[%0d] ", length, start, slot, word);
+    if (write) what = {what, "write"};
+    else what = {what, "read"};
+
+    id = ahb_issue(pram_addr(word), write, 3'd2, value);
+    while (!(data_on && data_phase.id == id)) @(posedge hclk);
+    repeat (slot) @(posedge hclk);
+    #(start);
+    if (res_done[id]) begin
+      pulse_late++;
+      if (res_error[id]) fail($sformatf("%s: ERROR before the pulse", what));
+      else if (write) m.pram[word] = value;
+      else if (res_data[id] !== old_value) fail($sformatf("%s: 0x%08h before the pulse, expected 0x%08h", what, res_data[id], old_value));
+      forget(id);
+      core_cycles(2);
+      return;
+    end
+    edges = hclk_cycle;
+    core_rst_n = 1'b0;
+    exp_oe = '0;
+    #(length);
+    core_rst_n = 1'b1;
+    if (hclk_cycle != edges) fail($sformatf("bench: %s holds an HCLK edge", what));
+
+    pulse_end = hclk_cycle;
+    while (!res_done[id] && hclk_cycle < pulse_end + 32) @(negedge core_clk);
+    if (!res_done[id]) fail($sformatf("%s: transfer still waiting 32 HCLK cycles after the pulse", what));
+    ahb_wait(id);
+    if (hclk_cycle - pulse_end > pulse_longest) pulse_longest = int'(hclk_cycle - pulse_end);
+    ended_error = res_error[id];
+    data = res_data[id];
+    forget(id);
+    if (ended_error) pulse_error++;
+    else pulse_okay++;
+    if (!write && !ended_error && data !== old_value)
+      fail($sformatf("%s: OKAY with 0x%08h, expected 0x%08h", what, data, old_value));
+
+    // Core range answers again
+    tries = 0;
+    do begin
+      core_cycles(4);
+      ahb_raw(pram_addr(word), 0, 3'd2, 32'd0, data, error, waits, aborted);
+      tries++;
+    end while (error && tries < 20);
+    if (error) begin
+      fail($sformatf("%s: PRAM reads still answer ERROR", what));
+    end else if (write) begin
+      if (!ended_error && data !== value)
+        fail($sformatf("%s: OKAY but PRAM[%0d] reads 0x%08h, expected 0x%08h", what, word, data, value));
+      else if (data !== value && data !== old_value)
+        fail($sformatf("%s: PRAM[%0d] reads 0x%08h, neither old 0x%08h nor new 0x%08h", what, word, data, old_value, value));
+      m.pram[word] = data;
+    end else if (data !== old_value) begin
+      fail($sformatf("%s: PRAM[%0d] read back 0x%08h, expected 0x%08h", what, word, data, old_value));
+    end
+  endtask
+
+  task automatic test_reset_core_pulse();
+    real         starts[5] = '{0.03, 0.2, 0.45, 0.52, 0.75};
+    real         lengths[5] = '{0.005, 0.9, 6.2, 0.0, 0.0};
+    logic [31:0] words[$];
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    int          span[2];
+    real         hclk_period;
+    int          trial;
+
+    watchdog_cycles = 90000;
+    reset_all();
+    clear_all_status();
+    for (int i = 0; i < 64; i++) words.push_back($urandom);
+    load_pram(600, words);
+    hclk_period = 2.0 * core_period;
+
+    // Data phase of each kind, in HCLK cycles
+    for (int write = 0; write < 2; write++) begin
+      ahb_raw(pram_addr(627), write, 3'd2, m.pram[627], data, error, waits, aborted);
+      span[write] = waits + 1;
+    end
+
+    trial = 0;
+    for (int slot = 0; slot < span[0] || slot < span[1]; slot++) begin
+      foreach (starts[i]) begin
+        foreach (lengths[j]) begin
+          real start;
+          real length;
+          start = starts[i] * hclk_period;
+          length = lengths[j];
+          if (j == 3) length = 0.4 * hclk_period;
+          if (j == 4 || length > (0.98 - starts[i]) * hclk_period) length = (0.98 - starts[i]) * hclk_period;
+          for (int write = 1; write >= 0; write--) begin
+            if (slot < span[write]) begin
+              core_pulse_trial(write, slot, start, length, trial % 3 == 0 ? 627 : 600 + (trial * 7) % 64);
+              trial++;
+            end
+          end
+        end
+      end
+    end
+    $display("core reset pulses: %0d transfers, %0d OKAY, %0d ERROR, %0d ended before the pulse, longest end %0d HCLK cycles after it",
+             trial, pulse_okay, pulse_error, pulse_late, pulse_longest);
+    if (pulse_okay + pulse_error < trial / 2)
+      fail($sformatf("bench: only %0d of %0d pulses met a waiting transfer", pulse_okay + pulse_error, trial));
+    check_pram(600, 64, "after core reset pulses");
+  endtask
+
+  // CORE RESET OF THE TIME BASE
+  task automatic wait_loaded(int limit, string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      host_read(glob_addr(GL_TBSTAT), data);
+      tries++;
+    end while (data[1] && tries < limit);
+    if (data[1]) fail($sformatf("%s: TBSTAT.LOADING still set after %0d reads", what, tries));
+  endtask
+
+  task automatic check_held(int cycles, string what);
+    logic [31:0] t0;
+    logic [31:0] t1;
+    host_read(glob_addr(GL_TIME), t0);
+    core_cycles(cycles);
+    host_read(glob_addr(GL_TIME), t1);
+    if (t1 !== t0) fail($sformatf("%s: time moved from 0x%06h to 0x%06h in %0d core cycles", what, t0, t1, cycles));
+  endtask
+
+  task automatic pulse_core_reset(int hold);
+    @(negedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    exp_oe = '0;
+    core_cycles(hold);
+    #(core_period * 0.2);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic timebase_reset_trial(int loads, int hold);
+    logic [31:0] settings[4] = '{32'h0101, 32'h0301, 32'h0001, 32'h0201};
+    string what;
+
+    what = $sformatf("core reset of %0d cycles after TBCTRL load %0d", hold, loads);
+    reset_all();
+    clear_all_status();
+    wait_valid();
+    for (int i = 0; i < loads; i++) begin
+      host_write(glob_addr(GL_TBCTRL), settings[i]);
+      wait_loaded(400, $sformatf("%s, load %0d", what, i + 1));
+    end
+    check_rate(settings[loads - 1][15:8], 300, {what, ": before the reset"});
+
+    pulse_core_reset(hold);
+    core_cycles(40);
+    rd_check(glob_addr(GL_TBCTRL), 32'd0, '1, {what, ": TBCTRL"});
+    wait_loaded(400, what);
+    check_held(200, what);
+
+    // A later write still acts
+    set_timebase(1, 0);
+    check_rate(0, 300, {what, ": TBCTRL write after the reset"});
+  endtask
+
+  // A load that waits for a 256-cycle prescaler boundary when the core
+  // reset comes. Both it and the disabled setting are taken, in that order.
+  task automatic timebase_reset_waiting(bit extra, bit write_after, int hold);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    string       what;
+
+    what = $sformatf("core reset of %0d cycles while TBCTRL load %0d waits", hold, extra ? 3 : 2);
+    reset_all();
+    clear_all_status();
+    wait_valid();
+    if (extra) set_timebase(1, 2);
+    set_timebase(1, 255);
+    host_write(glob_addr(GL_TBCTRL), 32'h0001);
+    rd_check(glob_addr(GL_TBSTAT), 32'h2, 32'h2, {what, ": TBSTAT before the reset"});
+
+    pulse_core_reset(hold);
+    core_cycles(40);
+    rd_check(glob_addr(GL_TBCTRL), 32'd0, '1, {what, ": TBCTRL"});
+    rd_check(glob_addr(GL_TBSTAT), 32'h2, 32'h2, {what, ": TBSTAT after the reset"});
+    if (write_after) begin
+      // The write waits until the disabled setting is taken, which may
+      // last two boundaries of the old prescaler.
+      ahb_raw(glob_addr(GL_TBCTRL), 1, 3'd2, 32'h0001, data, error, waits, aborted);
+      if (error || aborted) fail($sformatf("%s: TBCTRL write got ERROR", what));
+      rd_check(glob_addr(GL_TBCTRL), 32'h0001, '1, {what, ": TBCTRL after the write"});
+      wait_loaded(2000, what);
+      check_rate(0, 300, {what, ": TBCTRL write after the reset"});
+    end else begin
+      wait_loaded(2000, what);
+      check_held(tb_cycles(600), what);
+    end
+  endtask
+
+  task automatic test_reset_core_timebase();
+    int holds[3] = '{2, 11, 20};
+    watchdog_cycles = 90000;
+    for (int loads = 1; loads <= 4; loads++) begin
+      foreach (holds[i]) timebase_reset_trial(loads, holds[i]);
+    end
+    timebase_reset_waiting(0, 0, 5);
+    timebase_reset_waiting(1, 0, 17);
+    timebase_reset_waiting(0, 1, 9);
+    timebase_reset_waiting(1, 1, 3);
+  endtask
+
   // HOST RESET
   task automatic pulse_hresetn(int length);
     hresetn = 1'b0;
@@ -2531,6 +2839,594 @@ module tpu_tb;
     end
   endtask
 
+  // HOST RESET RELEASE
+  bit          release_watch = 0;   // hreadyout and hresp are checked in every cycle of hresetn low
+  bit          stray_on = 0;        // a NONSEQ transfer is put on the bus while hresetn is low
+  xfer_t       stray;
+  int          addr_edge[int];      // HCLK cycle after release that sampled each address phase
+  int          release_worst = 0;
+  int          release_busy_worst = 0;
+  localparam int BUSY_EXTRA = 8;    // cycles a held transfer may add waiting for an abandoned write
+
+  always @(negedge core_clk) begin
+    if (release_watch && !hresetn && (hreadyout !== 1'b1 || hresp !== 1'b0))
+      fail($sformatf("hreadyout %b hresp %b while hresetn is low, expected 1 0", hreadyout, hresp));
+  end
+
+  // Driven a little after the master, which holds the bus IDLE while hresetn is low.
+  always @(negedge core_clk) begin
+    if (hclk) begin
+      #(core_period * 0.05);
+      if (stray_on && !hresetn) begin
+        drive_xfer(stray);
+        hwdata = stray.wdata;
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (release_watch && data_on && data_waits == 0 && !addr_edge.exists(data_phase.id))
+      addr_edge[data_phase.id] = hclk_since_release;
+  end
+
+  // The length counts the HCLK cycles in which the master sees hresetn low.
+  task automatic release_hresetn(int length, real delay);
+    do @(posedge hclk); while (hresetn_low_samples < length);
+    #(core_period * delay);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic forget(int id);
+    res_data.delete(id);
+    res_error.delete(id);
+    res_waits.delete(id);
+    res_done.delete(id);
+    res_abort.delete(id);
+    addr_edge.delete(id);
+  endtask
+
+  // A transfer whose address phase is in cycle n after release cannot end
+  // before edge 4, the first with the slave out of reset. On a quiet core it
+  // ends within 8 cycles of edge 4.
+  task automatic check_first(int id, int slot, bit compare, logic [31:0] expected, bit busy, string what);
+    int waits;
+    ahb_wait(id);
+    if (!addr_edge.exists(id) || addr_edge[id] != slot)
+      fail($sformatf("%s: address phase in cycle %0d after release, expected %0d", what,
+                     addr_edge.exists(id) ? addr_edge[id] : -1, slot));
+    if (res_abort[id]) begin
+      fail($sformatf("%s: first transfer abandoned", what));
+    end else if (res_error[id]) begin
+      fail($sformatf("%s: first transfer got ERROR, expected OKAY", what));
+    end else begin
+      waits = res_waits[id];
+      if (busy && waits > release_busy_worst) release_busy_worst = waits;
+      if (!busy && waits > release_worst) release_worst = waits;
+      if (slot + waits + 1 < 4)
+        fail($sformatf("%s: first transfer in cycle %0d ended after %0d wait states, before the slave left reset", what, slot, waits));
+      if (slot + waits + 1 > (busy ? 12 + BUSY_EXTRA : 12))
+        fail($sformatf("%s: first transfer in cycle %0d took %0d wait states", what, slot, waits));
+      if (compare && res_data[id] !== expected)
+        fail($sformatf("%s: first read expected 0x%08h got 0x%08h (%0d wait states)", what, expected, res_data[id], waits));
+    end
+    forget(id);
+  endtask
+
+  task automatic check_second(int id, bit compare, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_collect(id, data);
+    addr_edge.delete(id);
+    if (compare && data !== expected)
+      fail($sformatf("%s: second read expected 0x%08h got 0x%08h", what, expected, data));
+  endtask
+
+  // Abandoned access
+  // kind 0 PRAM read, 1 PRAM write, 2 ENTRY read, 3 ENTRY write, 4 ID read,
+  // 5 PERF_SNAP write. The offset counts core edges from the one that samples
+  // the address phase, so -1 drops hresetn during the address phase.
+  task automatic release_abandon(int kind, int offset, int length, int slot, int trial, bit busy);
+    logic [13:0] addr;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] expected;
+    logic [31:0] probe_expected;
+    logic [31:0] data;
+    logic [13:0] probe_addr;
+    bit          write;
+    bit          aborted;
+    int          word;
+    int          channel;
+    int          probe_word;
+    int          second_word;
+    int          id;
+    int          first;
+    int          second;
+    real         delay;
+    string       what;
+
+    word = (trial * 5) % 32;
+    channel = busy ? 16 + trial % 8 : 8 + trial % 4;
+    value = $urandom;
+    write = kind[0];
+    case (kind)
+      0, 1: begin
+        addr = pram_addr(word);
+        old_value = m.pram[word];
+      end
+      2, 3: begin
+        addr = chan_addr(channel, CH_ENTRY);
+        old_value = m.chan[channel][CH_ENTRY];
+        value = value & 32'h7ff;
+      end
+      4: begin
+        addr = glob_addr(GL_ID);
+        old_value = BLOCK_ID;
+      end
+      default: begin
+        addr = glob_addr(GL_PERF_SNAP);
+        old_value = 32'd0;
+      end
+    endcase
+    delay = 0.1 + 0.15 * (trial % 3);
+    what = $sformatf("host release kind %0d offset %0d length %0d cycle %0d", kind, offset, length, slot);
+    if (busy) what = {what, " with thread traffic"};
+
+    // Access, then hresetn
+    @(posedge hclk);
+    id = ahb_issue(addr, write, 3'd2, value);
+    @(posedge core_clk);
+    if (offset >= 0) begin
+      @(posedge core_clk);
+      if (!(data_on && data_phase.id == id)) fail($sformatf("%s: address phase not on the expected edge", what));
+      repeat (offset) @(posedge core_clk);
+    end
+    #(core_period * (0.2 + 0.15 * ((offset + length + 1) % 5)));
+    hresetn = 1'b0;
+
+    // Probe right behind the release
+    probe_word = 32 + (trial * 7) % 32;
+    second_word = 32 + (trial * 7 + 5) % 32;
+    case (trial % 4)
+      0: begin
+        probe_addr = pram_addr(probe_word);
+        probe_expected = m.pram[probe_word];
+      end
+      1: begin
+        probe_addr = chan_addr(12 + trial % 4, CH_ENTRY);
+        probe_expected = m.chan[12 + trial % 4][CH_ENTRY];
+      end
+      2: begin
+        probe_addr = kind == 4 ? chan_addr(12, CH_ENTRY) : glob_addr(GL_ID);
+        probe_expected = kind == 4 ? m.chan[12][CH_ENTRY] : BLOCK_ID;
+      end
+      default: begin
+        probe_addr = glob_addr(GL_IRQ_ENABLE);
+        probe_expected = 32'd0;
+      end
+    endcase
+    if (slot == 1) begin
+      first = ahb_issue(probe_addr, 0, 3'd2, 32'd0);
+      second = ahb_issue(pram_addr(second_word), 0, 3'd2, 32'd0);
+    end
+    release_hresetn(length, delay);
+    if (slot > 1) begin
+      repeat (slot - 1) @(posedge hclk);
+      first = ahb_issue(probe_addr, 0, 3'd2, 32'd0);
+      second = ahb_issue(pram_addr(second_word), 0, 3'd2, 32'd0);
+    end
+
+    ahb_wait(id);
+    aborted = res_abort[id];
+    if (!aborted && res_error[id]) fail($sformatf("%s: access before hresetn got ERROR", what));
+    expected = kind == 0 ? m.pram[word] : kind == 2 ? m.chan[channel][CH_ENTRY] : BLOCK_ID;
+    if (!aborted && !write && res_data[id] !== expected)
+      fail($sformatf("%s: read before hresetn expected 0x%08h got 0x%08h", what, expected, res_data[id]));
+    forget(id);
+    check_first(first, slot, 1, probe_expected, busy, what);
+    check_second(second, 1, m.pram[second_word], what);
+
+    // Abandoned write done once or not at all
+    if (kind == 1 || kind == 3) begin
+      host_read(addr, data);
+      if (!aborted && data !== value)
+        fail($sformatf("%s: completed write left 0x%08h, expected 0x%08h", what, data, value));
+      else if (offset < 0 && data !== old_value)
+        fail($sformatf("%s: write seen only in reset left 0x%08h, expected 0x%08h", what, data, old_value));
+      else if (data !== old_value && data !== value)
+        fail($sformatf("%s: abandoned write left 0x%08h, neither old 0x%08h nor new 0x%08h", what, data, old_value, value));
+      if (kind == 1) m.pram[word] = data;
+      else m.chan[channel][CH_ENTRY] = data;
+    end
+    core_cycles(6);
+  endtask
+
+  // First transfers after a reset with nothing in flight
+  // kind 0 PRAM write, 1 PRAM read, 2 ENTRY write, 3 ENTRY read, 4 ID read,
+  // 5 PERF_SNAP write, 6 IRQ_ENABLE write, 7 DMA_ENABLE write, 8 IRQ_ENABLE read
+  task automatic release_first(int kind, int slot, int length, int trial);
+    logic [13:0] addr;
+    logic [13:0] next_addr;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] next_expected;
+    logic [31:0] snap;
+    logic [31:0] stray_expected;
+    bit          write;
+    int          word;
+    int          channel;
+    int          first;
+    int          second;
+    string       what;
+
+    word = (trial * 3) % 32;
+    channel = 8 + trial % 8;
+    value = $urandom;
+    write = 0;
+    next_addr = pram_addr(32 + trial % 32);
+    next_expected = m.pram[32 + trial % 32];
+    case (kind)
+      0: begin
+        addr = pram_addr(word);
+        write = 1;
+        next_addr = addr;
+        next_expected = value;
+      end
+      1: begin
+        addr = pram_addr(word);
+        expected = m.pram[word];
+        next_addr = chan_addr(channel, CH_ENTRY);
+        next_expected = m.chan[channel][CH_ENTRY];
+      end
+      2: begin
+        addr = chan_addr(channel, CH_ENTRY);
+        write = 1;
+        next_addr = addr;
+        next_expected = value & 32'h7ff;
+      end
+      3: begin
+        addr = chan_addr(channel, CH_ENTRY);
+        expected = m.chan[channel][CH_ENTRY];
+      end
+      4: begin
+        addr = glob_addr(GL_ID);
+        expected = BLOCK_ID;
+      end
+      5: begin
+        host_read(glob_addr(GL_CYCLE_SNAP), snap);
+        addr = glob_addr(GL_PERF_SNAP);
+        write = 1;
+        next_addr = glob_addr(GL_CYCLE_SNAP);
+      end
+      6: begin
+        addr = glob_addr(GL_IRQ_ENABLE);
+        write = 1;
+        next_addr = addr;
+        next_expected = value;
+      end
+      7: begin
+        addr = glob_addr(GL_DMA_ENABLE);
+        write = 1;
+        next_addr = addr;
+        next_expected = value;
+      end
+      default: begin
+        addr = glob_addr(GL_IRQ_ENABLE);
+        expected = 32'd0;
+      end
+    endcase
+    what = $sformatf("host release first kind %0d cycle %0d length %0d", kind, slot, length);
+
+    // Reset, with stray address phases in every other trial
+    stray.sel = 1;
+    stray.trans = 2'b10;
+    stray.addr = trial[1] ? glob_addr(GL_IRQ_ENABLE) : pram_addr(word);
+    stray.write = 1;
+    stray.size = 3'd2;
+    stray.wdata = ~value;
+    stray_on = trial[0];
+    @(posedge hclk);
+    #(core_period * 0.2);
+    hresetn = 1'b0;
+    if (slot == 1) begin
+      first = ahb_issue(addr, write, 3'd2, value);
+      second = ahb_issue(next_addr, 0, 3'd2, 32'd0);
+    end
+    release_hresetn(length, 0.1 + 0.15 * (trial % 3));
+    stray_on = 0;
+    if (slot > 1) begin
+      repeat (slot - 1) @(posedge hclk);
+      first = ahb_issue(addr, write, 3'd2, value);
+      second = ahb_issue(next_addr, 0, 3'd2, 32'd0);
+    end
+
+    check_first(first, slot, !write, expected, 0, what);
+    if (kind == 5) begin
+      check_second(second, 0, 32'd0, what);
+      host_read(glob_addr(GL_CYCLE_SNAP), next_expected);
+      if (next_expected === snap) fail($sformatf("%s: CYCLE_SNAP unchanged at 0x%08h", what, snap));
+    end else begin
+      check_second(second, 1, next_expected, what);
+    end
+    if (kind == 0) m.pram[word] = value;
+    if (kind == 2) m.chan[channel][CH_ENTRY] = value & 32'h7ff;
+
+    // Stray writes left no trace
+    if (trial[0]) begin
+      stray_expected = trial[1] ? (kind == 6 ? value : 32'd0) : m.pram[word];
+      rd_check(stray.addr, stray_expected, '1, $sformatf("%s: stray write target", what));
+    end
+    core_cycles(6);
+  endtask
+
+  // Address phases seen only while hresetn is low
+  // kind 0 PRAM write, 1 PRAM read, 2 IRQ_ENABLE write, 3 ENTRY write
+  task automatic release_stray(int kind, int length, int trial);
+    logic [31:0] data;
+    string       what;
+
+    what = $sformatf("host release stray kind %0d length %0d", kind, length);
+    stray.sel = 1;
+    stray.trans = 2'b10;
+    stray.write = kind != 1;
+    stray.size = 3'd2;
+    case (kind)
+      0, 1: begin
+        stray.addr = pram_addr(40 + trial % 8);
+        stray.wdata = ~m.pram[40 + trial % 8];
+      end
+      2: begin
+        stray.addr = glob_addr(GL_IRQ_ENABLE);
+        stray.wdata = 32'hffff_ffff;
+      end
+      default: begin
+        stray.addr = chan_addr(9, CH_ENTRY);
+        stray.wdata = m.chan[9][CH_ENTRY] ^ 32'h7ff;
+      end
+    endcase
+
+    @(posedge hclk);
+    #(core_period * 0.2);
+    hresetn = 1'b0;
+    stray_on = 1;
+    release_hresetn(length, 0.1 + 0.15 * (trial % 3));
+    stray_on = 0;
+
+    // The bus stays IDLE, so every cycle must be a zero-wait OKAY
+    repeat (20) begin
+      @(negedge core_clk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("%s: hreadyout %b hresp %b after release with no transfer", what, hreadyout, hresp));
+    end
+
+    case (kind)
+      0, 1: rd_check(stray.addr, m.pram[40 + trial % 8], '1, what);
+      2: rd_check(stray.addr, 32'd0, '1, what);
+      default: rd_check(stray.addr, m.chan[9][CH_ENTRY], '1, what);
+    endcase
+    core_cycles(6);
+  endtask
+
+  task automatic test_reset_host_release();
+    logic [31:0] words[$];
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    int          span[6];
+    logic [31:0] prog[$];
+    int          loop;
+    int          trial;
+
+    watchdog_cycles = 400000;
+    reset_all();
+    clear_all_status();
+    for (int i = 0; i < 64; i++) words.push_back($urandom);
+    load_pram(0, words);
+    for (int k = 8; k < 16; k++) ch_write(k, CH_ENTRY, 32'(100 + 53 * k));
+    release_watch = 1;
+
+    // Data phase of each kind, in core cycles
+    for (int kind = 0; kind < 6; kind++) begin
+      case (kind)
+        0, 1: ahb_raw(pram_addr(63), kind, 3'd2, m.pram[63], data, error, waits, aborted);
+        2, 3: ahb_raw(chan_addr(15, CH_ENTRY), kind - 2, 3'd2, m.chan[15][CH_ENTRY], data, error, waits, aborted);
+        4: ahb_raw(glob_addr(GL_ID), 0, 3'd2, 32'd0, data, error, waits, aborted);
+        default: ahb_raw(glob_addr(GL_PERF_SNAP), 1, 3'd2, 32'd0, data, error, waits, aborted);
+      endcase
+      span[kind] = 2 * (waits + 1);
+    end
+
+    trial = 0;
+    for (int kind = 0; kind < 6; kind++) begin
+      for (int length = 1; length <= 4; length++) begin
+        for (int offset = -1; offset <= span[kind]; offset++) begin
+          release_abandon(kind, offset, length, 1 + trial % 3, trial, 0);
+          trial++;
+        end
+      end
+    end
+
+    trial = 0;
+    for (int kind = 0; kind < 9; kind++) begin
+      for (int slot = 1; slot <= 3; slot++) begin
+        for (int length = 1; length <= 4; length++) begin
+          release_first(kind, slot, length, trial);
+          trial++;
+        end
+      end
+    end
+
+    trial = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int length = 1; length <= 4; length++) begin
+        for (int rep = 0; rep < 3; rep++) begin
+          release_stray(kind, length, trial);
+          trial++;
+        end
+      end
+    end
+
+    // Channel-register traffic
+    // Nearly every ME stage writes a channel register, so that a host write
+    // to these channels lasts until its forced slot and can still be pending
+    // when the bridge sees the release. Short pulses only, for the same reason.
+    prog.delete();
+    asm_setup(prog);
+    loop = 800 + prog.size();
+    repeat (100) prog.push_back(asm_wrc(0, CH_HOSTREQ));
+    prog.push_back(asm_br(COND_ALWAYS, 0, 0, loop));
+    load_code(800, prog);
+    for (int k = 16; k < 24; k++) ch_setup(k, 800, ctrl_word(1, 1));
+    start_threads(32'h00ff_0000);
+    trial = 0;
+    for (int kind = 1; kind < 4; kind += 2) begin
+      for (int length = 1; length <= 2; length++) begin
+        for (int offset = -1; offset <= span[kind] + 8; offset++) begin
+          for (int gap = 0; gap < 3; gap++) begin
+            core_cycles(gap);
+            release_abandon(kind, offset, length, 1 + trial % 3, trial, 1);
+            trial++;
+          end
+        end
+      end
+    end
+
+    check_pram(0, 64, "host release");
+    release_watch = 0;
+    $display("FIGURE release_wait_states %0d", release_worst);
+    $display("FIGURE release_wait_states_busy %0d", release_busy_worst);
+  endtask
+
+  // HOST RESET AGAINST REQUEST FLAGS
+  // Every thread waits for a PRAM flag and then writes OUTCTL once with a
+  // toggle and both request bits, so its ch_out change marks the cycle of its
+  // only set request. hresetn is released among these writes. A request from
+  // a write before the slave's synchronous copy releases must be dropped, one
+  // three or more cycles after it must set both flags, and the cycles between
+  // are free.
+  int request_dropped = 0;         // writes just before the release
+  int request_kept = 0;
+  int hclk_parity = 0;             // core_cycle modulo 2 after an HCLK rising edge
+  int request_offset [32];         // cycles from the flag write to each channel's OUTCTL write
+
+  task automatic request_round(int length, int channel, real delay, int round);
+    logic [31:0] irq_status;
+    logic [31:0] dma_status;
+    longint      flag;
+    longint      release_edge;
+    longint      target;
+    longint      written [32];
+    int          previous [32];
+    int          offset;
+    string       what;
+
+    what = channel < 0 ? "request flags without host reset" :
+           $sformatf("request flags, hresetn of %0d HCLK cycles in round %0d", length, round);
+    load_pram(960, '{32'd0});
+    foreach (previous[k]) previous[k] = toggles[k];
+    start_threads('1);
+    core_cycles(80);
+    log_cycle.delete();
+    log_chan.delete();
+    log_on = 1;
+    load_pram(960, '{32'd1});
+    flag = core_cycle;
+
+    // The release edge lands one or two cycles after the chosen channel's
+    // write. It is the third HCLK edge after hresetn rises, and hresetn
+    // falls on the HCLK edge 2 length + 6 cycles before it.
+    release_edge = 0;
+    if (channel >= 0) begin
+      target = flag + request_offset[channel] + 1;
+      if (target % 2 != hclk_parity) target++;
+      while (core_cycle < target - 2 * length - 8) @(negedge core_clk);
+      @(posedge hclk);
+      #(core_period * 0.2);
+      hresetn = 1'b0;
+      release_hresetn(length, delay);
+      release_edge = core_cycle + 6;
+      core_cycles(24);
+    end
+    wait_idle('1, 100, what);
+    log_on = 0;
+
+    foreach (written[k]) begin
+      written[k] = logged_change(k, 0);
+      if (logged_count(k) != 1 || toggles[k] != previous[k] + 1)
+        fail($sformatf("bench: %s: channel %0d wrote OUTCTL %0d times", what, k, logged_count(k)));
+      if (channel < 0) request_offset[k] = int'(written[k] - flag);
+    end
+
+    host_read(glob_addr(GL_IRQ_STATUS), irq_status);
+    host_read(glob_addr(GL_DMA_STATUS), dma_status);
+    for (int k = 0; k < 32; k++) begin
+      offset = int'(written[k] - release_edge);
+      if (channel < 0) begin
+        if (!irq_status[k] || !dma_status[k])
+          fail($sformatf("%s: channel %0d wrote OUTCTL, IRQ_STATUS 0x%08h DMA_STATUS 0x%08h", what, k, irq_status, dma_status));
+      end else if (offset >= 3) begin
+        if (!irq_status[k] || !dma_status[k])
+          fail($sformatf("%s: channel %0d wrote OUTCTL at release +%0d, IRQ_STATUS 0x%08h DMA_STATUS 0x%08h",
+                         what, k, offset, irq_status, dma_status));
+      end else if (offset < 0) begin
+        if (irq_status[k] || dma_status[k])
+          fail($sformatf("%s: channel %0d wrote OUTCTL at release %0d, IRQ_STATUS 0x%08h DMA_STATUS 0x%08h",
+                         what, k, offset, irq_status, dma_status));
+      end
+      if (channel >= 0 && offset >= -2 && offset < 0) request_dropped++;
+      if (channel >= 0 && offset >= 3 && offset <= 5) request_kept++;
+    end
+    host_write(glob_addr(GL_IRQ_STATUS), '1);
+    host_write(glob_addr(GL_DMA_STATUS), '1);
+  endtask
+
+  task automatic test_reset_host_requests();
+    logic [31:0] prog[$];
+    int          loop;
+    int          first;
+    int          last;
+    int          round;
+
+    watchdog_cycles = 80000;
+    reset_all();
+    clear_all_status();
+    asm_setup(prog);
+    push_const(prog, 5, 24'hf);
+    loop = 900 + prog.size();
+    prog.push_back(asm_ld(4, 0, 960));
+    prog.push_back(asm_br(COND_EQ, 4, 0, loop));
+    prog.push_back(asm_wrc(5, CH_OUTCTL));
+    prog.push_back(asm_end());
+    load_code(900, prog);
+    for (int k = 0; k < 32; k++) ch_setup(k, 900, ctrl_word(2, 1));
+    @(posedge hclk);
+    #(core_period * 0.2);
+    hclk_parity = int'(core_cycle % 2);
+
+    // Write times after the flag
+    request_round(0, -1, 0.0, 0);
+    first = request_offset[0];
+    last = request_offset[0];
+    foreach (request_offset[k]) begin
+      if (request_offset[k] < first) first = request_offset[k];
+      if (request_offset[k] > last) last = request_offset[k];
+    end
+    $display("request flags: OUTCTL writes %0d to %0d cycles after the flag", first, last);
+
+    // Release right behind single writes
+    round = 0;
+    for (int length = 1; length <= 3; length++) begin
+      for (int step = 0; step < 6; step++) begin
+        request_round(length, (7 * round + 3) % 32, 0.1 + 0.1 * ((step + length) % 4), round);
+        round++;
+      end
+    end
+    $display("request flags: %0d writes in the two cycles before a release, %0d three to five cycles after",
+             request_dropped, request_kept);
+    if (request_dropped < 9 || request_kept < 4)
+      fail($sformatf("bench: only %0d writes just before and %0d just after a release", request_dropped, request_kept));
+  endtask
+
   // TIME-BASE RESET
   task automatic tb_reset_round(int pre, string what);
     logic [31:0] data;
@@ -2642,6 +3538,106 @@ module tpu_tb;
     end
   endtask
 
+  // TIME-BASE RESET AGAINST THE VALID PATH
+  // In silicon the time-valid flag may reach the core's synchronizer up to
+  // 3 ns after the Gray bits. The simulator has no such delay, so the run
+  // forces a late copy of the flag onto the synchronizer input. tb_rst_n then
+  // falls just before a TBCLK edge that a core edge follows within the skew,
+  // and the core must never take a time from after the restart as valid.
+  localparam real VALID_SKEW = 3.0;   // ns
+  logic    valid_late = 1'b0;
+  realtime core_rise = 0.0;
+  realtime core_rise_before = 0.0;
+  int      skew_hits = 0;            // core edges that saw the late flag still high
+
+  always @(posedge core_clk) begin
+    core_rise_before = core_rise;
+    core_rise = $realtime;
+  end
+
+  always @(dut.u_tbase.valid) begin
+    #(VALID_SKEW);
+    valid_late = dut.u_tbase.valid;
+  end
+
+  task automatic skew_trial(real lead, real after);
+    logic [31:0] now;
+    logic [31:0] unused;
+    logic [23:0] value_a;
+    logic [23:0] value_b;
+    int          ids[$];
+    int          previous [32];
+    realtime     tb_edge;
+    realtime     core_edge;
+    real         period;
+    real         slip;
+    string       what;
+
+    what = $sformatf("tb_rst_n %0.2f ns before a TBCLK edge, core edge %0.2f ns after it", lead, after);
+
+    // Matches reached only at time 0
+    do host_read(glob_addr(GL_TIME), now); while (now[23:0] < 24'h40);
+    ids.delete();
+    for (int k = 0; k < 32; k++) begin
+      if (k < 16) begin
+        value_a = 24'h800001 + 24'(k);
+        value_b = 24'h800000 + now[23:0] - 24'(k);
+      end else begin
+        value_a = now[23:0] + 24'h100000 + 24'(k);
+        value_b = now[23:0] + 24'h200000;
+      end
+      ids.push_back(ahb_issue(chan_addr(k, CH_MATCHA), 1, 3'd2, {8'd0, value_a}));
+      ids.push_back(ahb_issue(chan_addr(k, CH_MATCHB), 1, 3'd2, {8'd0, value_b}));
+    end
+    foreach (ids[i]) ahb_collect(ids[i], unused);
+    for (int k = 0; k < 32; k++)
+      rd_check(chan_addr(k, CH_STATUS), 32'h300, 32'h316, $sformatf("%s: STATUS of channel %0d before the reset", what, k));
+    foreach (previous[k]) previous[k] = toggles[k];
+
+    // Place a TBCLK edge after a core edge
+    @(posedge tb_clk);
+    tb_edge = $realtime + TB_PERIOD;
+    period = core_rise - core_rise_before;
+    core_edge = core_rise + period * $ceil((tb_edge - core_rise) / period);
+    slip = core_edge - after - tb_edge;
+    while (slip < 0.0) slip += period;
+    tb_clk_slip = slip;
+    #(TB_PERIOD + slip - lead);
+    tb_rst_n = 1'b0;
+    @(posedge core_clk);
+    if (valid_late) skew_hits++;
+    repeat (4) @(posedge tb_clk);
+    #($urandom_range(40000) * 0.001);
+    tb_rst_n = 1'b1;
+    wait_valid();
+
+    for (int k = 0; k < 32; k++) begin
+      rd_check(chan_addr(k, CH_STATUS), 32'h010, 32'h316, $sformatf("%s: STATUS of channel %0d after the restart", what, k));
+      if (toggles[k] != previous[k]) fail($sformatf("%s: ch_out[%0d] changed at the restart", what, k));
+    end
+    clear_all_status();
+  endtask
+
+  task automatic test_reset_tb_skew();
+    real leads[4] = '{0.3, 0.9, 1.6, 2.4};
+    real afters[4] = '{0.2, 0.8, 1.4, 2.6};
+
+    watchdog_cycles = 90000;
+    reset_all();
+    force dut.u_tsync.valid = valid_late;
+    clear_all_status();
+    wait_valid();
+    set_timebase(1, 0);
+    for (int k = 0; k < 16; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 3, 1, 1));
+    for (int k = 16; k < 32; k++) ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 1, 3, 0));
+
+    foreach (leads[i]) begin
+      foreach (afters[j]) skew_trial(leads[i], afters[j]);
+    end
+    $display("time-base reset: %0d of 16 trials with the late flag high at the first core edge", skew_hits);
+    if (skew_hits < 8) fail($sformatf("bench: only %0d core edges fell inside the skew of the time-valid flag", skew_hits));
+  endtask
+
   // SCAN CLOCKING
   // With scan_mode at 1 and scan_en at 0 the flops keep their function but
   // every tree runs on scan_clk. The functional clocks are stopped low first
@@ -2723,7 +3719,8 @@ module tpu_tb;
     drive_idle();
     case (test_name)
       "workload", "latency", "isa", "scheduler", "host", "channel", "timebase", "reset_core", "reset_host", "reset_tb",
-      "scan":
+      "scan", "reset_host_release", "reset_core_pulse", "reset_core_timebase", "reset_tb_skew", "host_store_collision",
+      "reset_host_requests":
         started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2806,6 +3803,14 @@ module tpu_tb;
 
   initial begin
     wait (started);
+    if (test_name == "reset_host_release") begin
+      test_reset_host_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
     if (test_name == "reset_tb") begin
       test_reset_tb();
       finish_run();
@@ -2816,6 +3821,46 @@ module tpu_tb;
     wait (started);
     if (test_name == "scan") begin
       test_scan();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core_pulse") begin
+      test_reset_core_pulse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core_timebase") begin
+      test_reset_core_timebase();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_tb_skew") begin
+      test_reset_tb_skew();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "host_store_collision") begin
+      test_host_store_collision();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_host_requests") begin
+      test_reset_host_requests();
       finish_run();
     end
   end
