@@ -1,10 +1,11 @@
 # RELEASES 1.4 AND 2.2
 # Both grades are laid out from synthesis of the current sources. After each
 # flow's own ECO rounds, scripted stages run on the routed database: on the
-# 79 MHz grade the capture hold stage, which gives a delay cell to each TBCLK
-# crossing first stage that misses hold in capture, and on both grades the
-# scan enable stage, which rebuilds the root of the scan enable tree as a
-# placed trunk.
+# 79 MHz grade the 90 MHz grade's last round (antenna readings at SRAM pins,
+# slew on long branches) and the capture hold stage, which gives a delay
+# cell to each TBCLK crossing first stage that misses hold in capture, and
+# on both grades the scan enable stage, which rebuilds the root of the scan
+# enable tree as a placed trunk.
 SCAN_EN_STAGE = eco/scan_en_eco.tcl eco/scan_en_tree.tcl flow/extract_parasitics.tcl
 TYPICAL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CAPTURE_FIRST_STAGES = ^u_tsync\.u_(gray|valid|ack)_sync\.stage1|^u_tbase\.(u_toggle_sync\.stage1|u_return_sync\.stage1|pre_cur|en_cur)
@@ -34,21 +35,57 @@ define scan_en_eco
 	grep -E 'FLW-00(60|8[1-4])' $(5)
 endef
 
+# 79 MHZ GRADE: LAST ROUND
+# The 90 MHz grade's last round (grade90/eco_last.tcl) on the flow's final
+# layout, with the func constraints: sign-off read two SRAM pins over the
+# antenna ratio and two of the router's antenna-load cells over 1.5 ns of
+# slew at ss on the layout without it.
+R14_DIR = build/r14
+R14_LAST_VARIANT = last_round
+R14_LAST_RESULTS = $(FLOW_WORK)/results/sky130hd/$(TOP)/$(R14_LAST_VARIANT)
+R14_LAST_OBJECTS = $(FLOW_WORK)/objects/sky130hd/$(TOP)/$(R14_LAST_VARIANT)
+R14_LAST_DEF = $(R14_DIR)/last_round.def
+R14_SDC = constraints/func.sdc
+
+$(R14_LAST_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(R14_SDC) grade90/eco_last.tcl grade90/antenna_check.tcl
+	rm -rf $(R14_LAST_RESULTS) $(R14_LAST_OBJECTS)
+	mkdir -p $(R14_LAST_RESULTS) $(R14_LAST_OBJECTS)
+	DEF_SOURCE_ODB=$(ECO_RESULTS)/6_final.odb DEF_OUTPUT=$(R14_LAST_OBJECTS)/last.def \
+	  $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(R14_LAST_OBJECTS)/last_def.log 2>&1
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(R14_LAST_OBJECTS)/last.def \
+	  EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre EXTRACT_SPEF=$(R14_LAST_OBJECTS)/last_slow.spef \
+	  openroad -exit -no_init flow/extract_parasitics.tcl > $(R14_LAST_OBJECTS)/last_slow.log 2>&1
+	test -s $(R14_LAST_OBJECTS)/last_slow.spef
+	$(call grade90_antenna_check,$(R14_LAST_OBJECTS)/last.def,$(R14_LAST_OBJECTS)/last_antenna.rpt)
+	ECO_INPUT_ODB=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$@ ECO_WORK_DIR=$(R14_LAST_OBJECTS) \
+	  ECO_SLOW_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" ECO_SPEF_SLOW=$(R14_LAST_OBJECTS)/last_slow.spef \
+	  ECO_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_SDC=$(R14_SDC) \
+	  ECO_ANTENNA_REPORT=$(R14_LAST_OBJECTS)/last_antenna.rpt ECO_SLEW_LIMIT=1.5 \
+	  MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 MIN_CLK_ROUTING_LAYER=met3 \
+	  $(PNR_SCRIPT_RUN) grade90/eco_last.tcl > $(FLOW_WORK)/eco_last_round.log 2>&1 \
+	  || (tail -20 $(FLOW_WORK)/eco_last_round.log; exit 1)
+	grep -E 'FLW-00(6[025]|7[01]|91)' $(FLOW_WORK)/eco_last_round.log
+
+$(R14_LAST_DEF): $(R14_LAST_RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	cp $(R14_SDC) $(R14_LAST_RESULTS)/6_1_fill.sdc
+	cp $(R14_SDC) $(R14_LAST_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(R14_LAST_VARIANT) SDC_FILE=$(CURDIR)/$(R14_SDC) do-6_report
+	DEF_SOURCE_ODB=$(R14_LAST_RESULTS)/6_final.odb DEF_OUTPUT=$@ $(PNR_SCRIPT_RUN) flow/export_def.tcl
+
 # 79 MHZ GRADE: CAPTURE HOLD STAGE
-# The flow's final layout is extracted at ss, tt and ff as sign-off
+# The last round's layout is extracted at ss, tt and ff as sign-off
 # extracts it, and each first stage that misses hold in capture gets one
 # delay cell. Only the nets at those cells are routed again.
-R14_DIR = build/r14
 R14_CAPTURE_VARIANT = capture_hold
 R14_CAPTURE_RESULTS = $(FLOW_WORK)/results/sky130hd/$(TOP)/$(R14_CAPTURE_VARIANT)
 R14_CAPTURE_OBJECTS = $(FLOW_WORK)/objects/sky130hd/$(TOP)/$(R14_CAPTURE_VARIANT)
 R14_CAPTURE_DEF = $(R14_DIR)/capture_hold.def
-R14_SDC = constraints/func.sdc
 
-$(R14_CAPTURE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb constraints/capture.sdc eco/capture_hold.tcl
+$(R14_CAPTURE_RESULTS)/6_1_fill.odb: $(R14_LAST_DEF) constraints/capture.sdc eco/capture_hold.tcl
 	rm -rf $(R14_CAPTURE_RESULTS) $(R14_CAPTURE_OBJECTS)
 	mkdir -p $(R14_CAPTURE_RESULTS) $(R14_CAPTURE_OBJECTS)
-	DEF_SOURCE_ODB=$(ECO_RESULTS)/6_final.odb DEF_OUTPUT=$(R14_CAPTURE_OBJECTS)/start.def \
+	DEF_SOURCE_ODB=$(R14_LAST_RESULTS)/6_final.odb DEF_OUTPUT=$(R14_CAPTURE_OBJECTS)/start.def \
 	  $(PNR_SCRIPT_RUN) flow/export_def.tcl > $(R14_CAPTURE_OBJECTS)/start_def.log 2>&1
 	for corner in slow typical fast; do \
 	  rules=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$(case $$corner in slow) echo max;; typical) echo nom;; *) echo min;; esac).calibre; \
@@ -57,7 +94,7 @@ $(R14_CAPTURE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb constraints/capt
 	    openroad -exit -no_init flow/extract_parasitics.tcl > $(R14_CAPTURE_OBJECTS)/start_$$corner.log 2>&1 & \
 	done; wait
 	for corner in slow typical fast; do test -s $(R14_CAPTURE_OBJECTS)/start_$$corner.spef || exit 1; done
-	ECO_INPUT_ODB=$(ECO_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$@ ECO_WORK_DIR=$(R14_CAPTURE_OBJECTS) \
+	ECO_INPUT_ODB=$(R14_LAST_RESULTS)/6_final.odb ECO_OUTPUT_ODB=$@ ECO_WORK_DIR=$(R14_CAPTURE_OBJECTS) \
 	  ECO_SLOW_LIBS="$(SLOW_LIB) $(MACRO_LIBS)" ECO_TYPICAL_LIBS="$(TYPICAL_LIB) $(MACRO_LIBS)" \
 	  ECO_FAST_LIBS="$(FAST_LIB) $(MACRO_LIBS)" ECO_SPEF_SLOW=$(R14_CAPTURE_OBJECTS)/start_slow.spef \
 	  ECO_SPEF_TYPICAL=$(R14_CAPTURE_OBJECTS)/start_typical.spef ECO_SPEF_FAST=$(R14_CAPTURE_OBJECTS)/start_fast.spef \

@@ -23,8 +23,10 @@
 #   diode at its far end, over the slew limit again (ANTENNA_104, 1.70 ns).
 #
 # Only new, resized or moved cells move, only their nets are routed again,
-# and antennas are repaired with diodes alone, since the router's repeaters
-# and load gates on long nets are what broke the slew limit.
+# and antennas are cured by the route's metal bridges, then by diodes alone,
+# since the router's repeaters and load gates on long nets are what broke
+# the slew limit. Left to its own cure, the route put a load gate back on a
+# branch whose gates this round had removed (run R13).
 
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 
@@ -208,6 +210,17 @@ set slew_buffers 0
 set removed_gates 0
 foreach name $slew_pins {
   set slash [string last / $name]
+  # An output port reads the slew of its driver's net into the port's load;
+  # sign-off judges ports against their own limits, so none is buffered here.
+  if {$slash < 0} {
+    utl::warn FLW 91 "slew at port $name is left to the port's own limits"
+    continue
+  }
+  # A pin at the far end of a branch already handled may be gone with its
+  # antenna-load cell.
+  if {$name in $handled} {
+    continue
+  }
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} {
     utl::error FLW 66 "slew report names $name, which the layout does not hold"
@@ -216,9 +229,6 @@ foreach name $slew_pins {
   # does not stand for.
   set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
   if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {$name in $handled} {
     continue
   }
   set net [$iterm getNet]
@@ -424,7 +434,7 @@ proc drc_nets {file} {
   close $in
   return [list $count $names]
 }
-detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300
+detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300 -bridge_antennas
 set attempts 0
 lassign [drc_nets $drc_file] count names
 while {$count > 0 && $attempts < 3} {
@@ -438,7 +448,7 @@ while {$count > 0 && $attempts < 3} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300
+  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300 -bridge_antennas
   lassign [drc_nets $drc_file] count names
 }
 if {$count > 0} {
@@ -448,7 +458,7 @@ if {$count > 0} {
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 30 -diode_only
-  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300
+  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 24 -droute_time_limit 300 -bridge_antennas
   incr rounds
 }
 
