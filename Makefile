@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route final eco power-sources clock-report check-placed check-floorplan bench early early-synth ci ci-signoff signoff validate clean FORCE
+.PHONY: all synth floorplan place cts route final eco power-sources clock-report check-placed check-floorplan bench skew-test early early-synth ci ci-signoff signoff validate clean FORCE
 all: synth
 
 # The netlist that the equivalence check compares with the RTL; a later stage
@@ -65,7 +65,6 @@ synth: build/synth/$(TOP).v build/synth/cells.txt
 # marked old with -o, since otherwise every call would redo them.
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
-FLOW_OUTLINE = $(FLOW_WORK)/outline.mk
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
@@ -75,13 +74,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(CURDIR)/build/synth/$(TOP).sdc \
   SRAM_LIB_DIR=$(CURDIR)/$(MACRO_DIR) \
   ADDITIONAL_LEFS="$(addprefix $(CURDIR)/,$(MACRO_LEFS))" \
-  FLOOR_OUTLINE=$(FLOW_OUTLINE) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
-
-$(FLOW_OUTLINE): build/synth/$(TOP).v flow/outline.py $(MACRO_LEFS)
-	mkdir -p $(@D)
-	python3 flow/outline.py --netlist $< --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	  $(addprefix --lef ,$(MACRO_LEFS)) --output $@
 
 # The stock flow sees neither a new netlist (its own synthesis is marked old)
 # nor edited hooks, so when the content of either changes every later stage
@@ -95,10 +88,10 @@ $(FLOW_RESULTS)/1_2_yosys.v: build/synth/$(TOP).v build/synth/$(TOP).sdc $(FLOW_
 	cp build/synth/$(TOP).v $@
 	cp build/synth/$(TOP).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) floorplan
 
-place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+place: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) place
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/power_sources.toml $(FLOW_WORK)/
 
@@ -123,16 +116,16 @@ check-floorplan: build/flow/placed.def
 	  --config flow/config.mk --chains build/flow/scan_chains.txt
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
-cts: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+cts: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) cts
 
-route: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+route: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) route
 
 FINAL_PICTURE_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix $(CURDIR)/,$(MACRO_LEFS))
 
-final: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUTLINE)
+final: $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) finish
 	DEF_SOURCE_ODB=$(FLOW_RESULTS)/6_final.odb DEF_OUTPUT=$(FLOW_WORK)/final.def $(PNR_SCRIPT_RUN) flow/export_def.tcl
 	klayout -zz -rd gds=$(FLOW_RESULTS)/6_final.gds -r flow/gds_pins.py
@@ -239,6 +232,23 @@ bench: $(BENCH_FILES) $(RTL_FILES)
 	done; \
 	echo "$$(( $(words $(BENCH_RUNS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
+# TIME-BASE RESET WITH A LATE VALID FLAG
+# The bench's reset_tb_skew run under a top that delays the time-valid flag
+# by 3 ns on its way to the core's synchronizer, as wire and reset-tree
+# delays may in silicon. The bench reaches nothing inside the design itself,
+# so this run stays out of its list. Without the delay no core edge sees the
+# late flag and the run fails.
+SKEW_DIR = build/skew
+skew-test: $(BENCH_FILES) $(RTL_FILES) tests/timebase/tb_valid_skew.sv
+	mkdir -p $(SKEW_DIR)
+	verilator --binary --timing -j $(THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module tb_valid_skew -Mdir $(SKEW_DIR)/obj \
+	  $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) tests/timebase/tb_valid_skew.sv $(CELL_MODELS) > $(SKEW_DIR)/build.log 2>&1 \
+	  || (tail -30 $(SKEW_DIR)/build.log; exit 1)
+	$(SKEW_DIR)/obj/Vtb_valid_skew +test=reset_tb_skew +period_ns=$(BENCH_PERIOD) > $(SKEW_DIR)/reset_tb_skew.log 2>&1; \
+	  grep -E '^time-base reset|BENCH' $(SKEW_DIR)/reset_tb_skew.log; \
+	  grep -q '^BENCH PASS' $(SKEW_DIR)/reset_tb_skew.log && ! grep -q 'BENCH FAIL' $(SKEW_DIR)/reset_tb_skew.log
+
 # SIGN-OFF
 validate:
 	signoff validate $(SIGNOFF_CONFIG)
@@ -250,11 +260,11 @@ early: build/flow/placed.def $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/placed.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Sign-off of release 1.4's sources, bench, mutants and coverage, then
-# synthesis, the flow through placement with its checks, early sign-off of
+# Sign-off of release 1.4's sources, bench, mutants and coverage, the bench's
+# time-base reset run with the late valid flag, then synthesis, the flow through placement with its checks, early sign-off of
 # the placed layout, and equivalence of the placed netlist with the RTL.
 # Then the 90 MHz grade's bench and early sign-off.
-ci: ci-signoff synth check-placed early check-floorplan equivalence grade90-ci
+ci: ci-signoff skew-test synth check-placed early check-floorplan equivalence grade90-ci
 
 ci-signoff: $(MACRO_LIBS) $(MACRO_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci

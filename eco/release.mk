@@ -226,7 +226,7 @@ signoff-1.4: r14-layout
 	$(MAKE) -k r14-checks
 
 r14-checks:
-	$(MAKE) -k scan-en-report clock-report hold-report xcheck scan-shift capture-test size-report equivalence \
+	$(MAKE) -k skew-test scan-en-report clock-report hold-report xcheck scan-shift capture-test size-report equivalence \
 	  CLOCK_MODES="func shift capture" CLOCK_DEF_FILE=$(R14_FINAL_DEF) CLOCK_OUT_DIR=$(R14_DIR) \
 	  HOLD_CAPTURE_PATTERN='$(CAPTURE_FIRST_STAGES)' \
 	  FINAL_ODB=$(R14_RESULTS)/6_final.odb FINAL_SDC=$(R14_RESULTS)/6_final.sdc FINAL_DEF=$(R14_FINAL_DEF) \
@@ -244,7 +244,7 @@ signoff-2.2: g22-layout
 	$(MAKE) -k g22-checks
 
 g22-checks:
-	$(MAKE) -k scan-en-report clock-report hold-report xcheck scan-shift capture-test size-report grade90-equivalence \
+	$(MAKE) -k grade90-skew-test scan-en-report clock-report hold-report xcheck scan-shift capture-test size-report grade90-equivalence \
 	  SCAN_EN_DEF=$(G22_FINAL_DEF) SCAN_EN_SDC=$(GRADE90_SDC_DIR)/capture.sdc SCAN_EN_DIR=$(G22_DIR)/scan_en \
 	  CLOCK_MODES="$(GRADE90_MODES)" CLOCK_DEF_FILE=$(G22_FINAL_DEF) CLOCK_SDC_DIR=$(GRADE90_SDC_DIR) \
 	  CLOCK_OUT_DIR=$(G22_DIR) HOLD_CAPTURE_PATTERN='$(CAPTURE_FIRST_STAGES)' \

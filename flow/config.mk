@@ -27,11 +27,13 @@ export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_L
 export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
 # FLOORPLAN
-# The outline is sized from the synthesized cell area by outline.py. Pins are
-# placed by script with the floorplan: with FOOTPRINT_TCL set, the flow skips
-# its own pin placer and the placement without pins.
-FLOOR_OUTLINE ?= $(PROJECT_DIR)/build/flow/outline.mk
-include $(FLOOR_OUTLINE)
+# The outline is the one frozen with the RTL, which outline.py sized from
+# release 1.0's synthesized cell area (45% at 1.4:1); both grades keep it,
+# and with it the pin positions. Pins are placed by script with the
+# floorplan: with FOOTPRINT_TCL set, the flow skips its own pin placer and
+# the placement without pins.
+export DIE_AREA = 0 0 2778.4 1994.96
+export CORE_AREA = 10.12 10.12 2768.28 1984.84
 export FOOTPRINT_TCL = $(FLOOR_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOOR_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 20 20

@@ -85,12 +85,7 @@
       "+test=reset_host",
       "+test=reset_host_release",
       "+test=reset_tb",
-      "+test=scan",
-      "+test=reset_core_pulse",
-      "+test=reset_core_timebase",
-      "+test=reset_tb_skew",
-      "+test=host_store_collision",
-      "+test=reset_host_requests"
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

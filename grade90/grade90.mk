@@ -16,7 +16,7 @@ GRADE90_BENCH = tb/tpu_tb.sv
 GRADE90_SYNTH = $(GRADE90_DIR)/synth/$(TOP).v
 
 .PHONY: grade90-synth grade90-place grade90-cts grade90-grt grade90-route grade90-final \
-  grade90-eco grade90-timing grade90-clock-report grade90-bench grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci grade90-crossing-margins
+  grade90-eco grade90-timing grade90-clock-report grade90-bench grade90-skew-test grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci grade90-crossing-margins
 
 # BENCH
 # Verilator build of the bench on the grade's RTL, every listed run at both
@@ -27,6 +27,11 @@ grade90-bench: $(GRADE90_BENCH)
 	    BENCH_FILES="$(call grade90_list,d["bench"]["files"])" BENCH_PERIOD=$$period \
 	    BENCH_RUNS="$(call grade90_list,[p[1:] for p in d["bench"]["plusargs"]])" || failed=1; \
 	done; test $$failed -eq 0
+
+# The time-base reset run with the late valid flag, on the grade's RTL.
+grade90-skew-test:
+	$(MAKE) --no-print-directory skew-test RTL_FILES="$(GRADE90_RTL_FILES)" BENCH_PERIOD=11.111 \
+	  SKEW_DIR=$(GRADE90_DIR)/skew
 
 # SYNTHESIS
 $(GRADE90_DIR)/synth.sha: $(GRADE90_DESIGN) $(GRADE90_RTL_FILES) $(GRADE90_SDC) tools/synth.tcl FORCE
@@ -126,7 +131,7 @@ grade90-early: grade90-place $(GRADE90_BENCH) $(MACRO_LIBS) $(MACRO_LEFS)
 # The bench at the grade's clocks as sign-off runs it, the lockstep
 # comparison of the AHB slaves, then the flow through placement, early
 # sign-off of the placed layout and equivalence of its netlist with the RTL.
-grade90-ci: $(GRADE90_BENCH) grade90-ready-compare grade90-ready-broken grade90-early
+grade90-ci: $(GRADE90_BENCH) grade90-ready-compare grade90-ready-broken grade90-early grade90-skew-test
 	signoff run $(SIGNOFF_CONFIG_90) --only lock,design,bench --out $(GRADE90_DIR)/signoff_ci -j $(GRADE90_THREADS)
 	$(MAKE) grade90-equivalence EQ_NETLIST=$(GRADE90_DIR)/placed.v
 

@@ -1532,7 +1532,7 @@ module tpu_tb;
     logic [31:0] prog[$];
     int          loop;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = core_cycle + 80000;   // may follow another test in its run
     reset_all();
     clear_all_status();
     load_stubs(1024, 24'h010101, 0);
@@ -2575,7 +2575,7 @@ module tpu_tb;
     real         hclk_period;
     int          trial;
 
-    watchdog_cycles = 90000;
+    watchdog_cycles = core_cycle + 90000;   // may follow another test in its run
     reset_all();
     clear_all_status();
     for (int i = 0; i < 64; i++) words.push_back($urandom);
@@ -2708,7 +2708,7 @@ module tpu_tb;
 
   task automatic test_reset_core_timebase();
     int holds[3] = '{2, 11, 20};
-    watchdog_cycles = 90000;
+    watchdog_cycles = core_cycle + 90000;   // may follow another test in its run
     for (int loads = 1; loads <= 4; loads++) begin
       foreach (holds[i]) timebase_reset_trial(loads, holds[i]);
     end
@@ -3387,7 +3387,7 @@ module tpu_tb;
     int          last;
     int          round;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = core_cycle + 80000;   // may follow another test in its run
     reset_all();
     clear_all_status();
     asm_setup(prog);
@@ -3540,12 +3540,16 @@ module tpu_tb;
 
   // TIME-BASE RESET AGAINST THE VALID PATH
   // In silicon the time-valid flag may reach the core's synchronizer up to
-  // 3 ns after the Gray bits. The simulator has no such delay, so the run
-  // forces a late copy of the flag onto the synchronizer input. tb_rst_n then
-  // falls just before a TBCLK edge that a core edge follows within the skew,
-  // and the core must never take a time from after the restart as valid.
+  // 3 ns after the Gray bits. The simulator has no such delay, so this run
+  // goes under a top of its own (tests/timebase/tb_valid_skew.sv, make
+  // skew-test) that forces a late copy of the flag onto the synchronizer
+  // input. tb_rst_n then falls just before a TBCLK edge that a core edge
+  // follows within the skew, and the core must never take a time from after
+  // the restart as valid. Without that top no core edge sees the late flag,
+  // and the run fails.
   localparam real VALID_SKEW = 3.0;   // ns
-  logic    valid_late = 1'b0;
+  logic    valid_late = 1'b0;          // the late copy, driven by the top of tests/timebase
+  bit      skew_on = 0;                // that top forces the late copy from here on
   realtime core_rise = 0.0;
   realtime core_rise_before = 0.0;
   int      skew_hits = 0;            // core edges that saw the late flag still high
@@ -3553,11 +3557,6 @@ module tpu_tb;
   always @(posedge core_clk) begin
     core_rise_before = core_rise;
     core_rise = $realtime;
-  end
-
-  always @(dut.u_tbase.valid) begin
-    #(VALID_SKEW);
-    valid_late = dut.u_tbase.valid;
   end
 
   task automatic skew_trial(real lead, real after);
@@ -3624,7 +3623,7 @@ module tpu_tb;
 
     watchdog_cycles = 90000;
     reset_all();
-    force dut.u_tsync.valid = valid_late;
+    skew_on = 1;
     clear_all_status();
     wait_valid();
     set_timebase(1, 0);
@@ -3719,8 +3718,7 @@ module tpu_tb;
     drive_idle();
     case (test_name)
       "workload", "latency", "isa", "scheduler", "host", "channel", "timebase", "reset_core", "reset_host", "reset_tb",
-      "scan", "reset_host_release", "reset_core_pulse", "reset_core_timebase", "reset_tb_skew", "host_store_collision",
-      "reset_host_requests":
+      "scan", "reset_host_release", "reset_tb_skew":
         started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -3765,6 +3763,7 @@ module tpu_tb;
     wait (started);
     if (test_name == "host") begin
       test_host();
+      test_host_store_collision();
       finish_run();
     end
   end
@@ -3789,6 +3788,8 @@ module tpu_tb;
     wait (started);
     if (test_name == "reset_core") begin
       test_reset_core();
+      test_reset_core_pulse();
+      test_reset_core_timebase();
       finish_run();
     end
   end
@@ -3805,6 +3806,7 @@ module tpu_tb;
     wait (started);
     if (test_name == "reset_host_release") begin
       test_reset_host_release();
+      test_reset_host_requests();
       finish_run();
     end
   end
@@ -3827,40 +3829,8 @@ module tpu_tb;
 
   initial begin
     wait (started);
-    if (test_name == "reset_core_pulse") begin
-      test_reset_core_pulse();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "reset_core_timebase") begin
-      test_reset_core_timebase();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
     if (test_name == "reset_tb_skew") begin
       test_reset_tb_skew();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "host_store_collision") begin
-      test_host_store_collision();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "reset_host_requests") begin
-      test_reset_host_requests();
       finish_run();
     end
   end
