@@ -51,11 +51,14 @@ foreach port {core_clk hclk tb_clk} {
 
 # SRAM CLOCK BRANCHES
 # Each macro clock pin hangs on a clkbuf_16 beside the CORE_CLK tap nearest
-# to it along x, and each of those gets a small tree of its own. From one
-# root beside the multiplexer the branch crossed 4 mm to the far clk1 pins
-# of the upper row and arrived at 3.6 ns at ss, later than the registers,
-# once the register trees were shortened. The branches are delayed at their
-# roots to the registers' mean below.
+# to it along x, one for the pins north of the tap and one for those south
+# of it, and each of those gets a small tree of its own. From one root
+# beside the multiplexer the branch crossed 4 mm to the far clk1 pins of the
+# upper row and arrived at 3.6 ns at ss, later than the registers, once the
+# register trees were shortened. With the register bank and the upper row
+# on one branch, the tree split in the upper row and ran back 1.1 mm to the
+# bank, whose clock then came at 3.90 ns at ss (run R13). The branches are
+# delayed at their roots to the registers' mean below.
 set tap_drivers {}
 foreach inst [$block getInsts] {
   if {[string match core_clock_tap_driver_* [$inst getName]]} {
@@ -68,6 +71,7 @@ foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set pin_x [[$iterm getBBox] xMin]
+  set pin_y [[$iterm getBBox] yMin]
   set nearest ""
   set nearest_distance 0
   foreach tap $tap_drivers {
@@ -77,14 +81,16 @@ foreach entry $::sram_clock_pins {
       set nearest_distance $distance
     }
   }
-  dict lappend branch_pins [$nearest getName] $iterm
+  set side [expr {$pin_y < [lindex [$nearest getLocation] 1] ? "south" : "north"}]
+  dict lappend branch_pins [list [$nearest getName] $side] $iterm
   lappend sram_pins [get_pins $inst_name/$pin_name]
 }
 
 set sram_roots {}
 set sram_nets {}
 set index 0
-dict for {tap_name iterms} $branch_pins {
+dict for {branch iterms} $branch_pins {
+  lassign $branch tap_name side
   set tap [$block findInst $tap_name]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] sram_clock_root_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
@@ -92,7 +98,8 @@ dict for {tap_name iterms} $branch_pins {
   [$root findITerm A] connect [[$tap findITerm X] getNet]
   [$root findITerm X] connect $net
   lassign [$tap getLocation] x y
-  $root setLocation $x [expr {$y + [[$tap getMaster] getHeight]}]
+  set height [[$tap getMaster] getHeight]
+  $root setLocation $x [expr {$side eq "south" ? $y - $height : $y + $height}]
   $root setPlacementStatus PLACED
   set pins {}
   foreach iterm $iterms {
@@ -101,7 +108,7 @@ dict for {tap_name iterms} $branch_pins {
   }
   lappend sram_roots [list [$root getName] $pins]
   lappend sram_nets [$net getName]
-  utl::info FLW 57 "[$root getName] beside $tap_name drives [llength $iterms] SRAM clock pins"
+  utl::info FLW 57 "[$root getName] beside $tap_name drives [llength $iterms] SRAM clock pins $side of it"
   incr index
 }
 detailed_placement
@@ -183,10 +190,29 @@ proc pad_root {clock port target limit} {
 }
 # SRAM BRANCH DELAYS
 # Buffers go in ahead of each branch root, one at a time, as at the HCLK
-# root.
+# root. A branch that arrives over 0.1 ns after the registers' mean takes the
+# trunk ahead of its tap's driver instead, one clkbuf_16 earlier: the upper
+# row west of tap 0 came at 3.81 ns at ss from its tap (run R13).
 foreach branch $sram_roots {
   lassign $branch root_name pins
-  lassign [[$block findInst $root_name] getLocation] x y
+  set root [$block findInst $root_name]
+  lassign [$root getLocation] x y
+  set held_net ""
+  set mean [mean_arrival $pins]
+  if {$mean > $core_mean + 0.1} {
+    set tap [[[$root findITerm A] getNet] getFirstOutput]
+    set trunk_net [[[$tap getInst] findITerm A] getNet]
+    # The trunk is held from repair; it is freed for this connection and
+    # the branch's delay buffers below.
+    set held_net $trunk_net
+    set held [$trunk_net isDoNotTouch]
+    $trunk_net setDoNotTouch 0
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $trunk_net
+    estimate_parasitics -placement
+    utl::info FLW 59 [format "%s: mean %.3f ns from %s, now from the trunk net %s" \
+      $root_name $mean [[$tap getInst] getName] [$trunk_net getName]]
+  }
   set count 0
   set previous {}
   set step 0.2
@@ -207,6 +233,9 @@ foreach branch $sram_roots {
     set_dont_touch $buffer
     incr count
     estimate_parasitics -placement
+  }
+  if {$held_net ne ""} {
+    $held_net setDoNotTouch $held
   }
 }
 
