@@ -65,6 +65,23 @@ detmold_tpu_1_3,setup_slack_ns,0.428415
 detmold_tpu_1_3,synth_cells,28573
 detmold_tpu_1_3,timed_endpoints,54397
 detmold_tpu_1_3,wire_length_um,4.36663e+06
+detmold_tpu_1_4,bench_issue_per_kcycle,1000
+detmold_tpu_1_4,bench_pin_latency_cycles,10
+detmold_tpu_1_4,bench_release_wait_states,9
+detmold_tpu_1_4,bench_release_wait_states_busy,10
+detmold_tpu_1_4,cell_area_um2,441122
+detmold_tpu_1_4,core_area_um2,5.43909e+06
+detmold_tpu_1_4,die_area_um2,5.5428e+06
+detmold_tpu_1_4,excepted_endpoints,401
+detmold_tpu_1_4,exceptions,17
+detmold_tpu_1_4,hold_slack_ns,0.053099
+detmold_tpu_1_4,max_delays_ns,12.6
+detmold_tpu_1_4,period_ns,12.658
+detmold_tpu_1_4,power_mw,117.53
+detmold_tpu_1_4,setup_slack_ns,0.687406
+detmold_tpu_1_4,synth_cells,28912
+detmold_tpu_1_4,timed_endpoints,54688
+detmold_tpu_1_4,wire_length_um,4.49961e+06
 detmold_tpu_90,bench_issue_per_kcycle,1000
 detmold_tpu_90,bench_pin_latency_cycles,10
 detmold_tpu_90,bench_release_wait_states,9
@@ -99,3 +116,20 @@ detmold_tpu_90_2_1,setup_slack_ns,0.765275
 detmold_tpu_90_2_1,synth_cells,31027
 detmold_tpu_90_2_1,timed_endpoints,54434
 detmold_tpu_90_2_1,wire_length_um,4.80956e+06
+detmold_tpu_90_2_2,bench_issue_per_kcycle,1000
+detmold_tpu_90_2_2,bench_pin_latency_cycles,10
+detmold_tpu_90_2_2,bench_release_wait_states,9
+detmold_tpu_90_2_2,bench_release_wait_states_busy,10
+detmold_tpu_90_2_2,cell_area_um2,458323
+detmold_tpu_90_2_2,core_area_um2,5.43909e+06
+detmold_tpu_90_2_2,die_area_um2,5.5428e+06
+detmold_tpu_90_2_2,excepted_endpoints,357
+detmold_tpu_90_2_2,exceptions,19
+detmold_tpu_90_2_2,hold_slack_ns,0.036408
+detmold_tpu_90_2_2,max_delays_ns,11.1
+detmold_tpu_90_2_2,period_ns,11.111
+detmold_tpu_90_2_2,power_mw,125.269
+detmold_tpu_90_2_2,setup_slack_ns,0.963269
+detmold_tpu_90_2_2,synth_cells,31305
+detmold_tpu_90_2_2,timed_endpoints,54673
+detmold_tpu_90_2_2,wire_length_um,4.98933e+06
