@@ -403,3 +403,53 @@ so every figure that rests on them is an estimate.
      - 0
      - 448,735
      - `Releases 1.3 and 2.1: the release run <release_1_3_2_1.rst>`_
+   * - R13a to R13e
+     - 782cf56 to e93490f
+     - release 1.4's layout on the repaired RTL, in five forms: an outline sized from the netlist (2781.16 um), two SRAM pins over the antenna ratio and two load cells over 1.5 ns of slew, the last round's two stops and its load gate put back, then the frozen outline with CORE_CLK at 3.898 and 3.810 ns at ss
+     - +0.687 to +0.705
+     - 0
+     - +0.05 (capture, ff)
+     - 0
+     - 0
+     - not recorded
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - R13
+     - 3e0648b
+     - release 1.4's layout: flow, two rounds, last round, capture hold and scan enable stages; a late SRAM branch fed from the trunk (CORE_CLK 3.774 ns, SCAN_CLK 3.845 ns at ss)
+     - +0.687
+     - 0
+     - +0.053 (capture, ff)
+     - 0
+     - 0
+     - not recorded
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - G9
+     - 01bd31c
+     - release 2.2's layout: the grade's flow, three rounds and the scan enable stage
+     - +0.963
+     - 0
+     - +0.036 (capture, ff)
+     - 0
+     - 0
+     - 458,323
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - S10
+     - 3e0648b
+     - signoff run detmold_tpu_1_4 --record on R13: SIGNOFF PASS, 29 checks passed; project checks all passed but SCAN_CLK insertion (3.845 ns)
+     - +0.687
+     - 0
+     - +0.053 (capture, ff)
+     - not recorded
+     - 0
+     - not recorded
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - S11
+     - e93490f (layout of 01bd31c)
+     - signoff run detmold_tpu_90_2_2 --record on G9: SIGNOFF PASS, 29 checks passed; every project check passed
+     - +0.963
+     - 0
+     - +0.036 (capture, ff)
+     - not recorded
+     - 0
+     - 458,323
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
