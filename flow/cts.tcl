@@ -27,6 +27,11 @@ foreach port {core_clk hclk tb_clk} {
   utl::info FLW 41 "[$mux getName] moved to its port $port"
 }
 
+# The CORE_CLK multiplexer drives the trunk inverter (0.038 pF of input), on
+# which a mux2_4 takes 0.13 ns more than on a clkbuf_16 at ss (90 MHz grade).
+# A mux2_8 gives back 0.09 ns of that on every CORE_CLK and SCAN_CLK register.
+[clock_mux core_clk] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+
 # SCAN CLOCK INPUT
 # The input buffer on scan_clk was left 160 um up from its port, outside the
 # southwest region, and fed the three multiplexers back down that wire
@@ -87,10 +92,16 @@ utl::info FLW 43 "[llength $gates] clock gates sized to sdlclkp_4"
 # CORE_CLK TRUNK
 # The tree builder reached the middle of the logic band in three clkbuf_16
 # stages that zigzagged over 2.2 mm (1.7 ns at ss). The trunk is placed by
-# hand instead. One clkbuf_16 beside the multiplexer drives a single wire
-# to three taps, each a clkbuf_16 at the centroid of a third of the
-# CORE_CLK registers (split by x), and the tree builder starts at the taps.
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# hand instead. One driver beside the multiplexer drives a single wire to
+# three taps, each at the centroid of a third of the CORE_CLK registers
+# (split by x), and the tree builder starts at the taps.
+#
+# Driver and taps are clkinv_16, and the two inversions keep the clock's
+# polarity at the taps. As clkbuf_16 the driver took 0.68 ns on the
+# 0.58 pF trunk at ss and left 0.91 to 0.96 ns of slew at the taps, which
+# then took 0.72 to 0.81 ns each (run R13); on the 90 MHz grade's trunk,
+# inverters switch the taps 0.4 ns earlier.
+set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set sinks {}
 foreach iterm [$core_root getITerms] {
   if {![$iterm isInputSignal]} {
@@ -124,9 +135,9 @@ foreach sink $sinks {
 
 set trunk_net [odb::dbNet_create $block core_clock_trunk]
 $trunk_net setSigType CLOCK
-set trunk_driver [odb::dbInst_create $block $buffer_master core_clock_trunk_driver]
+set trunk_driver [odb::dbInst_create $block $inverter_master core_clock_trunk_driver]
 [$trunk_driver findITerm A] connect $core_root
-[$trunk_driver findITerm X] connect $trunk_net
+[$trunk_driver findITerm Y] connect $trunk_net
 set mux [clock_mux core_clk]
 lassign [$mux getLocation] x y
 $trunk_driver setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
@@ -151,9 +162,9 @@ set assigned 0
 for {set tap 0} {$tap < $tap_count} {incr tap} {
   set tap_net [odb::dbNet_create $block core_clock_tap_$tap]
   $tap_net setSigType CLOCK
-  set tap_driver [odb::dbInst_create $block $buffer_master core_clock_tap_driver_$tap]
+  set tap_driver [odb::dbInst_create $block $inverter_master core_clock_tap_driver_$tap]
   [$tap_driver findITerm A] connect $trunk_net
-  [$tap_driver findITerm X] connect $tap_net
+  [$tap_driver findITerm Y] connect $tap_net
   set limit [expr {$tap == $tap_count - 1 ? $register_count : ($tap + 1) * $register_count / $tap_count}]
   set count 0
   set sum_x 0.0

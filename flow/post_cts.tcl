@@ -95,7 +95,7 @@ dict for {branch iterms} $branch_pins {
   set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] sram_clock_root_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$root findITerm A] connect [[$tap findITerm X] getNet]
+  [$root findITerm A] connect [[$tap findITerm Y] getNet]
   [$root findITerm X] connect $net
   lassign [$tap getLocation] x y
   set height [[$tap getMaster] getHeight]
@@ -191,8 +191,9 @@ proc pad_root {clock port target limit} {
 # SRAM BRANCH DELAYS
 # Buffers go in ahead of each branch root, one at a time, as at the HCLK
 # root. A branch that arrives over 0.1 ns after the registers' mean takes the
-# trunk ahead of its tap's driver instead, one clkbuf_16 earlier: the upper
-# row west of tap 0 came at 3.81 ns at ss from its tap (run R13).
+# trunk ahead of its tap's driver instead, one stage earlier: the upper row
+# west of tap 0 came at 3.81 ns at ss from its tap (run R13). The trunk
+# carries the inverted clock, so the branch's root becomes a clkinv_16 there.
 foreach branch $sram_roots {
   lassign $branch root_name pins
   set root [$block findInst $root_name]
@@ -207,8 +208,15 @@ foreach branch $sram_roots {
     set held_net $trunk_net
     set held [$trunk_net isDoNotTouch]
     $trunk_net setDoNotTouch 0
-    [$root findITerm A] disconnect
+    set branch_net [[$root findITerm X] getNet]
+    set orient [$root getOrient]
+    odb::dbInst_destroy $root
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] $root_name]
     [$root findITerm A] connect $trunk_net
+    [$root findITerm Y] connect $branch_net
+    $root setOrient $orient
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
     estimate_parasitics -placement
     utl::info FLW 59 [format "%s: mean %.3f ns from %s, now from the trunk net %s" \
       $root_name $mean [[$tap getInst] getName] [$trunk_net getName]]
