@@ -14,7 +14,8 @@ SIGNOFF_CONFIG_2_2 = signoff/detmold_tpu_90_2_2.toml
 # SIGNOFF_FLAGS=--release runs a release's sign-off under the release bars.
 SIGNOFF_FLAGS ?=
 
-.PHONY: r14-layout r14-checks r14-views signoff-1.4 g22-layout g22-checks g22-views signoff-2.2 \
+.PHONY: r14-layout r14-checks r14-views r14-crossing-margins signoff-1.4 g22-layout g22-checks g22-views \
+  g22-crossing-margins signoff-2.2 \
   scan-en-report scan-en-pictures capture-test
 
 # $(1) is the routed database, $(2) the output, $(3) the work folder, $(4)
@@ -233,6 +234,9 @@ r14-checks:
 	  CHECK_DIR=$(R14_DIR)/checks EQ_NETLIST=$(R14_DIR)/checks/final.v \
 	  EQ_DIR=$(realpath build)/signoff/equivalence_1_4
 
+r14-crossing-margins: $(R14_FINAL_DEF)
+	$(MAKE) crossing-margins MARGIN_DEF=$(R14_FINAL_DEF) MARGIN_SDC=$(R14_SDC) MARGIN_DIR=$(R14_DIR)/margins
+
 r14-views: $(R14_FINAL_DEF)
 	$(MAKE) views VIEWS_ODB=$(R14_RESULTS)/6_final.odb VIEWS_GDS=$(R14_RESULTS)/6_final.gds \
 	  VIEWS_SDC_DIR=constraints VIEWS_DIR=$(R14_DIR)/views VIEWS_WORK=$(R14_DIR)/views_work
@@ -252,6 +256,9 @@ g22-checks:
 	  FINAL_DEF=$(G22_FINAL_DEF) CHAIN_FILE=$(GRADE90_RESULTS)/scan_chains.txt \
 	  CHECK_DIR=$(G22_DIR)/checks SIZE_NETLIST=$(GRADE90_SYNTH) \
 	  EQ_NETLIST=$(G22_DIR)/checks/final.v
+
+g22-crossing-margins: $(G22_FINAL_DEF)
+	$(MAKE) crossing-margins MARGIN_DEF=$(G22_FINAL_DEF) MARGIN_SDC=$(GRADE90_SDC) MARGIN_DIR=$(G22_DIR)/margins
 
 g22-views: $(G22_FINAL_DEF)
 	$(MAKE) views VIEWS_ODB=$(G22_RESULTS)/6_final.odb VIEWS_GDS=$(G22_RESULTS)/6_final.gds \

@@ -16,7 +16,7 @@ GRADE90_BENCH = tb/tpu_tb.sv
 GRADE90_SYNTH = $(GRADE90_DIR)/synth/$(TOP).v
 
 .PHONY: grade90-synth grade90-place grade90-cts grade90-grt grade90-route grade90-final \
-  grade90-eco grade90-timing grade90-clock-report grade90-bench grade90-skew-test grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci grade90-crossing-margins
+  grade90-eco grade90-timing grade90-clock-report grade90-bench grade90-skew-test grade90-checks grade90-views grade90-early-synth grade90-early grade90-ci grade90-crossing-margins crossing-margins
 
 # BENCH
 # Verilator build of the bench on the grade's RTL, every listed run at both
@@ -241,18 +241,22 @@ grade90-views: $(GRADE90_FINAL_DEF)
 	  VIEWS_SDC_DIR=$(GRADE90_SDC_DIR) VIEWS_DIR=$(GRADE90_DIR)/views VIEWS_WORK=$(GRADE90_DIR)/views_work
 
 # CROSSING MARGINS
-# Worst setup and hold between CORE_CLK and HCLK on the final layout in func,
-# at ss, tt and ff, each corner in a session of its own.
+# Worst setup and hold between CORE_CLK and HCLK in func on a final layout
+# (MARGIN_DEF with MARGIN_SDC), at ss, tt and ff, each corner in a session
+# of its own.
 GRADE90_MARGIN_DIR = $(GRADE90_DIR)/margins
-grade90-crossing-margins: $(GRADE90_FINAL_DEF) $(MACRO_LIBS)
-	mkdir -p $(GRADE90_MARGIN_DIR)
+grade90-crossing-margins: $(GRADE90_FINAL_DEF)
+	$(MAKE) crossing-margins MARGIN_DEF=$(GRADE90_FINAL_DEF) MARGIN_SDC=$(GRADE90_SDC) MARGIN_DIR=$(GRADE90_MARGIN_DIR)
+
+crossing-margins: $(MACRO_LIBS)
+	mkdir -p $(MARGIN_DIR)
 	@failed=0; for corner in ss tt ff; do \
 	  case $$corner in ss) rules=max; lib=$(SLOW_LIB);; tt) rules=nom; lib=$(TYPICAL_LIB);; ff) rules=min; lib=$(FAST_LIB);; esac; \
-	  EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(GRADE90_FINAL_DEF) \
-	    EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre EXTRACT_SPEF=$(GRADE90_MARGIN_DIR)/$$corner.spef \
-	    openroad -exit -no_init flow/extract_parasitics.tcl > $(GRADE90_MARGIN_DIR)/$$corner.extract.log 2>&1 || failed=1; \
-	  TIMING_LEFS="$(EXTRACT_LEFS)" TIMING_DEF=$(GRADE90_FINAL_DEF) TIMING_LIBS="$$lib $(MACRO_LIBS)" \
-	    TIMING_SPEF=$(GRADE90_MARGIN_DIR)/$$corner.spef TIMING_CORNER=$$corner TIMING_SDC=$(GRADE90_SDC) \
-	    openroad -exit -no_init grade90/crossing_margins.tcl > $(GRADE90_MARGIN_DIR)/$$corner.log 2>&1 || failed=1; \
-	  grep -E '^(ss|tt|ff) ' $(GRADE90_MARGIN_DIR)/$$corner.log || failed=1; \
+	  EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$(MARGIN_DEF) \
+	    EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre EXTRACT_SPEF=$(MARGIN_DIR)/$$corner.spef \
+	    openroad -exit -no_init flow/extract_parasitics.tcl > $(MARGIN_DIR)/$$corner.extract.log 2>&1 || failed=1; \
+	  TIMING_LEFS="$(EXTRACT_LEFS)" TIMING_DEF=$(MARGIN_DEF) TIMING_LIBS="$$lib $(MACRO_LIBS)" \
+	    TIMING_SPEF=$(MARGIN_DIR)/$$corner.spef TIMING_CORNER=$$corner TIMING_SDC=$(MARGIN_SDC) \
+	    openroad -exit -no_init grade90/crossing_margins.tcl > $(MARGIN_DIR)/$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(ss|tt|ff) ' $(MARGIN_DIR)/$$corner.log || failed=1; \
 	done; test $$failed -eq 0
