@@ -846,8 +846,8 @@ without moving TBCLK in func.
    * - CORE_CLK
      - at most 3.8 ns, aim 3.0 to 3.4 ns
      - 0.7 ns
-     - one clkbuf_16 trunk driver to three taps, leaf trees, SRAM branches
-       from the taps
+     - one clkinv_16 trunk driver to three clkinv_16 taps, leaf trees, SRAM
+       branches from the taps
    * - HCLK
      - at most 3.8 ns
      - 0.7 ns
@@ -868,18 +868,18 @@ clkbuf_16 cells about 1 mm apart. Each stage cost 0.35 to 0.55 ns at ss, and
 the taps were reached at 2.0 ns, so the trees came to 4.4 to 5.6 ns (run
 C1). The stage delay is set by the driver charging the wire, not by the
 wire's resistance: the trunk net has 0.48 pF of extracted wire capacitance,
-and its Elmore delay is tens of picoseconds. As built, one clkbuf_16 beside
+and its Elmore delay is tens of picoseconds. As built, one driver beside
 the clock multiplexer drives a single trunk net (met3 and met4, double
-spacing) to three clkbuf_16 taps at the centroids of the west, middle and
-east thirds of the registers, and the tree builder works below the taps. The
-trunk cells are kept fixed and out of the repairs, and the time base and the
-clock unit sit in a corner region beside the clock pins, because
-legalization otherwise pushed the trunk driver 180 um away.
+spacing) to three taps at the centroids of the west, middle and east thirds
+of the registers, and the tree builder works below the taps. The trunk cells
+are kept fixed and out of the repairs, and the time base and the clock unit
+sit in a corner region beside the clock pins, because legalization otherwise
+pushed the trunk driver 180 um away.
 
-The trunk reaches the taps at 1.15 ns at ss with 0.85 ns of slew, and the
-slow edge costs each tap about 0.25 ns. We tried the two ways to sharpen it
-on the placed layout with the tree builder below the taps (placement
-estimate at ss, latest register):
+A clkbuf_16 at ss adds about 1 ns for each pF it drives, so a second stage
+on the trunk costs more than the slow edge that it removes. We tried two
+such trunks on the placed layout, with clkbuf_16 cells and the tree builder
+below the taps (placement estimate at ss, latest register):
 
 * a repeater 0.9 mm out on the trunk: the taps' slew fell to 0.50 ns, but
   they were reached 0.30 ns later, and the registers came to 3.62 ns against
@@ -888,24 +888,28 @@ estimate at ss, latest register):
   3.67 ns, because the tree builder then padded the near taps behind the
   multiplexer
 
-A clkbuf_16 at ss adds about 1 ns for each pF it drives, so a second stage
-costs more than the slow edge that it removes. The single trunk stays, and
-the gain came from below the taps. With the tree builder's own clustering
-every tap had five or six buffer levels under it. Leaves of up to 30 sinks
-within 150 um remove one level, and the routed CORE_CLK insertion at ss fell
-from 3.97 to 3.69 ns (runs R3 and R6).
+The single trunk stays, and its driver and taps are clkinv_16, whose two
+inversions keep the clock's polarity at the taps. A clkinv_16 drives the
+0.58 pF trunk faster than a clkbuf_16 and gives the taps a sharper edge. Its
+input is 0.04 pF, so the CORE_CLK multiplexer is a mux2_8. With buffers the
+taps were reached with 0.91 to 0.96 ns of slew and the routed CORE_CLK
+insertion at ss was 3.77 ns (run R13). With inverters the taps see 0.75 to
+0.85 ns, and the latest register is at 3.54 ns (run R14). Leaves of up to 30
+sinks within 150 um keep one buffer level fewer under each tap than the tree
+builder's own clustering.
 
 HCLK is built to CORE_CLK's insertion delay at the bridge registers, from the
 same buffer cells and at a similar depth, and delayed at its root to the
 bridge's mean arrival. TBCLK has few flops and would come out near 1.2 ns.
 Clock buffers at its root bring it to 2.9 ns at most. In shift the TBCLK
-tree is still about 0.6 ns shorter than CORE_CLK's below the multiplexers,
-so the scan input of the TBCLK multiplexer gets clock buffers for that
-difference, less the 0.17 ns of the scan input buffer that feeds it. The
+tree is still shorter than CORE_CLK's below the multiplexers (0.32 ns in
+R14's placement estimate), so the scan input of the TBCLK multiplexer gets
+clock buffers for that difference, less the 0.17 ns of the scan input buffer
+that feeds it (one buffer in R14). The
 CORE_CLK multiplexer takes scan_clk from the port itself, beside that
-buffer, so that the deepest tree does not carry the buffer's delay. In R6
-SCAN_CLK arrives within 0.35 ns at ss over all three trees, and TBCLK stays
-at 2.79 ns in func.
+buffer, so that the deepest tree does not carry the buffer's delay. In R14
+SCAN_CLK reaches its latest register at 3.61 ns at ss and arrives within
+0.53 ns over all three trees, and TBCLK stays at 2.80 ns in func.
 
 Clock gates (tpu_clock_gate, with SCE on scan_en) drive at most 16 flops each.
 A leaf of 24 flops was estimated at about 200 ps of clock slew, against the
