@@ -435,7 +435,7 @@ so every figure that rests on them is an estimate.
      - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
    * - S10
      - 3e0648b
-     - signoff run detmold_tpu_1_4 --record on R13: SIGNOFF PASS, 29 checks passed; project checks all passed but SCAN_CLK insertion (3.845 ns)
+     - signoff run detmold_tpu_1_4 --record on R13: SIGNOFF PASS, 29 checks passed; project checks all passed but SCAN_CLK insertion (3.845 ns); superseded by S12
      - +0.687
      - 0
      - +0.053 (capture, ff)
@@ -452,4 +452,24 @@ so every figure that rests on them is an estimate.
      - not recorded
      - 0
      - 458,323
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - R14
+     - 27f84bd
+     - release 1.4's layout from the tree onwards: trunk driver and taps as clkinv_16, CORE_CLK multiplexer as mux2_8, then the rounds and stages of R13 (CORE_CLK 3.540 ns, SCAN_CLK 3.609 ns at ss)
+     - +0.505
+     - 0
+     - +0.062 (capture, ff)
+     - 236 at global routing
+     - 0
+     - 440,093
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - S12
+     - 27f84bd
+     - signoff run detmold_tpu_1_4 --record on R14: SIGNOFF PASS, 29 checks passed; every project check passed
+     - +0.505
+     - 0
+     - +0.062 (capture, ff)
+     - not recorded
+     - 0
+     - 440,093
      - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_

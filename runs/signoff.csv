@@ -69,19 +69,19 @@ detmold_tpu_1_4,bench_issue_per_kcycle,1000
 detmold_tpu_1_4,bench_pin_latency_cycles,10
 detmold_tpu_1_4,bench_release_wait_states,9
 detmold_tpu_1_4,bench_release_wait_states_busy,10
-detmold_tpu_1_4,cell_area_um2,441122
+detmold_tpu_1_4,cell_area_um2,440093
 detmold_tpu_1_4,core_area_um2,5.43909e+06
 detmold_tpu_1_4,die_area_um2,5.5428e+06
-detmold_tpu_1_4,excepted_endpoints,401
+detmold_tpu_1_4,excepted_endpoints,413
 detmold_tpu_1_4,exceptions,17
-detmold_tpu_1_4,hold_slack_ns,0.053099
+detmold_tpu_1_4,hold_slack_ns,0.062385
 detmold_tpu_1_4,max_delays_ns,12.6
 detmold_tpu_1_4,period_ns,12.658
-detmold_tpu_1_4,power_mw,117.53
-detmold_tpu_1_4,setup_slack_ns,0.687406
+detmold_tpu_1_4,power_mw,117.792
+detmold_tpu_1_4,setup_slack_ns,0.505031
 detmold_tpu_1_4,synth_cells,28912
-detmold_tpu_1_4,timed_endpoints,54688
-detmold_tpu_1_4,wire_length_um,4.49961e+06
+detmold_tpu_1_4,timed_endpoints,54694
+detmold_tpu_1_4,wire_length_um,4.48937e+06
 detmold_tpu_90,bench_issue_per_kcycle,1000
 detmold_tpu_90,bench_pin_latency_cycles,10
 detmold_tpu_90,bench_release_wait_states,9

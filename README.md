@@ -14,88 +14,68 @@ outline with the same pins: 79 MHz (level detmold_tpu, release 1.4) and
 
 ![Routed layout of release 1.4](doc/img/routed.png)
 
-The picture is R13, the routed layout of release 1.4: six SRAMs in two rows
+The picture is R14, the routed layout of release 1.4: six SRAMs in two rows
 in the north half, the two register banks and the logic in the south band,
 the clock pins at the south-west corner and the channel pins on the east
 edge.
 
 ## Status
 
-Releases 1.4 (79 MHz) and 2.2 (90 MHz) are the current releases. They
-repair five faults of the released RTL, at the ports:
-
-- A core_rst_n pulse between two HCLK edges reset the core but not the AHB
-  slave's view of it, and a waiting core-range transfer could end OKAY with
-  its write lost or a read of 0. The slave now sees the reset through a flag
-  that the port clears at once, ahead of its HCLK synchronizer, and such a
-  transfer ends with ERROR.
-- A core reset after an even number of TBCTRL loads left the time base
-  running, and one during a load changed the words that TBCLK was taking.
-  The load handshake now survives a core reset, which instead loads the
-  cleared TBCTRL through it; the time base stops within PRE + 4 TBCLK cycles
-  and two core cycles.
-- At a time-base reset nothing ordered the counter's clear after the core
-  had seen time-valid fall, so armed matches could fire on time 0. The
-  counter and the Gray register now clear only once the core's view of
-  valid, returned to TBCLK, is low.
-- A host PRAM read waited for as long as threads stored its word in
-  consecutive cycles (591 HCLK cycles seen). It now takes the stored word
-  and completes one cycle later.
-- Release 1.0's bridge followed the hresetn port and kept set requests
-  raised while the slave was in reset. Release 1.1's repair is now part of
-  the sources of every configuration.
-
-Both grades are laid out again from synthesis on the frozen outline (R13 and
-G9), with the stages of releases 1.3 and 2.1 where they are still needed.
-Releases 1.0 to 1.3 and 2.0 to 2.1 carry these faults and are superseded;
-their patches, ECO scripts, make files and sign-off configurations
+Releases 1.4 (79 MHz) and 2.2 (90 MHz) are the current releases. Both are
+built from the RTL in rtl/, the 90 MHz grade with its own AHB slave
+(grade90/rtl), and laid out from synthesis on the frozen outline: R14 is
+release 1.4's layout and G9 is release 2.2's. Releases 1.0 to 1.3 and 2.0
+to 2.1 are superseded. The faults that 1.4 and 2.2 repair, their tests and
+the runs are recorded in
+[runs/release_1_4_2_2.rst](runs/release_1_4_2_2.rst). The superseded
+releases' patches, ECO scripts, make files and sign-off configurations
 (eco/*.patch, eco/eco.mk, eco/eco12.mk, eco/scan_en.mk,
 eco/reset_release.tcl, eco/held_wiring.tcl, grade90/scan_en_guard_nets.txt,
 signoff/detmold_tpu.toml and the _1_1, _1_2, _1_3, _90 and _90_2_1
 configurations) stay in the tree outside the build and CI, and run at
-commit ac81713. The record of the faults, tests and runs is
-[runs/release_1_4_2_2.rst](runs/release_1_4_2_2.rst).
+commit ac81713.
 
-Both are signed off: the whole sign-off runs with `--record`, S10 on R13
-(release 1.4) and S11 on G9 (release 2.2), each gave **SIGNOFF PASS** with 29
-checks passed (frozen, rebuilt, levels, faults and record not applicable,
-since these are new layouts and their first records). The project's own
-checks (the late-valid run, scan enable report, clock report in three modes,
-hold-fix share, X check, scan shift, scan capture with its three planted
-failures, size and equivalence with the RTL) passed on G9, and on R13 all
-but one: the clock report reads SCAN_CLK's insertion in shift and capture at
-3.845 ns at ss against the plan's 3.8 ns. The
-figures and the commands are in [runs/release_1_4_2_2.rst](runs/release_1_4_2_2.rst).
-No release run (`SIGNOFF_FLAGS=--release` in a clean clone with build/
-empty) has been made of either release; the figures come from the working
-tree at 3e0648b, whose build files are those of R13 and G9.
+A release is signed off once one `make signoff` run in a clean checkout,
+which rebuilds both levels from the committed files, gives **SIGNOFF PASS**
+at both levels and the project's own checks pass after each.
+Neither release is signed off yet: that release run has not been made of
+the current layouts. The whole sign-off runs with `--record` in the working
+tree, S12 on R14 and S11 on G9, each gave SIGNOFF PASS with 29 checks passed
+(frozen, rebuilt, levels, faults and record not applicable, since these are
+new layouts and their first records), and the project's own checks passed
+on both layouts.
 
 Figures come from the runs named in the tables (see
-[runs/runs.rst](runs/runs.rst)); the SRAMs have a typical view only, so every
-figure that rests on them (timing at their pins, power, IR drop) is an
-estimate.
+[runs/runs.rst](runs/runs.rst)): S12 is the whole sign-off run of release
+1.4 on R14 and S11 that of release 2.2 on G9, both with `--record` in the
+working tree, and "own" names the project's checks (`make r14-checks`,
+`make g22-checks`) on the same layouts. The build files of S12 are those of
+commit 27f84bd, and those of S11 those of 01bd31c, from which nothing that G9
+reads has changed but the bench list and the 79 MHz flow's scripts. The SRAMs have a typical view only,
+so every figure that rests on them (timing at their pins, power, IR drop)
+is an estimate.
 
 ### Release 1.4, 79 MHz (level detmold_tpu)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 5% OCV, every mode | met | +0.687 ns func, +0.705 ns shift, +19.597 ns capture (63 of 63 slack items) | S10 |
-| Hold at ss, tt and ff, every mode | met | worst +0.053 ns (capture, ff); func +0.102 ns, shift +0.146 ns at ff | S10 |
-| Insertion delay CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns | 3.774 / 3.212 / 2.805 ns | R13, own clock report |
-| Insertion SCAN_CLK at ss, shift and capture | 3.8 ns (the plan's) | **3.845 ns, missed by 45 ps** (open, see below) | R13, own clock report |
-| Skew per domain | 0.7 ns | 0.46 / 0.08 / 0.02 ns at ss in func | R13, own clock report |
-| Clock-pin slew at tt | 150 ps | 136 ps | S10, sign-off clocks |
-| Scan enable tree | slew under 1.5 ns at ss | 0.793 ns in the tree, 0.792 ns at the 6,773 SE and SCE pins; hold +1.186 ns at ff | R13, own scan enable report |
-| Hold-fix cells | at most 8% of cell area | 0.22% (cross-domain 0.07, macro pin 0.00, scan shift 0.02, scan capture 0.00, other 0.13) | R13, own hold report |
-| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.24%, 4.3 mV (estimate) | S10, sign-off ir |
-| Power, workload run | recorded | 117.5 mW, 96.4 mW of it the SRAMs at 8 mW each (estimate) | S10, sign-off power |
-| Throughput (FIGURE issue_per_kcycle) | 1000 | 1000 | S10, bench |
-| Pin latency (FIGURE pin_latency_cycles) | at most 11 cycles | 10 | S10, bench |
-| Size | about 37,000 cells as placed; synthesized at most 55,500 | 28,912 synthesized, 36,377 placed | S10, sign-off size |
-| Outline | 45%, 1.4:1, die at most 5.6 mm2 | 2778.4 x 1994.96 um (5.54 mm2), frozen with the RTL | S10 |
-| Scan | 16 chains of at most 450 flops | 16 chains of 77 to 434 flops, each shifted end to end; capture at 69 first stages | R13, own scan shift and capture |
-| Coverage, mutants | 90%; bars of the limits | 99.8% lines, 97.0% branches; 93.3% of 30 and 95% of 20 control mutants caught | S10, sign-off |
-| Equivalence | proved | final netlist of R13 equivalent to the RTL | R13, equivalence checker (tools/) |
+| Setup at ss_100C_1v60, 5% OCV, every mode | met | +0.505 ns func, +0.688 ns shift, +19.084 ns capture (63 of 63 slack items) | S12 |
+| Hold at ss, tt and ff, every mode | met | worst +0.062 ns (capture, ff); func +0.112 ns, shift +0.132 ns at ff | S12 |
+| Insertion delay CORE_CLK / HCLK / TBCLK at ss | 3.8 / 3.8 / 3.0 ns | 3.540 / 2.995 / 2.803 ns | R14, own clock report |
+| Insertion SCAN_CLK at ss, shift and capture | 3.8 ns (the plan's) | 3.609 ns | R14, own clock report |
+| Skew per domain | 0.7 ns | 0.53 / 0.08 / 0.01 ns at ss in func; SCAN_CLK 0.53 ns | R14, own clock report |
+| Clock-pin slew at tt | 150 ps | 128 ps | S12, sign-off clocks |
+| Scan enable tree | slew under 1.5 ns at ss | 0.823 ns in the tree, 0.782 ns at the 6,773 SE and SCE pins; hold +1.199 ns at ff | R14, own scan enable report |
+| Hold-fix cells | at most 8% of cell area | 0.22% (cross-domain 0.07, macro pin 0.00, scan shift 0.02, scan capture 0.00, other 0.13) | R14, own hold report |
+| Static IR drop, SRAMs at 8 mW | at most 3% per rail | 0.24%, 4.3 mV (estimate) | S12, sign-off ir |
+| Power, workload run | recorded | 117.8 mW, 96.4 mW of it the SRAMs (estimate) | S12, sign-off power |
+| Throughput (FIGURE issue_per_kcycle) | 1000 | 1000 | S12, bench |
+| Pin latency (FIGURE pin_latency_cycles) | at most 11 cycles | 10 | S12, bench |
+| Size | about 37,000 cells as placed; synthesized at most 55,500 | 28,912 synthesized, 36,473 placed | S12, sign-off size |
+| Outline | 45%, 1.4:1, die at most 5.6 mm2 | 2778.4 x 1994.96 um (5.54 mm2), frozen with the RTL | S12 |
+| Scan | 16 chains of at most 450 flops | 16 chains of 77 to 434 flops, each shifted end to end; capture at 69 first stages | R14, own scan shift and capture |
+| Coverage, mutants | 90%; bars of the limits | 99.8% lines, 97.0% branches; 93.3% of 30 and 95% of 20 control mutants caught | S12, sign-off |
+| Equivalence | proved | final netlist of R14 equivalent to the RTL | R14, equivalence checker (tools/) |
 
 ### Release 2.2, 90 MHz (level detmold_tpu_90)
 
@@ -125,15 +105,15 @@ own clock trunk, reset tree, DE read chain and channel strip.
 
 ![Scan enable tree of release 1.4](doc/img/scan_en_14.png)
 
-The scan enable tree of R13 drawn over the cells by `make scan-en-pictures`
+The scan enable tree of R14 drawn over the cells by `make scan-en-pictures`
 (scripts/scan_en_picture.tcl): leaves yellow, branches cyan, and the trunk
 that the scan enable stage builds magenta, from the port at the south-west
 to a top driver in the logic band (G9's is doc/img/scan_en_22.png).
 
 ### Closed and open
 
-Closed: the specification, reference model and testbench, the RTL with the
-five repairs above, constraints for func, shift and capture (scan_en timed
+Closed: the specification, reference model and testbench, the RTL,
+constraints for func, shift and capture (scan_en timed
 as the tester switches it), synthesis, floorplan, power grid, scan shift and
 capture, clock trees, routing with no DRC violation, the ECO rounds and
 stages on sign-off's extraction, equivalence, crossings, gate-level
@@ -141,24 +121,15 @@ simulation, power and IR drop, and CI through placement, for both grades.
 
 Open:
 
-- Release 1.4's SCAN_CLK insertion at ss in shift and capture is 3.845 ns
-  against the plan's 3.8 ns (the requirements bound CORE_CLK, HCLK and TBCLK
-  only, and those are met; sign-off does not judge it, so it has no row in
-  signoff/pending). scan_clk enters at the CORE_CLK multiplexer's scan
-  input and sees the CORE_CLK tree, whose latest sink is at 3.774 ns in
-  func. Two changes of the SRAM clock branches (run R13e and R13) took
-  CORE_CLK from 3.898 to 3.774 ns; SCAN_CLK was not measured on the layouts
-  before R13, and no attempt aimed at it yet.
-- No release run of 1.4 or 2.2 has been made: neither layout has yet been
-  rebuilt from an empty build/ in a clean clone and signed off under the
-  release bars.
+- The release run: no `make signoff` run in a clean checkout has yet
+  signed off the current layouts of both levels under the release bars.
 - At-speed capture on the functional clocks is not timed. Capture is timed
   at SCAN_CLK's 20 MHz with scan_en switching as the tester does.
 - The capture test is a zero-delay simulation; sign-off's slack shows the
   timing of the first stages and of scan_en.
 - The capture hold stage's repair branch (a delay cell at each failing
   first stage) has not run on a released layout, since no pin failed (worst
-  +0.125 ns at ff on R13 before the stage).
+  +0.106 ns at ff on R14 before the stage).
 - The late-valid test reaches the time-valid net by name from a top of its
   own, so it runs outside sign-off's bench (make skew-test, in CI).
 - After a core reset, LOADING reads 1 until the time base has taken the
@@ -168,7 +139,10 @@ Open:
 - The TBCTRL load handshake clears only while core_rst_n and tb_rst_n are
   both low, which power-up must provide (interface note, Resets).
 - design.json is an input of synthesis, so a change of the bench list
-  redoes both layouts, which come out the same.
+  redoes both layouts, which come out the same. The 90 MHz grade's flow
+  stamp also covers the 79 MHz flow's scripts in flow/, so a change there
+  redoes the grade's layout, which comes out the same (G9, 2fd8f8a9..., after
+  the trunk change of R14).
 - OpenROAD's antenna checker, which sign-off runs, reads an SRAM pin whose
   lowest via lies inside the pin as holding only its own gate; the last ECO
   round buffers such pins on both grades.
@@ -177,7 +151,7 @@ Open:
 
 ## How each layout is built
 
-- 79 MHz (R13, `make r14-layout`): the stock flow with the project's hooks
+- 79 MHz (R14, `make r14-layout`): the stock flow with the project's hooks
   (flow/), two ECO rounds on sign-off's extraction (`make eco`), the 90 MHz
   grade's last round (antenna readings at SRAM pins, slew on long branches,
   grade90/eco_last.tcl), the capture hold stage (eco/capture_hold.tcl, a
@@ -206,7 +180,7 @@ step.
 | `make place` | floorplan, power grid, scan and placement in build/flow |
 | `make final` | clock trees, routing, final DEF and GDS |
 | `make eco` | the two ECO rounds on sign-off's extraction (hold in shift, slew, capacitance) and their GDS |
-| `make r14-layout` | release 1.4's layout (R13) in build/r14: the flow, its rounds, the last round, the capture hold and scan enable stages, GDS and picture |
+| `make r14-layout` | release 1.4's layout (R14) in build/r14: the flow, its rounds, the last round, the capture hold and scan enable stages, GDS and picture |
 | `make bench` | every testbench run on the RTL at 12.658 ns |
 | `make skew-test` | the time-base reset run with the time-valid flag 3 ns late (tests/timebase) |
 | `make grade90-grt` | the 90 MHz grade's synthesis and layout through global routing in build/grade90 (4 threads) |
@@ -214,7 +188,7 @@ step.
 | `make g22-layout` | release 2.2's layout (G9) in build/g22: the grade's layout and the scan enable stage |
 | `make grade90-timing`, `make grade90-clock-report` | the grade's timing by path class at global routing in func, shift and capture, and its clock report |
 | `make grade90-bench`, `make grade90-skew-test` | every bench run on the grade's RTL at 11.111 and 12.658 ns, and the late-valid run at 11.111 ns |
-| `make grade90-crossing-margins` | the grade's CORE_CLK and HCLK crossing margins at ss, tt and ff |
+| `make r14-crossing-margins`, `make g22-crossing-margins` | CORE_CLK and HCLK crossing margins at ss, tt and ff on the final layouts of releases 1.4 and 2.2 (`make grade90-crossing-margins` on the grade's layout before the scan enable stage) |
 | `make scan-en-report` | the scan enable tree's parts, slew and SE and SCE slack at ss, tt and ff (SCAN_EN_DEF and SCAN_EN_SDC name the layout and constraints) |
 | `make scan-en-pictures` | the two scan enable trees drawn into doc/img |
 | `make r14-views`, `make g22-views` | hand-off views of releases 1.4 and 2.2 in build/r14/views and build/g22/views |
@@ -225,7 +199,7 @@ step.
 
 Layout runs repeat exactly at a fixed thread count, so the Makefile pins it
 at 8 (`THREADS`), and at 4 for the 90 MHz grade's flow (`GRADE90_THREADS`).
-On this machine (15 cores), synthesis to R13 took about 20 minutes, the
+On this machine (15 cores), synthesis to R14 took about 20 minutes, the
 grade's layout to G9 about 30, and a whole sign-off run about 55. A stage is
 redone when its inputs' content changes: design.json is among synthesis's
 inputs, so a change of the bench list there redoes both layouts.
