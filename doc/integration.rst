@@ -335,8 +335,8 @@ Views
 build/r14/views, and checks that every file is there and of its kind. ``make
 g22-views`` writes the same files for release 2.2, the 90 MHz grade, into
 build/g22/views, from G9 and the grade's three SDCs (grade90/constraints).
-The views of releases 1.4 and 2.2 have not been written yet (see the run
-record of releases 1.4 and 2.2, section Not done).
+Both targets wrote and checked all 13 files from R14 and G9, in a clean
+clone of 27f84bd.
 
 ============================  =================================================================
 File                          Contents
@@ -371,8 +371,10 @@ The views have these limits:
   delay applies at each input.
 * Register-to-output figures of the models are pessimistic by the block's
   clock reconvergence credit, which the model cannot see. compare.txt gives
-  that difference at each corner. Input-to-register paths have no such
-  credit.
+  that difference at each corner: 0.079, 0.041 and 0.025 ns at ss, tt and
+  ff on the path to ch_out[12] in release 1.4, and 0.078 ns at ss on the
+  path to ch_oe[1] in release 2.2. Input-to-register paths have no such
+  credit and read the same in block and model.
 * The stand-alone SDCs need ``sdc_corner`` set to ss_100C_1v60, tt_025C_1v80
   or ff_n40C_1v95 before they are read. They name an internal reference
   register per clock and corner, so they go with the block's netlist and
@@ -630,5 +632,4 @@ What else differs
   a placed and sized driver chain, and the channel outputs to the east pins
   are driven as a designed strip.
 * Size: 31,305 cells synthesized and 38,124 standard cells placed (S11),
-  against 28,912 synthesized in release 1.4, in the same
-  core.
+  against 28,912 and 36,473 in release 1.4 (S12), in the same core.

@@ -217,6 +217,14 @@ hold-fix share 0.22% and 0.29%; X check, scan shift through the 16 chains,
 scan capture at 69 first stages (with its three planted failures), size
 and equivalence passed.
 
+Hand-off views: in a clean clone of 27f84bd with build/ empty, ``make
+r14-layout`` and ``make g22-layout`` rebuilt R14 and G9 byte for byte
+(7052101a..., 2fd8f8a9...), and ``make r14-views`` and ``make g22-views``
+wrote and checked 13 of 13 files each. compare.txt reads the models 0.079 ns
+(1.4, ch_out[12]) and 0.078 ns (2.2, ch_oe[1]) pessimistic on the output
+paths at ss, about the block's clock reconvergence credit, and equal to the
+block on the input paths.
+
 A first S11 on G9, with the new tests as five runs of their own, failed
 sign-off's design check (17 runs against 12, and three references from the
 bench into the design); it was stopped, the tests were folded into existing
