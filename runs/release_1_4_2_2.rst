@@ -232,6 +232,24 @@ runs and the late-valid test moved under its own top. Two S10 starts, on
 R13a and R13c, were stopped when their layouts were found wrong (outline,
 then insertion).
 
+Release run
+-----------
+
+In a clean clone of db7cd28 beside the lock, with build/ empty, ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilt synthesis and R14 (7052101a...),
+and ``make g22-layout``, started beside it once synthesis had written the
+macro views, rebuilt G9 (2fd8f8a9...), which the run then found up to date.
+It took 145 minutes::
+
+  SIGNOFF PASS detmold_tpu_1_4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS detmold_tpu_90_2_2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure of both runs but the simulator's run time equals that of S12
+and S11. The project's checks passed after each level: the late-valid run,
+the scan enable report, the clock report in three modes (CORE_CLK 3.540 and
+3.399 ns, SCAN_CLK 3.609 and 3.511 ns at ss), hold, X, scan shift, scan
+capture with its planted failures, size and equivalence.
+
 Not done
 --------
 

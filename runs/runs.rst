@@ -473,3 +473,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 440,093
      - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - Releases 1.4 and 2.2 release run
+     - clean clone of db7cd28, build/ empty
+     - make signoff SIGNOFF_FLAGS=--release: R14 and G9 rebuilt byte for byte (the grade's layout by make g22-layout beside the run, which then found it up to date); SIGNOFF PASS for detmold_tpu_1_4 and detmold_tpu_90_2_2, 30 checks passed each (lock and record among them), and every project check of both levels passed after them
+     - +0.505 (1.4), +0.963 (2.2)
+     - 0
+     - +0.062 (1.4), +0.036 (2.2)
+     - not recorded
+     - 0
+     - 440,093 (1.4), 458,323 (2.2)
+     - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_

@@ -38,12 +38,14 @@ commit ac81713.
 A release is signed off once one `make signoff` run in a clean checkout,
 which rebuilds both levels from the committed files, gives **SIGNOFF PASS**
 at both levels and the project's own checks pass after each.
-Neither release is signed off yet: that release run has not been made of
-the current layouts. The whole sign-off runs with `--record` in the working
-tree, S12 on R14 and S11 on G9, each gave SIGNOFF PASS with 29 checks passed
-(frozen, rebuilt, levels, faults and record not applicable, since these are
-new layouts and their first records), and the project's own checks passed
-on both layouts.
+Both releases are signed off by such a run: `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of db7cd28 with build/ empty
+rebuilt R14 and G9 byte for byte and gave **SIGNOFF PASS** under the release
+bars for release 1.4 (30 checks passed, lock and record among them) and
+release 2.2 (30 checks passed), and the project's own checks passed after
+each (the release run in [runs/runs.rst](runs/runs.rst)). Every figure of
+the two runs but the simulator's run time equals that of the whole sign-off
+runs with `--record` in the working tree, S12 on R14 and S11 on G9.
 
 Figures come from the runs named in the tables (see
 [runs/runs.rst](runs/runs.rst)): S12 is the whole sign-off run of release
@@ -121,8 +123,6 @@ simulation, power and IR drop, and CI through placement, for both grades.
 
 Open:
 
-- The release run: no `make signoff` run in a clean checkout has yet
-  signed off the current layouts of both levels under the release bars.
 - At-speed capture on the functional clocks is not timed. Capture is timed
   at SCAN_CLK's 20 MHz with scan_en switching as the tester does.
 - The capture test is a zero-delay simulation; sign-off's slack shows the
