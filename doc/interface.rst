@@ -259,10 +259,12 @@ What each reset does alone:
        TBCLK, reads low, and clear on the next TBCLK edge. The core therefore
        holds valid low before any Gray bit of the restart reaches it, and
        TIME may still read the old time for a few TBCLK cycles after the
-       reset asserts. The held configuration words
-       (prescaler and enable) are copied again from the core after release,
-       whatever the load toggle shows. Valid rises only once the counter is 0
-       and the core's view of valid has been seen low back in TBCLK. The core
+       reset asserts. The held configuration words (prescaler and enable)
+       are copied again from the core on the third TBCLK edge after the
+       synchronous copy releases, whatever the load toggle shows. Valid rises
+       on the next edge at which the counter is 0 and the core's view of
+       valid, seen back in TBCLK, reads low, and the time advances from 0
+       every PRE + 1 TBCLK cycles from there. The core
        sees valid fall, disarms all 64 match registers and sets each channel's
        TBRST flag.
 

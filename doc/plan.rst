@@ -328,11 +328,13 @@ TBCTRL due, which goes out once no load is in flight, and a TBCTRL write
 waits until it has been taken.
 
 In TBCLK, a configuration copy is taken when the synchronized toggle differs
-from cfg_ack, or once after reset, at a prescaler boundary (or at once while
-the count does not run), and cfg_ack takes the toggle's value. Valid is cleared
-by the asynchronous reset copy, and rises only after the configuration copy
-after reset, with the counter at 0, and with the synchronized valid_return at
-0. The counter runs only while valid and enabled. The counter and the Gray
+from cfg_ack, at a prescaler boundary (or at once while the count does not
+run), and cfg_ack takes the toggle's value. One copy is also taken after
+reset, on the third edge after the synchronous reset copy releases: the first
+two edges let the configuration synchronizers settle (settle). Valid is
+cleared by the asynchronous reset copy, and rises on the first edge after
+that copy at which the counter is 0 and the synchronized valid_return reads
+low. The counter runs only while valid and enabled. The counter and the Gray
 register have no reset: they clear while valid is low and the synchronized
 valid_return reads low, so the core's synchronizers hold valid low before
 any Gray bit of the restart arrives, whatever the wire delays within the
