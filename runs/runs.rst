@@ -483,3 +483,13 @@ so every figure that rests on them is an estimate.
      - 0
      - 440,093 (1.4), 458,323 (2.2)
      - `Releases 1.4 and 2.2 <release_1_4_2_2.rst>`_
+   * - B2
+     - 16f54a6 (RTL), bench of this record's commit
+     - testbench: an OUTCTL write in the cycle of one match's fire, every channel, both matches, all combinations of actions (channel run at 10.0, 11.111, 12.658 and 13.0 ns); sign-off of the sources of both releases, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `B2: an OUTCTL write in the cycle of one match's fire <b2_outctl_one_match.rst>`_

@@ -1788,6 +1788,7 @@ module tpu_tb;
     request_flags_w1c();
     both_match_actions();
     both_match_outctl_sweep();
+    single_match_outctl_sweep();
 
     w1c_offsets();
   endtask
@@ -2151,6 +2152,176 @@ module tpu_tb;
       met += hit;
     end
     $display("OUTCTL write met both matches in their cycle on %0d of 32 channels in %0d trials, %0d with tb_clk delayed",
+             met, trials, slips);
+    log_on = 0;
+    for (int k = 0; k < 32; k++) m.chan[k][CH_STATUS][11] = ch_out[k];
+    for (int k = 0; k < 32; k++) ch_write(k, CH_CTRL, 32'd0);
+    clear_all_status();
+    set_timebase(1, 0);
+  endtask
+
+  // One match and an OUTCTL write of its channel in one cycle, over every
+  // start level, match action and write action. Round 0 fires match A alone
+  // and round 1 match B alone. Channel k takes combination k in round 0 and
+  // (k + 11) % 32 in round 1: start level in bit 0, write action in bits 2:1,
+  // match action in bits 4:3, so each round holds all 32 combinations. In one
+  // cycle the match action applies first and the write's second.
+  // The write lands the host latency after its transfer starts, measured
+  // first with no match armed, and the probe channel's second toggle marks
+  // the cycle of the fire. A trial is a hit from those two alone, never
+  // from the output that it judges. Every trial is judged: a hit by the
+  // in-cycle order, a miss by the write and the fire as two events in their
+  // own cycles. A channel that has no hit in four trials fails.
+  task automatic single_match_outctl_sweep();
+    longint issue;
+    longint host_latency;
+    real step_expected;
+    longint lead [3];              // core cycles from a fire to the fire n steps later
+    int wait_limit;
+    int grid;
+    int met;
+    int trials;
+    int slips;
+    int id;
+    logic [31:0] t0;
+    logic [31:0] data;
+
+    set_timebase(1, 19);
+    step_expected = 20 * TB_PERIOD / core_period;
+    foreach (lead[n]) lead[n] = longint'($floor(n * step_expected + 0.5));
+    wait_limit = int'($ceil(5.0 * step_expected)) + 4;
+    clear_all_status();
+    log_on = 1;
+
+    // Host write latency, from the start of an OUTCTL toggle to the change
+    ch_write(0, CH_CTRL, 32'd0);
+    host_write(chan_addr(0, CH_OUTCTL), 32'd2);
+    core_cycles(12);
+    log_cycle.delete();
+    log_chan.delete();
+    @(negedge core_clk iff !hclk);
+    issue = core_cycle;
+    grid = int'(issue % 2);
+    id = ahb_issue(chan_addr(0, CH_OUTCTL), 1, 3'd2, 32'd3);
+    ahb_collect(id, data);
+    wait_change(0, 0, 40);
+    host_latency = logged_change(0, 0) - issue;
+    if (host_latency < 2 || host_latency > 20)
+      fail($sformatf("one match with OUTCTL: write latency %0d cycles", host_latency));
+
+    met = 0;
+    trials = 0;
+    slips = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 32; k++) begin
+        int probe;
+        int combo;
+        logic start;
+        logic [1:0] write_action;
+        logic [1:0] match_action;
+        bit hit;
+
+        probe = (k + 1) % 32;
+        combo = round == 0 ? k : (k + 11) % 32;
+        start = combo[0];
+        write_action = 2'(combo >> 1);
+        match_action = 2'(combo >> 3);
+        ch_write(probe, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, 3, 0));
+        ch_write(k, CH_CTRL, ctrl_word(0, 0, 1, 0, 0, round == 0 ? int'(match_action) : 0,
+                                      round == 1 ? int'(match_action) : 0));
+        hit = 0;
+        for (int trial = 0; trial < 4 && !hit; trial++) begin
+          longint first;
+          longint fire;
+          longint landed;
+          longint expect_cycle[$];
+          logic level;
+          logic after;
+          logic [23:0] step;
+          int ahead;
+          bit slip;
+          int ids[$];
+
+          host_write(chan_addr(k, CH_OUTCTL), start ? 32'd1 : 32'd2);
+          core_cycles(12);
+          log_cycle.delete();
+          log_chan.delete();
+          host_read(glob_addr(GL_TIME), t0);
+          step = t0[23:0] + 24'd2;
+          host_write(chan_addr(probe, CH_MATCHA), {8'd0, step});
+          wait_change(probe, 0, wait_limit);
+          first = logged_change(probe, 0);
+
+          // Pick the step whose fire the write can meet
+          ahead = 0;
+          for (int n = 2; n >= 1; n--) if ((first + lead[n] - host_latency) % 2 == grid) ahead = n;
+          slip = ahead == 0;
+          if (slip) begin
+            ahead = 1;
+            tb_clk_slip = core_period;
+          end
+          issue = first + lead[ahead] + slip - host_latency;
+          trials++;
+          slips += slip;
+          ids.push_back(ahb_issue(chan_addr(k, round == 0 ? CH_MATCHA : CH_MATCHB), 1, 3'd2, {8'd0, step + 24'(ahead)}));
+          ids.push_back(ahb_issue(chan_addr(probe, CH_MATCHA), 1, 3'd2, {8'd0, step + 24'(ahead)}));
+          foreach (ids[i]) ahb_collect(ids[i], data);
+          while (core_cycle < issue) @(negedge core_clk iff !hclk);
+          landed = core_cycle + host_latency;
+          id = ahb_issue(chan_addr(k, CH_OUTCTL), 1, 3'd2, {30'd0, write_action});
+          ahb_collect(id, data);
+          wait_change(probe, 1, wait_limit);
+          core_cycles(6);
+          fire = logged_change(probe, 1);
+          if (fire < 0) begin
+            fail($sformatf("one match with OUTCTL: probe channel %0d did not fire", probe));
+            break;
+          end
+          if (landed > fire) core_cycles(int'(landed - fire));
+          hit = landed == fire;
+
+          // Changes of ch_out[k] that the order of the actions gives
+          level = start;
+          if (hit) begin
+            after = apply_action(apply_action(level, match_action), write_action);
+            if (after != level) expect_cycle.push_back(fire);
+            level = after;
+          end else begin
+            for (int e = 0; e < 2; e++) begin
+              bit write_first;
+              write_first = landed < fire;
+              if ((e == 0) == write_first) begin
+                after = apply_action(level, write_action);
+                if (after != level) expect_cycle.push_back(landed);
+              end else begin
+                after = apply_action(level, match_action);
+                if (after != level) expect_cycle.push_back(fire);
+              end
+              level = after;
+            end
+          end
+          if (ch_out[k] !== level || logged_count(k) != expect_cycle.size())
+            fail($sformatf("match %s of channel %0d (action %0d, from %0d) %s an OUTCTL write of action %0d: ch_out %0d after %0d changes, expected %0d after %0d",
+                           round == 0 ? "A" : "B", k, match_action, start, hit ? "in the cycle of" : "apart from",
+                           write_action, ch_out[k], logged_count(k), level, expect_cycle.size()));
+          foreach (expect_cycle[i])
+            if (logged_change(k, i) != expect_cycle[i])
+              fail($sformatf("match %s of channel %0d with an OUTCTL write: change %0d at cycle %0d, expected %0d",
+                             round == 0 ? "A" : "B", k, i, logged_change(k, i), expect_cycle[i]));
+          rd_check(chan_addr(k, CH_STATUS), {20'd0, level, 11'(round == 0 ? 3'h2 : 3'h4)}, 32'hf3f,
+                   $sformatf("match %s with OUTCTL: STATUS of channel %0d", round == 0 ? "A" : "B", k));
+          ids.delete();
+          ids.push_back(ahb_issue(chan_addr(k, CH_STATUS), 1, 3'd2, 32'h3f));
+          ids.push_back(ahb_issue(chan_addr(probe, CH_STATUS), 1, 3'd2, 32'h3f));
+          foreach (ids[i]) ahb_collect(ids[i], data);
+        end
+        if (!hit)
+          fail($sformatf("match %s with OUTCTL: no trial placed the write of channel %0d in the cycle of the fire",
+                         round == 0 ? "A" : "B", k));
+        met += hit;
+      end
+    end
+    $display("OUTCTL write met one match in its cycle on %0d of 64 channel rounds in %0d trials, %0d with tb_clk delayed",
              met, trials, slips);
     log_on = 0;
     for (int k = 0; k < 32; k++) m.chan[k][CH_STATUS][11] = ch_out[k];
