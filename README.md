@@ -57,6 +57,13 @@ reads has changed but the bench list and the 79 MHz flow's scripts. The SRAMs ha
 so every figure that rests on them (timing at their pins, power, IR drop)
 is an estimate.
 
+The bench has one test more than the bench of those runs: an OUTCTL write
+in the cycle in which one match fires alone, on every channel
+([runs/b2_outctl_one_match.rst](runs/b2_outctl_one_match.rst)). Sign-off's
+lock, design, bench, coverage and mutant checks passed with it for both
+releases, with the coverage and mutant figures of the tables below. The
+whole sign-off run of either release has not been repeated with it.
+
 ### Release 1.4, 79 MHz (level detmold_tpu)
 
 | Target | Specification | Measured | Run |
